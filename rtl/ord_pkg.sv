@@ -1,7 +1,7 @@
 package ord_pkg;
 
   // Sizing
-  localparam int TRACKED_OPS = 32;
+  localparam int TRACKED_OPS = 24;
   localparam int ENTRY_W = $clog2(TRACKED_OPS);
   localparam int CHANNELS = 4;
   localparam int PSEUDO_CHANNELS = 2 * CHANNELS;

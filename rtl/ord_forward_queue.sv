@@ -1,0 +1,160 @@
+// Forward queue of one pseudo-channel. A forward waits here as a token
+// (entry, beat, tag) until the return port is free and the result bank it
+// reads has no write pending, then reads the result SRAM. The resolve stage
+// and a granted waiter can each add a token in the same cycle. A waiter token
+// is staged for one cycle first, because the grant ends late in its cycle. A
+// staged or queued token counts as a use of its entry, which keeps the entry
+// from being freed or reclaimed until its read has taken place.
+module ord_forward_queue
+  import ord_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    push_resolve,
+  input  logic [ENTRY_W-1:0]      resolve_index,
+  input  logic                    resolve_beat,
+  input  logic [TAG_W-1:0]        resolve_tag,
+  input  logic                    waiter_present,
+  input  logic                    push_waiter,
+  input  logic [ENTRY_W-1:0]      waiter_index,
+  input  logic                    waiter_beat,
+  input  logic [TAG_W-1:0]        waiter_tag,
+  output logic                    full,
+  output logic                    space_two,
+
+  input  logic                    port_ok,
+  input  logic [1:0]              bank_blocked,
+  output logic                    read,
+  output logic [ENTRY_W-1:0]      read_index,
+  output logic                    read_beat,
+  output logic [TAG_W-1:0]        read_tag,
+
+  output logic [TRACKED_OPS-1:0]  uses_early,
+  input  logic [TRACKED_OPS-1:0]  resolve_entries
+);
+
+  localparam int PTR_W = $clog2(FORWARD_QUEUE_DEPTH);
+  localparam int COUNT_W = $clog2(FORWARD_QUEUE_DEPTH + 1);
+
+  logic [PTR_W-1:0]                           write_ptr;
+  logic [PTR_W-1:0]                           read_ptr;
+  logic [COUNT_W-1:0]                         count;
+  logic [FORWARD_QUEUE_DEPTH-1:0][ENTRY_W-1:0] token_index;
+  logic [FORWARD_QUEUE_DEPTH-1:0]             token_beat;
+  logic [FORWARD_QUEUE_DEPTH-1:0][TAG_W-1:0]  token_tag;
+  logic [FORWARD_QUEUE_DEPTH-1:0]             occupied;
+  logic [PTR_W-1:0]                           second_ptr;
+  logic                                       head_valid;
+
+  // Staged waiter token
+  logic               staged_valid;
+  logic [ENTRY_W-1:0] staged_index;
+  logic               staged_beat;
+  logic [TAG_W-1:0]   staged_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (push_waiter || staged_valid) begin
+      staged_valid <= push_waiter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waiter_present) begin
+      staged_index <= waiter_index;
+      staged_beat <= waiter_beat;
+      staged_tag <= waiter_tag;
+    end
+  end
+
+  assign head_valid = (count != '0);
+  assign full = ((count + COUNT_W'(staged_valid)) >= COUNT_W'(FORWARD_QUEUE_DEPTH));
+  assign space_two = ((count + COUNT_W'(staged_valid)) <= COUNT_W'(FORWARD_QUEUE_DEPTH - 2));
+  assign second_ptr = write_ptr + PTR_W'(push_resolve);
+
+  // Read of the head token
+  assign read_index = token_index[read_ptr];
+  assign read_beat = token_beat[read_ptr];
+  assign read_tag = token_tag[read_ptr];
+  assign read = head_valid && port_ok && !bank_blocked[read_beat];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push_resolve || staged_valid) begin
+        write_ptr <= write_ptr + PTR_W'(push_resolve) + PTR_W'(staged_valid);
+      end
+      if (read) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (push_resolve || staged_valid || read) begin
+        count <= count + COUNT_W'(push_resolve) + COUNT_W'(staged_valid) - COUNT_W'(read);
+      end
+    end
+  end
+
+  // Tokens
+  for (genvar position = 0; position < FORWARD_QUEUE_DEPTH; position++) begin : g_token
+    logic from_resolve;
+    logic from_waiter;
+
+    assign from_resolve = push_resolve && (write_ptr == PTR_W'(position));
+    assign from_waiter = staged_valid && (second_ptr == PTR_W'(position));
+    assign occupied[position] = (COUNT_W'(PTR_W'(position) - read_ptr) < count);
+
+    always_ff @(posedge clk) begin
+      if (from_resolve) begin
+        token_index[position] <= resolve_index;
+        token_beat[position] <= resolve_beat;
+        token_tag[position] <= resolve_tag;
+      end else if (from_waiter) begin
+        token_index[position] <= staged_index;
+        token_beat[position] <= staged_beat;
+        token_tag[position] <= staged_tag;
+      end
+    end
+  end
+
+  // Entry uses
+  logic [TRACKED_OPS-1:0] uses;
+
+  always_comb begin
+    uses = '0;
+    for (int entry = 0; entry < TRACKED_OPS; entry++) begin
+      if (staged_valid && (staged_index == ENTRY_W'(entry))) begin
+        uses[entry] = 1'b1;
+      end
+    end
+    for (int position = 0; position < FORWARD_QUEUE_DEPTH; position++) begin
+      for (int entry = 0; entry < TRACKED_OPS; entry++) begin
+        if (occupied[position] && (token_index[position] == ENTRY_W'(entry))) begin
+          uses[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Registered superset of the uses, left stale for a cycle after a read
+  logic [TRACKED_OPS-1:0] uses_early_next;
+
+  assign uses_early_next = uses | (push_resolve ? resolve_entries : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uses_early <= '0;
+    end else if (uses_early_next != uses_early) begin
+      uses_early <= uses_early_next;
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_resolve |-> !full);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_waiter |-> space_two);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count + COUNT_W'(push_resolve) + COUNT_W'(staged_valid)) <= COUNT_W'(FORWARD_QUEUE_DEPTH) + COUNT_W'(read));
+
+endmodule

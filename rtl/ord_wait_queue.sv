@@ -1,0 +1,371 @@
+// Wait queue of one pseudo-channel. A parked command takes a slot with a row
+// in the dependence matrix (the entries it hit) and a row in the slot order
+// matrix (the older slots that share one of those entries), both written at
+// park time. A slot is ready when none of its entries is PENDING or ACTIVE and
+// no older slot that shares an entry is still parked. The retiring entry
+// counts as DONE in its retire cycle, so a fixed-priority pick puts a waiter
+// into the DRAM command register at the next edge. Parked WRITE data sits in a
+// single-port SRAM (row = slot) behind a two-beat write buffer and is read by
+// the grant of its slot. The grant ends late in the retire cycle, so nothing
+// that it decides drives a clock gate.
+module ord_wait_queue
+  import ord_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // Park
+  input  logic                                park,
+  input  logic                                park_write,
+  input  logic [CMD_W-1:0]                    park_cmd,
+  input  logic [DATA_W-1:0]                   park_wdata,
+  input  logic [TRACKED_OPS-1:0]              park_entries,
+  input  logic                                park_forward_candidate,
+  input  logic [ENTRY_W-1:0]                  park_forward_index,
+  input  logic                                park_forward_beat,
+  output logic                                slot_free,
+  output logic [TRACKED_OPS-1:0]              park_slot,
+  output logic                                write_buffer_full,
+
+  // Entry states
+  input  logic [TRACKED_OPS-1:0]              pending,
+  input  logic [TRACKED_OPS-1:0]              active,
+  input  logic [TRACKED_OPS-1:0]              done,
+  input  logic [TRACKED_OPS-1:0]              not_forwardable,
+  input  logic [TRACKED_OPS-1:0]              beat_valid_0,
+  input  logic [TRACKED_OPS-1:0]              beat_valid_1,
+  input  logic [TRACKED_OPS-1:0]              retire_active,
+  input  logic                                forward_enable,
+  output logic [TRACKED_OPS-1:0]              waiters,
+  output logic [TRACKED_OPS-1:0]              waiters_early,
+
+  // Resources
+  input  logic                                dram_credit_ok,
+  input  logic                                read_tag_ok,
+  input  logic                                forward_space,
+
+  // Grant
+  output logic                                grant_valid,
+  output logic                                grant_dram,
+  output logic                                grant_forward,
+  output logic                                grant_write,
+  output logic [TRACKED_OPS-1:0]              grant,
+  output logic [CMD_W-1:0]                    grant_cmd,
+  output logic [ENTRY_W-1:0]                  grant_forward_index,
+  output logic                                grant_forward_beat,
+  output logic [DATA_W-1:0]                   grant_wdata,
+  output logic [TRACKED_OPS-1:0]              closing,
+  output logic                                waiter_present,
+
+  // Launch check
+  input  logic [BANK_W-1:0]                   launch_bank,
+  output logic [TRACKED_OPS-1:0]              bank_match
+);
+
+  // Slots
+  logic [TRACKED_OPS-1:0]                   valid;
+  logic [TRACKED_OPS-1:0][CMD_W-1:0]        slot_cmd;
+  logic [TRACKED_OPS-1:0][TRACKED_OPS-1:0]  depends;
+  logic [TRACKED_OPS-1:0][TRACKED_OPS-1:0]  order;
+  logic [TRACKED_OPS-1:0]                   forward_candidate;
+  logic [TRACKED_OPS-1:0]                   forward_beat;
+  logic [TRACKED_OPS-1:0][ENTRY_W-1:0]      forward_index;
+  logic [TRACKED_OPS-1:0]                   is_write;
+  logic [TRACKED_OPS-1:0]                   park_vec;
+  logic [TRACKED_OPS-1:0]                   order_new;
+
+  assign park_vec = park ? park_slot : '0;
+
+  for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_slot
+    logic                   slot_clk;
+    logic [CMD_W-1:0]       cmd_q;
+    logic [TRACKED_OPS-1:0] depends_q;
+    logic                   candidate_q;
+    logic [ENTRY_W-1:0]     index_q;
+    logic                   beat_q;
+
+    assign slot_cmd[slot] = cmd_q;
+    assign depends[slot] = depends_q;
+    assign forward_candidate[slot] = candidate_q;
+    assign forward_index[slot] = index_q;
+    assign forward_beat[slot] = beat_q;
+    assign is_write[slot] = (slot_cmd[slot][CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
+    assign bank_match[slot] = valid[slot] && (slot_cmd[slot][CMD_BANK_LSB+:BANK_W] == launch_bank);
+    assign order_new[slot] = valid[slot] && (|(depends[slot] & park_entries));
+
+    ord_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (park_vec[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    // Dependence rows of empty slots are masked by valid, so a row is only
+    // written at park
+    always_ff @(posedge slot_clk) begin
+      cmd_q <= park_cmd;
+      depends_q <= park_entries;
+      candidate_q <= park_forward_candidate;
+      index_q <= park_forward_index;
+      beat_q <= park_forward_beat;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[slot] <= 1'b0;
+      end else if (park_vec[slot] || grant[slot]) begin
+        valid[slot] <= park_vec[slot];
+      end
+    end
+
+    // A new slot is younger than every other, so its column is cleared
+    always_ff @(posedge clk) begin
+      if (park_vec[slot]) begin
+        order[slot] <= order_new;
+      end else if (|(order[slot] & park_vec)) begin
+        order[slot] <= order[slot] & ~park_vec;
+      end
+    end
+  end
+
+  // An entry that an issued WRITE is closing still counts as waited on, so
+  // that no command can forward from it before it is CLOSED
+  always_comb begin
+    waiters = closing;
+    for (int slot = 0; slot < TRACKED_OPS; slot++) begin
+      waiters = waiters | (valid[slot] ? depends[slot] : '0);
+    end
+  end
+
+  assign waiter_present = |valid;
+
+  // Superset of the next cycle's waiters, left stale for a cycle after a slot
+  // leaves
+  logic [TRACKED_OPS-1:0] waiters_early_next;
+
+  assign waiters_early_next = waiters | (park ? park_entries : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiters_early <= '0;
+    end else if (waiters_early_next != waiters_early) begin
+      waiters_early <= waiters_early_next;
+    end
+  end
+
+  // Forwarding state of each entry, registered because it only gates the
+  // choice between a forward and a DRAM read
+  logic [TRACKED_OPS-1:0] forward_base_0;
+  logic [TRACKED_OPS-1:0] forward_base_1;
+  logic [TRACKED_OPS-1:0] forward_base_0_next;
+  logic [TRACKED_OPS-1:0] forward_base_1_next;
+
+  assign forward_base_0_next = ~not_forwardable & beat_valid_0 & {TRACKED_OPS{forward_enable}};
+  assign forward_base_1_next = ~not_forwardable & beat_valid_1 & {TRACKED_OPS{forward_enable}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_base_0 <= '0;
+      forward_base_1 <= '0;
+    end else if ((forward_base_0_next != forward_base_0) || (forward_base_1_next != forward_base_1)) begin
+      forward_base_0 <= forward_base_0_next;
+      forward_base_1 <= forward_base_1_next;
+    end
+  end
+
+  // Ready and pick. A READ needs room for both a DRAM read and a forward, so
+  // that the pick does not wait for the forward check.
+  logic [TRACKED_OPS-1:0] blocking;
+  logic [TRACKED_OPS-1:0] finished;
+  logic [TRACKED_OPS-1:0] ready;
+  logic [TRACKED_OPS-1:0] forward_now;
+  logic [TRACKED_OPS-1:0] eligible;
+  logic                   read_room;
+
+  assign blocking = pending | (active & ~retire_active);
+  assign finished = (done & ~closing) | retire_active;
+  assign read_room = dram_credit_ok && read_tag_ok && forward_space;
+
+  for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_ready
+    assign ready[slot] = valid[slot] && !(|(depends[slot] & blocking)) && !(|(order[slot] & valid));
+    assign forward_now[slot] = forward_candidate[slot] && (|(depends[slot] & finished & (forward_beat[slot] ? forward_base_1 : forward_base_0)));
+    assign eligible[slot] = ready[slot] && (is_write[slot] ? dram_credit_ok : read_room);
+  end
+
+  ord_first_one u_grant_pick (
+    .request (eligible),
+    .grant   (grant)
+  );
+
+  assign grant_valid = |eligible;
+
+  // Granted command
+  logic [TRACKED_OPS-1:0] grant_depends;
+  logic [ENTRY_W-1:0]     grant_index;
+
+  always_comb begin
+    grant_cmd = '0;
+    grant_forward_index = '0;
+    grant_depends = '0;
+    for (int slot = 0; slot < TRACKED_OPS; slot++) begin
+      grant_cmd = grant_cmd | (grant[slot] ? slot_cmd[slot] : '0);
+      grant_forward_index = grant_forward_index | (grant[slot] ? forward_index[slot] : '0);
+      grant_depends = grant_depends | (grant[slot] ? depends[slot] : '0);
+    end
+  end
+
+  assign grant_forward = |(grant & forward_now);
+  assign grant_forward_beat = |(grant & forward_beat);
+  assign grant_write = |(grant & is_write);
+  assign grant_dram = grant_valid && !grant_forward;
+
+  ord_onehot_index u_grant_index (
+    .onehot (grant),
+    .index  (grant_index)
+  );
+
+  // Entries that an issued WRITE closes, one cycle after its grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= '0;
+    end else if (waiter_present || (closing != '0)) begin
+      closing <= grant_write ? grant_depends : '0;
+    end
+  end
+
+  // Free slot, chosen a cycle ahead
+  logic [TRACKED_OPS-1:0] free_first;
+  logic [TRACKED_OPS-1:0] free_second;
+  logic [TRACKED_OPS-1:0] park_slot_next;
+
+  ord_first_one u_free_first (
+    .request (~valid),
+    .grant   (free_first)
+  );
+
+  ord_first_one u_free_second (
+    .request (~valid & ~park_slot),
+    .grant   (free_second)
+  );
+
+  assign park_slot_next = park ? free_second : free_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_slot <= '0;
+    end else if (park_slot_next != park_slot) begin
+      park_slot <= park_slot_next;
+    end
+  end
+
+  assign slot_free = |park_slot;
+
+  // Two-beat write buffer in front of the data SRAM, filled at park and
+  // drained in order whenever no grant reads the SRAM
+  logic [1:0]                         buffer_valid;
+  logic [1:0][ENTRY_W-1:0]            buffer_slot;
+  logic [DATA_W-1:0]                  buffer_data [2];
+  logic                               fill_ptr;
+  logic                               drain_ptr;
+  logic                               drain;
+  logic [ENTRY_W-1:0]                 park_index;
+
+  ord_onehot_index u_park_index (
+    .onehot (park_slot),
+    .index  (park_index)
+  );
+
+  assign drain = !grant_write && buffer_valid[drain_ptr];
+  assign write_buffer_full = &buffer_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      fill_ptr <= 1'b0;
+      drain_ptr <= 1'b0;
+    end else begin
+      if (park_write) begin
+        fill_ptr <= !fill_ptr;
+      end
+      if (drain) begin
+        drain_ptr <= !drain_ptr;
+      end
+      for (int beat = 0; beat < 2; beat++) begin
+        if ((park_write && (fill_ptr == 1'(beat))) || (drain && (drain_ptr == 1'(beat)))) begin
+          buffer_valid[beat] <= park_write && (fill_ptr == 1'(beat));
+        end
+      end
+    end
+  end
+
+  for (genvar beat = 0; beat < 2; beat++) begin : g_buffer
+    logic               buffer_clk;
+    logic [ENTRY_W-1:0] slot_q;
+    logic [DATA_W-1:0]  data_q;
+
+    assign buffer_slot[beat] = slot_q;
+    assign buffer_data[beat] = data_q;
+
+    ord_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (park_write && (fill_ptr == 1'(beat))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      slot_q <= park_index;
+      data_q <= park_wdata;
+    end
+  end
+
+  // Data SRAM, read by the grant of a parked WRITE
+  logic [DATA_W-1:0] ram_read_data;
+
+  ord_sram_64x256 u_wait_data_ram (
+    .clk          (clk),
+    .chip_enable  (grant_write || buffer_valid[drain_ptr]),
+    .write_enable (!grant_write),
+    .address      (grant_write ? 6'(grant_index) : 6'(buffer_slot[drain_ptr])),
+    .write_data   (buffer_data[drain_ptr]),
+    .read_data    (ram_read_data)
+  );
+
+  // Data not yet in the SRAM is taken from the buffer beat that holds it, the
+  // newer beat when both hold the slot. Nothing drains in a read cycle, so
+  // the beat is still there in the next cycle.
+  logic [1:0] buffer_hit;
+  logic [1:0] from_buffer_next;
+  logic [1:0] from_buffer;
+
+  for (genvar beat = 0; beat < 2; beat++) begin : g_bypass
+    logic [TRACKED_OPS-1:0] slot_vec;
+
+    for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_decode
+      assign slot_vec[slot] = (buffer_slot[beat] == ENTRY_W'(slot));
+    end
+
+    assign buffer_hit[beat] = grant_write && buffer_valid[beat] && (|(grant & slot_vec));
+  end
+
+  assign from_buffer_next[0] = buffer_hit[0] && !(buffer_hit[1] && (drain_ptr == 1'b0));
+  assign from_buffer_next[1] = buffer_hit[1] && !(buffer_hit[0] && (drain_ptr == 1'b1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_buffer <= '0;
+    end else if (waiter_present || (from_buffer != '0)) begin
+      from_buffer <= from_buffer_next;
+    end
+  end
+
+  assign grant_wdata = from_buffer[0] ? buffer_data[0] : (from_buffer[1] ? buffer_data[1] : ram_read_data);
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) park_write |-> !buffer_valid[fill_ptr]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) park |-> slot_free);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~valid) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (park_vec & valid) == '0);
+
+endmodule
