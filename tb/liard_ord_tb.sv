@@ -1,0 +1,2076 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of liard_ord
+module liard_ord_tb;
+  import ord_pkg::*;
+  import ord_ref_pkg::*;
+
+  localparam int PCS = PSEUDO_CHANNELS;
+  localparam int RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 2;
+  // Cycles after rst_n falls in which outputs may still carry pre-reset traffic
+  localparam int RESET_LAG = 6;
+  // Edges from the retire's sampling to the edge that loads the waiter into the DRAM command register
+  localparam int RETIRE_ISSUE_CYCLES = 1;
+  localparam int FORWARD_LATENCY_LIMIT = 12;
+  localparam int AXI_TIMEOUT = 400;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C4F5244;
+  localparam logic [31:0] CONFIG_VALUE = {8'h0, 8'(DRAM_CREDITS), 8'(INTAKE_DEPTH), 8'(TRACKED_OPS)};
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+  localparam logic [1:0] RESP_DECERR = 2'd3;
+
+  // Clocks and resets
+  real period_ns;
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+
+  // Design ports
+  logic                      scan_en;
+  logic [SCAN_CHAINS-1:0]    scan_in;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+  logic [PCS-1:0]            host_cmd_valid;
+  logic [PCS*CMD_W-1:0]      host_cmd;
+  logic [PCS*DATA_W-1:0]     host_wdata;
+  logic [PCS-1:0]            host_cmd_credit;
+  logic [PCS-1:0]            host_rdata_valid;
+  logic [PCS*DATA_W-1:0]     host_rdata;
+  logic [PCS*SPARE_W-1:0]    host_rdata_spare;
+  logic [PCS*TAG_W-1:0]      host_rdata_tag;
+  logic                      op_valid;
+  logic [PCS-1:0]            op_ready;
+  logic [2:0]                op_pc;
+  logic [BANK_W-1:0]         op_bank;
+  logic [ROW_W-1:0]          op_row_first;
+  logic [ROW_W-1:0]          op_row_last;
+  logic [COL_W-1:0]          op_col_first;
+  logic [COL_W-1:0]          op_col_last;
+  logic [DESC_W-1:0]         op_descriptor;
+  logic [PCS-1:0]            op_allocated;
+  logic [PCS-1:0]            dram_cmd_valid;
+  logic [PCS*CMD_W-1:0]      dram_cmd;
+  logic [PCS*DATA_W-1:0]     dram_wdata;
+  logic [PCS-1:0]            dram_cmd_credit;
+  logic [PCS-1:0]            dram_rdata_valid;
+  logic [PCS*DATA_W-1:0]     dram_rdata;
+  logic [PCS*SPARE_W-1:0]    dram_rdata_spare;
+  logic [PCS-1:0]            eng_result_valid;
+  logic [PCS*6-1:0]          eng_result_entry;
+  logic [PCS-1:0]            eng_result_beat;
+  logic [PCS*DATA_W-1:0]     eng_result_data;
+  logic [PCS-1:0]            eng_retire_valid;
+  logic [PCS*6-1:0]          eng_retire_entry;
+  logic [PCS*2-1:0]          eng_retire_status;
+  logic                      axi_awvalid;
+  logic                      axi_awready;
+  logic [15:0]               axi_awaddr;
+  logic [2:0]                axi_awprot;
+  logic                      axi_wvalid;
+  logic                      axi_wready;
+  logic [31:0]               axi_wdata;
+  logic [3:0]                axi_wstrb;
+  logic                      axi_bvalid;
+  logic                      axi_bready;
+  logic [1:0]                axi_bresp;
+  logic                      axi_arvalid;
+  logic                      axi_arready;
+  logic [15:0]               axi_araddr;
+  logic [2:0]                axi_arprot;
+  logic                      axi_rvalid;
+  logic                      axi_rready;
+  logic [31:0]               axi_rdata;
+  logic [1:0]                axi_rresp;
+
+  liard_ord dut (
+    .clk               (clk),
+    .axi_clk           (axi_clk),
+    .rst_n             (rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .host_cmd_valid    (host_cmd_valid),
+    .host_cmd          (host_cmd),
+    .host_wdata        (host_wdata),
+    .host_cmd_credit   (host_cmd_credit),
+    .host_rdata_valid  (host_rdata_valid),
+    .host_rdata        (host_rdata),
+    .host_rdata_spare  (host_rdata_spare),
+    .host_rdata_tag    (host_rdata_tag),
+    .op_valid          (op_valid),
+    .op_ready          (op_ready),
+    .op_pc             (op_pc),
+    .op_bank           (op_bank),
+    .op_row_first      (op_row_first),
+    .op_row_last       (op_row_last),
+    .op_col_first      (op_col_first),
+    .op_col_last       (op_col_last),
+    .op_descriptor     (op_descriptor),
+    .op_allocated      (op_allocated),
+    .dram_cmd_valid    (dram_cmd_valid),
+    .dram_cmd          (dram_cmd),
+    .dram_wdata        (dram_wdata),
+    .dram_cmd_credit   (dram_cmd_credit),
+    .dram_rdata_valid  (dram_rdata_valid),
+    .dram_rdata        (dram_rdata),
+    .dram_rdata_spare  (dram_rdata_spare),
+    .eng_result_valid  (eng_result_valid),
+    .eng_result_entry  (eng_result_entry),
+    .eng_result_beat   (eng_result_beat),
+    .eng_result_data   (eng_result_data),
+    .eng_retire_valid  (eng_retire_valid),
+    .eng_retire_entry  (eng_retire_entry),
+    .eng_retire_status (eng_retire_status),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awprot        (axi_awprot),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arprot        (axi_arprot),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp)
+  );
+
+  // Bench state
+  ord_ref_model scoreboard = new();
+  longint cycle;
+  int reset_age;
+  bit checks_on;
+  string test_name;
+  int unsigned seed;
+  logic [31:0] random_state;
+  longint cycle_limit;
+
+  typedef struct {
+    logic [CMD_W-1:0] command;
+    data_t wdata;
+    int after_allocations;
+  } host_item_t;
+
+  typedef struct {
+    int pc;
+    logic [BANK_W-1:0] bank;
+    logic [ROW_W-1:0] row_first;
+    logic [ROW_W-1:0] row_last;
+    logic [COL_W-1:0] col_first;
+    logic [COL_W-1:0] col_last;
+    logic [DESC_W-1:0] descriptor;
+  } op_item_t;
+
+  host_item_t host_queue[PCS][$];
+  op_item_t op_queue[$];
+  int host_credits[PCS];
+  bit host_pause[PCS];
+  bit tag_busy[PCS][256];
+  int next_tag[PCS];
+  int accepted[PCS];
+  int ops_sent[PCS];
+  int op_counter;
+  int max_credits_seen[PCS];
+  int starve_run[PCS];
+  int starve_max[PCS];
+  bit flow_watch[PCS];
+  bit traffic_stop;
+  bit axi_busy;
+  int running;
+  longint axi_accepted_cycle;
+  bit op_ready_dropped[PCS];
+  int live_allocated_max[PCS];
+
+  // Bench model controls
+  logic [PCS-1:0] dram_hold;
+  logic [7:0] dram_stall_percent[PCS];
+  logic [7:0] dram_latency_min[PCS];
+  logic [7:0] dram_latency_max[PCS];
+  int dram_buffered[PCS];
+  int dram_received[PCS];
+  logic [PCS-1:0] engine_release;
+  logic [PCS-1:0] engine_holding;
+  logic [PCS-1:0] engine_busy;
+  logic [PCS-1:0] inject_result;
+  logic [PCS-1:0] inject_retire;
+  logic [5:0] inject_entry[PCS];
+  logic inject_beat[PCS];
+  logic [1:0] inject_status[PCS];
+
+  // Clocks: axi_clk rises with every second clk edge, in the same time step
+  initial begin
+    clk = 0;
+    axi_clk = 0;
+    period_ns = 0.9;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Bench DRAM cores and engines
+  for (genvar p = 0; p < PCS; p++) begin : g_pc
+    logic launch_valid;
+    logic [5:0] launch_entry;
+    logic [BANK_W-1:0] launch_bank;
+    logic [ROW_W-1:0] launch_row_first;
+    logic [ROW_W-1:0] launch_row_last;
+    logic [COL_W-1:0] launch_col_first;
+    logic [COL_W-1:0] launch_col_last;
+    logic [DESC_W-1:0] launch_descriptor;
+    logic write_valid;
+    addr_t write_address;
+    data_t write_data;
+    logic reset_seen;
+
+    ord_dram_model #(.PC(p)) u_dram (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .seed                 (seed),
+      .hold                 (dram_hold[p]),
+      .stall_percent        (dram_stall_percent[p]),
+      .latency_min          (dram_latency_min[p]),
+      .latency_max          (dram_latency_max[p]),
+      .dram_cmd_valid       (dram_cmd_valid[p]),
+      .dram_cmd             (dram_cmd[p*CMD_W +: CMD_W]),
+      .dram_wdata           (dram_wdata[p*DATA_W +: DATA_W]),
+      .dram_cmd_credit      (dram_cmd_credit[p]),
+      .dram_rdata_valid     (dram_rdata_valid[p]),
+      .dram_rdata           (dram_rdata[p*DATA_W +: DATA_W]),
+      .dram_rdata_spare     (dram_rdata_spare[p*SPARE_W +: SPARE_W]),
+      .launch_valid         (launch_valid),
+      .launch_entry         (launch_entry),
+      .launch_bank          (launch_bank),
+      .launch_row_first     (launch_row_first),
+      .launch_row_last      (launch_row_last),
+      .launch_col_first     (launch_col_first),
+      .launch_col_last      (launch_col_last),
+      .launch_descriptor    (launch_descriptor),
+      .engine_write_valid   (write_valid),
+      .engine_write_address (write_address),
+      .engine_write_data    (write_data),
+      .buffered             (dram_buffered[p]),
+      .received             (dram_received[p])
+    );
+
+    ord_engine_model #(.PC(p)) u_engine (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .launch_valid         (launch_valid),
+      .launch_entry         (launch_entry),
+      .launch_bank          (launch_bank),
+      .launch_row_first     (launch_row_first),
+      .launch_row_last      (launch_row_last),
+      .launch_col_first     (launch_col_first),
+      .launch_col_last      (launch_col_last),
+      .launch_descriptor    (launch_descriptor),
+      .release_hold         (engine_release[p]),
+      .inject_result        (inject_result[p]),
+      .inject_retire        (inject_retire[p]),
+      .inject_entry         (inject_entry[p]),
+      .inject_beat          (inject_beat[p]),
+      .inject_status        (inject_status[p]),
+      .holding              (engine_holding[p]),
+      .busy                 (engine_busy[p]),
+      .memory_write_valid   (write_valid),
+      .memory_write_address (write_address),
+      .memory_write_data    (write_data),
+      .eng_result_valid     (eng_result_valid[p]),
+      .eng_result_entry     (eng_result_entry[p*6 +: 6]),
+      .eng_result_beat      (eng_result_beat[p]),
+      .eng_result_data      (eng_result_data[p*DATA_W +: DATA_W]),
+      .eng_retire_valid     (eng_retire_valid[p]),
+      .eng_retire_entry     (eng_retire_entry[p*6 +: 6]),
+      .eng_retire_status    (eng_retire_status[p*2 +: 2])
+    );
+
+    // The reference image restarts from the DRAM contents left by a core reset
+    initial reset_seen = 0;
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1;
+      end else if (reset_seen) begin
+        reset_seen <= 0;
+        scoreboard.rebase(p, u_dram.memory);
+      end
+    end
+  end
+
+  // Monitors and drivers of the core-clock ports
+  always @(posedge clk) begin
+    if (!rst_n) reset_age = reset_age + 1;
+    else reset_age = 0;
+
+    if (reset_age == 1) begin
+      scoreboard.core_reset();
+      for (int p = 0; p < PCS; p++) begin
+        host_queue[p].delete();
+        host_credits[p] = 0;
+        ops_sent[p] = 0;
+        for (int t = 0; t < 256; t++) tag_busy[p][t] = 0;
+      end
+      op_queue.delete();
+    end
+
+    if (checks_on) monitor_ports();
+    drive_ports();
+    cycle = cycle + 1;
+    if (cycle > cycle_limit) begin
+      bench_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      for (int p = 0; p < PCS; p++) begin
+        $display("  pc %0d: queued %0d, credits %0d, outstanding %0d, live operations %0d, engine %b/%b, DRAM buffered %0d",
+                 p, host_queue[p].size(), host_credits[p], scoreboard.outstanding(p), scoreboard.live_ops(p),
+                 engine_busy[p], engine_holding[p], dram_buffered[p]);
+      end
+      finish_run();
+    end
+  end
+
+  task automatic monitor_ports();
+    bit in_reset;
+    bit settled;
+    in_reset = !rst_n;
+    settled = in_reset && reset_age > RESET_LAG;
+    for (int p = 0; p < PCS; p++) begin
+      // Host side
+      if (host_cmd_valid[p] && !in_reset) begin
+        scoreboard.host_sampled(p, host_cmd[p*CMD_W +: CMD_W], host_wdata[p*DATA_W +: DATA_W], cycle);
+        accepted[p]++;
+      end
+      if (host_cmd_credit[p]) begin
+        if (settled) bench_error($sformatf("pc %0d: host_cmd_credit during reset", p));
+        if (!in_reset) begin
+          host_credits[p]++;
+          scoreboard.credit(p, cycle);
+          if (host_credits[p] > INTAKE_DEPTH) bench_error($sformatf("pc %0d: host holds %0d credits, more than INTAKE_DEPTH", p, host_credits[p]));
+        end
+      end
+      if (host_rdata_valid[p]) begin
+        if (settled) bench_error($sformatf("pc %0d: host_rdata_valid during reset", p));
+        if (!in_reset) begin
+          logic [TAG_W-1:0] tag;
+          tag = host_rdata_tag[p*TAG_W +: TAG_W];
+          scoreboard.host_return(p, tag, host_rdata[p*DATA_W +: DATA_W], host_rdata_spare[p*SPARE_W +: SPARE_W], cycle);
+          tag_busy[p][tag] = 0;
+        end
+      end
+
+      // DRAM side
+      if (!in_reset) begin
+        scoreboard.dram_wdata(p, dram_wdata[p*DATA_W +: DATA_W], cycle);
+        if (dram_cmd_valid[p]) scoreboard.dram_command(p, dram_cmd[p*CMD_W +: CMD_W], cycle);
+      end else if (settled && dram_cmd_valid[p]) begin
+        bench_error($sformatf("pc %0d: dram_cmd_valid during reset", p));
+      end
+
+      // Engine side
+      if (eng_result_valid[p] && !in_reset) begin
+        scoreboard.eng_result(p, int'(eng_result_entry[p*6 +: 6]), int'(eng_result_beat[p]), eng_result_data[p*DATA_W +: DATA_W], cycle);
+      end
+      if (eng_retire_valid[p] && !in_reset) begin
+        scoreboard.eng_retire(p, int'(eng_retire_entry[p*6 +: 6]), eng_retire_status[p*2 +: 2], cycle);
+      end
+
+      // Operation side
+      if (op_allocated[p]) begin
+        if (settled) bench_error($sformatf("pc %0d: op_allocated during reset", p));
+        if (!in_reset) begin
+          int live;
+          scoreboard.op_allocated(p, cycle);
+          live = scoreboard.allocations(p) - retired_count(p);
+          if (live > live_allocated_max[p]) live_allocated_max[p] = live;
+          if (live > TRACKED_OPS) bench_error($sformatf("pc %0d: %0d operations allocated and not retired", p, live));
+        end
+      end
+      if (settled && op_ready[p]) bench_error($sformatf("pc %0d: op_ready high during reset", p));
+      if (!op_ready[p] && !in_reset) op_ready_dropped[p] = 1;
+
+      // Intake flow while the forward queue has room
+      if (flow_watch[p] && host_queue[p].size() > 0 && host_credits[p] == 0) begin
+        starve_run[p]++;
+        if (starve_run[p] > starve_max[p]) starve_max[p] = starve_run[p];
+      end else begin
+        starve_run[p] = 0;
+      end
+    end
+
+    if (op_valid && op_ready[op_pc] && !in_reset) begin
+      scoreboard.op_dispatched(int'(op_pc), op_bank, op_row_first, op_row_last, op_col_first, op_col_last, op_descriptor, cycle);
+    end
+  endtask
+
+  function automatic int retired_count(int p);
+    int count;
+    count = 0;
+    foreach (scoreboard.channel[p].ops[i]) if (scoreboard.channel[p].ops[i].retired) count++;
+    return count;
+  endfunction
+
+  task automatic drive_ports();
+    // Operation port: the head operation stays until op_ready takes it
+    if (op_valid && op_ready[op_pc] && rst_n) begin
+      if (op_queue.size() > 0) void'(op_queue.pop_front());
+    end
+    if (op_queue.size() > 0) begin
+      op_valid <= 1;
+      op_pc <= 3'(op_queue[0].pc);
+      op_bank <= op_queue[0].bank;
+      op_row_first <= op_queue[0].row_first;
+      op_row_last <= op_queue[0].row_last;
+      op_col_first <= op_queue[0].col_first;
+      op_col_last <= op_queue[0].col_last;
+      op_descriptor <= op_queue[0].descriptor;
+    end else begin
+      op_valid <= 0;
+    end
+
+    for (int p = 0; p < PCS; p++) begin
+      bit send;
+      send = rst_n && host_credits[p] > 0 && host_queue[p].size() > 0 && !host_pause[p];
+      if (send && host_queue[p][0].after_allocations >= 0) begin
+        send = scoreboard.allocations(p) >= host_queue[p][0].after_allocations;
+      end
+      if (send && command_opcode(host_queue[p][0].command) == OPCODE_READ) begin
+        int tag;
+        tag = take_tag(p);
+        if (tag < 0) send = 0;
+        else host_queue[p][0].command[CMD_TAG_LSB +: TAG_W] = TAG_W'(tag);
+      end
+      if (send) begin
+        host_item_t item;
+        item = host_queue[p].pop_front();
+        host_credits[p]--;
+        host_cmd_valid[p] <= 1;
+        host_cmd[p*CMD_W +: CMD_W] <= item.command;
+        host_wdata[p*DATA_W +: DATA_W] <= item.wdata;
+      end else begin
+        host_cmd_valid[p] <= 0;
+        host_cmd[p*CMD_W +: CMD_W] <= '0;
+        host_wdata[p*DATA_W +: DATA_W] <= '0;
+      end
+    end
+  endtask
+
+  // Stimulus helpers
+  function automatic int take_tag(int p);
+    for (int i = 0; i < 256; i++) begin
+      int t;
+      t = (next_tag[p] + i) % 256;
+      if (!tag_busy[p][t]) begin
+        tag_busy[p][t] = 1;
+        next_tag[p] = (t + 1) % 256;
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The READ tag is chosen when the command leaves the host queue
+  function automatic void send_read(int p, int bank, int row, int column, int after_allocations = -1);
+    host_item_t item;
+    item.command = make_command(OPCODE_READ, BANK_W'(bank), ROW_W'(row), COL_W'(column), TAG_W'(0), 8'(random32()));
+    item.wdata = '0;
+    item.after_allocations = after_allocations;
+    host_queue[p].push_back(item);
+  endfunction
+
+  function automatic data_t send_write(int p, int bank, int row, int column, int after_allocations = -1);
+    host_item_t item;
+    item.command = make_command(OPCODE_WRITE, BANK_W'(bank), ROW_W'(row), COL_W'(column), TAG_W'(random32()), 8'(random32()));
+    item.wdata = spread({random32(), random32()});
+    item.after_allocations = after_allocations;
+    host_queue[p].push_back(item);
+    return item.wdata;
+  endfunction
+
+  function automatic void send_raw(int p, logic [3:0] opcode, int bank, int row, int column);
+    host_item_t item;
+    item.command = make_command(opcode, BANK_W'(bank), ROW_W'(row), COL_W'(column), TAG_W'(random32()), 8'(random32()));
+    item.wdata = spread({random32(), random32()});
+    item.after_allocations = -1;
+    host_queue[p].push_back(item);
+  endfunction
+
+  // Returns the operation's index in the pseudo-channel's dispatch order
+  function automatic int send_op(int p, int bank, int row_first, int row_last, int col_first, int col_last,
+                                 int mode = RESULT_BOTH, int status = 0, bit hold = 0, int delay = 3);
+    op_item_t item;
+    op_counter++;
+    item.pc = p;
+    item.bank = BANK_W'(bank);
+    item.row_first = ROW_W'(row_first);
+    item.row_last = ROW_W'(row_last);
+    item.col_first = COL_W'(col_first);
+    item.col_last = COL_W'(col_last);
+    item.descriptor = make_descriptor(mode, status, hold, delay, {16'(op_counter), random32()});
+    op_queue.push_back(item);
+    ops_sent[p]++;
+    return ops_sent[p] - 1;
+  endfunction
+
+  function automatic operation op_of(int p, int index);
+    if (index < scoreboard.channel[p].ops.size()) return scoreboard.channel[p].ops[index];
+    return null;
+  endfunction
+
+  // Waits, all on the falling edge to stay clear of the sampling edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(int p);
+    while (host_queue[p].size() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_allocated(int p, int index);
+    while (scoreboard.allocations(p) <= index) @(negedge clk);
+  endtask
+
+  task automatic wait_launched(int p, int index);
+    operation x;
+    forever begin
+      x = op_of(p, index);
+      if (x != null && x.launched) break;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_retired(int p, int index);
+    operation x;
+    forever begin
+      x = op_of(p, index);
+      if (x != null && x.retired) break;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_holding(int p);
+    while (!engine_holding[p]) @(negedge clk);
+  endtask
+
+  task automatic release_engine(int p);
+    wait_holding(p);
+    engine_release[p] = 1;
+    @(negedge clk);
+    engine_release[p] = 0;
+    @(negedge clk);
+  endtask
+
+  task automatic wait_channel_quiet(int p);
+    forever begin
+      if (host_queue[p].size() == 0 && scoreboard.outstanding(p) == 0 && scoreboard.live_ops(p) == 0 &&
+          !engine_busy[p] && dram_buffered[p] == 0 && host_credits[p] == INTAKE_DEPTH) break;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_all_quiet();
+    while (op_queue.size() > 0) @(negedge clk);
+    for (int p = 0; p < PCS; p++) wait_channel_quiet(p);
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_outstanding(int p);
+    while (host_queue[p].size() > 0 || scoreboard.outstanding(p) > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_matched(int p);
+    while (scoreboard.matched_floor(p) < scoreboard.channel[p].commands.size()) @(negedge clk);
+  endtask
+
+  task automatic set_dram(int p, int latency_min, int latency_max, int stall_percent);
+    dram_latency_min[p] = 8'(latency_min);
+    dram_latency_max[p] = 8'(latency_max);
+    dram_stall_percent[p] = 8'(stall_percent);
+  endtask
+
+  // AXI4-Lite master. It drives and looks half a clk cycle before each rising edge of axi_clk, away
+  // from every clk edge, so what it sees is what the slave samples on that rising edge.
+  task automatic axi_step();
+    @(negedge clk);
+    while (axi_clk) @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit completed, input bit sync = 1);
+    bit address_done;
+    bit data_done;
+    bit address_ready;
+    bit data_ready;
+    bit response_valid;
+    logic [1:0] response_seen;
+    int waited;
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    if (sync) axi_step();
+    axi_awvalid = 1;
+    axi_awaddr = address;
+    axi_wvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_bready = 1;
+    address_done = 0;
+    data_done = 0;
+    completed = 0;
+    response = 'x;
+    waited = 0;
+    address_ready = axi_awready;
+    data_ready = axi_wready;
+    response_valid = 0;
+    response_seen = '0;
+    forever begin
+      axi_step();
+      if (!axi_rst_n) begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        axi_busy = 0;
+        return;
+      end
+      if (address_done && data_done && response_valid) begin
+        response = response_seen;
+        completed = 1;
+        axi_bready = 0;
+        axi_busy = 0;
+        return;
+      end
+      if (axi_awvalid && address_ready) begin
+        address_done = 1;
+        axi_awvalid = 0;
+      end
+      if (axi_wvalid && data_ready) begin
+        data_done = 1;
+        axi_wvalid = 0;
+      end
+      if (address_done && data_done && axi_accepted_cycle < 0) axi_accepted_cycle = cycle;
+      address_ready = axi_awready;
+      data_ready = axi_wready;
+      response_valid = axi_bvalid;
+      response_seen = axi_bresp;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        bench_error($sformatf("AXI write to %h got no response", address));
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        axi_busy = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed, input bit sync = 1);
+    bit address_done;
+    bit address_ready;
+    bit data_valid;
+    logic [31:0] data_seen;
+    logic [1:0] response_seen;
+    int waited;
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    if (sync) axi_step();
+    axi_arvalid = 1;
+    axi_araddr = address;
+    axi_rready = 1;
+    address_done = 0;
+    completed = 0;
+    response = 'x;
+    data = 'x;
+    waited = 0;
+    address_ready = axi_arready;
+    data_valid = 0;
+    data_seen = '0;
+    response_seen = '0;
+    forever begin
+      axi_step();
+      if (!axi_rst_n) begin
+        axi_arvalid = 0;
+        axi_rready = 0;
+        axi_busy = 0;
+        return;
+      end
+      if (address_done && data_valid) begin
+        data = data_seen;
+        response = response_seen;
+        completed = 1;
+        axi_rready = 0;
+        axi_busy = 0;
+        return;
+      end
+      if (axi_arvalid && address_ready) begin
+        address_done = 1;
+        axi_arvalid = 0;
+        if (axi_accepted_cycle < 0) axi_accepted_cycle = cycle;
+      end
+      address_ready = axi_arready;
+      data_valid = axi_rvalid;
+      data_seen = axi_rdata;
+      response_seen = axi_rresp;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        bench_error($sformatf("AXI read of %h got no response", address));
+        axi_arvalid = 0;
+        axi_rready = 0;
+        axi_busy = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_read(address, data, response, completed);
+    if (!completed || response != RESP_OKAY) bench_error($sformatf("register read of %h answered %0d", address, response));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) bench_error($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf,
+                           input logic [1:0] expected_response = RESP_OKAY);
+    logic [1:0] response;
+    bit completed;
+    if (address == 16'h0004 && strobe[0]) scoreboard.control_written(data[0], cycle);
+    axi_write(address, data, strobe, response, completed);
+    if (address == 16'h0004 && strobe[0]) scoreboard.control_written(data[0], cycle);
+    if (!completed || response != expected_response) begin
+      bench_error($sformatf("register write of %h answered %0d, expected %0d", address, response, expected_response));
+    end
+  endtask
+
+  // AXI protocol monitor
+  int axi_writes_open;
+  int axi_reads_open;
+  int axi_aw_count;
+  int axi_w_count;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_writes_open = 0;
+      axi_reads_open = 0;
+      axi_aw_count = 0;
+      axi_w_count = 0;
+    end else if (checks_on) begin
+      bit core_settled;
+      core_settled = !rst_n && reset_age > RESET_LAG;
+      if (core_settled && ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready))) begin
+        bench_error("AXI slave accepted a transfer while the core was in reset");
+      end
+      if (axi_bvalid && axi_bready) begin
+        if (axi_aw_count == 0 || axi_w_count == 0) bench_error("AXI write response with no write outstanding");
+        else begin
+          axi_aw_count--;
+          axi_w_count--;
+        end
+      end
+      if (axi_rvalid && axi_rready) begin
+        if (axi_reads_open == 0) bench_error("AXI read response with no read outstanding");
+        else axi_reads_open--;
+      end
+      if (axi_awvalid && axi_awready) axi_aw_count++;
+      if (axi_wvalid && axi_wready) axi_w_count++;
+      if (axi_arvalid && axi_arready) axi_reads_open++;
+    end
+  end
+
+  // Ready must stay low while the AXI reset is held (one cycle for it to act)
+  int axi_reset_age;
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) axi_reset_age = axi_reset_age + 1;
+    else axi_reset_age = 0;
+    if (checks_on && axi_reset_age > 1 && (axi_awready || axi_wready || axi_arready)) begin
+      bench_error("AXI ready high while axi_rst_n is held low");
+    end
+  end
+
+  // Resets
+  // Resets change on a falling clk edge, half a cycle from where they are sampled
+  task automatic core_reset(int length = RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic axi_reset(int length = AXI_RESET_CYCLES);
+    axi_step();
+    axi_rst_n = 0;
+    repeat (length) axi_step();
+    axi_rst_n = 1;
+  endtask
+
+  task automatic both_reset();
+    axi_step();
+    rst_n = 0;
+    axi_rst_n = 0;
+    repeat (RESET_CYCLES / 2) axi_step();
+    rst_n = 1;
+    axi_rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    forever begin
+      bit ready;
+      ready = rst_n && (op_ready == '1);
+      for (int p = 0; p < PCS; p++) if (host_credits[p] != INTAKE_DEPTH) ready = 0;
+      if (ready) break;
+      @(negedge clk);
+      waited++;
+      if (waited == 300) bench_error("design did not grant its credits after reset");
+    end
+  endtask
+
+  // Registers
+  function automatic logic [15:0] park_address(int p);
+    return 16'h0100 + 16'(p * 16);
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int p = 0; p < PCS; p++) begin
+      int lower;
+      int upper;
+      scoreboard.park_bounds(p, lower, upper);
+      reg_read(park_address(p), value);
+      if (int'(value) < lower || int'(value) > upper) begin
+        bench_error($sformatf("pc %0d: PARK_COUNT %0d outside %0d..%0d", p, value, lower, upper));
+      end
+      reg_expect(park_address(p) + 4, 32'(scoreboard.channel[p].forwards));
+      reg_expect(park_address(p) + 8, 32'(scoreboard.channel[p].tracking_expected));
+      reg_expect(park_address(p) + 12, 32'(scoreboard.channel[p].retire_errors_expected));
+      reg_expect(16'h0200 + 16'(p * 8), 32'h0);
+      reg_expect(16'h0204 + 16'(p * 8), 32'h0);
+    end
+  endtask
+
+  task automatic bank_mode_expect(int p, int bank, bit expected);
+    logic [31:0] value;
+    reg_read(16'h0200 + 16'(p * 8) + (bank >= 32 ? 16'h4 : 16'h0), value);
+    if (value[bank % 32] != expected) begin
+      bench_error($sformatf("pc %0d: BANK_MODE bit for bank %0d is %0d, expected %0d", p, bank, value[bank % 32], expected));
+    end
+  endtask
+
+  // Start and end of every run
+  task automatic start_run();
+    rst_n = 0;
+    axi_rst_n = 0;
+    repeat (2 * RESET_CYCLES) axi_step();
+    rst_n = 1;
+    axi_rst_n = 1;
+    @(negedge clk);
+    checks_on = 1;
+    checks_enabled = 1;
+    wait_ready();
+    for (int p = 0; p < PCS; p++) op_ready_dropped[p] = 0;
+  endtask
+
+  task automatic end_run();
+    wait_all_quiet();
+    for (int p = 0; p < PCS; p++) begin
+      scoreboard.quiet_check(p);
+      if (host_credits[p] != INTAKE_DEPTH) bench_error($sformatf("pc %0d: host holds %0d credits at the end", p, host_credits[p]));
+    end
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("cycles %0d, errors %0d", cycle, error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Random traffic with operations on one pseudo-channel
+  task automatic random_mix(int p, int commands, int operations, int hold_percent = 0);
+    int per_op;
+    per_op = commands / (operations + 1);
+    for (int i = 0; i < commands && !traffic_stop; i++) begin
+      int bank;
+      int row;
+      int column;
+      if (operations > 0 && i % per_op == per_op / 2 && i / per_op < operations) begin
+        int first_row;
+        int first_col;
+        bank = 40 + random_range(0, 3);
+        first_row = random_range(0, 3) * 4;
+        first_col = random_range(0, 3) * 8;
+        void'(send_op(p, bank, first_row, first_row + random_range(0, 2), first_col, first_col + random_range(1, 5),
+                      random_range(0, 2), 0, random_range(0, 99) < hold_percent, random_range(0, 6)));
+      end
+      if (random_range(0, 99) < 50) begin
+        bank = 40 + random_range(0, 3);
+        row = random_range(0, 15);
+        column = random_range(0, 31);
+      end else begin
+        bank = random_range(0, 39);
+        row = random_range(0, 1023);
+        column = random_range(0, 63);
+      end
+      if (random_range(0, 99) < 55) send_read(p, bank, row, column);
+      else void'(send_write(p, bank, row, column));
+      if (random_range(0, 99) < 10) wait_cycles(random_range(1, 6));
+    end
+  endtask
+
+  task automatic release_all(int p);
+    while (engine_busy[p] || scoreboard.live_ops(p) > 0) begin
+      if (engine_holding[p]) release_engine(p);
+      else @(negedge clk);
+    end
+  endtask
+
+  // Tests
+  // Sustained independent traffic, then forwards and retire-to-issue timing
+  task automatic test_workload();
+    localparam int WINDOW = 500;
+    int counts[PCS];
+    int minimum;
+    real load_start;
+    real load_end;
+    real idle_start;
+    real idle_end;
+    int forward_first;
+    int issue_first;
+    longint worst_forward;
+    longint worst_issue;
+
+    for (int p = 0; p < PCS; p++) set_dram(p, 12, 12, 0);
+    for (int p = 0; p < PCS; p++) begin
+      for (int i = 0; i < WINDOW + 200; i++) begin
+        if (random32() % 2 == 0) send_read(p, random_range(0, 47), random_range(0, 65535), random_range(0, 63));
+        else void'(send_write(p, random_range(0, 47), random_range(0, 65535), random_range(0, 63)));
+      end
+    end
+
+    // Full-load window, then an idle window of the same length
+    wait_cycles(80);
+    for (int p = 0; p < PCS; p++) counts[p] = accepted[p];
+    load_start = $realtime;
+    wait_cycles(WINDOW);
+    load_end = $realtime;
+    minimum = 100;
+    for (int p = 0; p < PCS; p++) begin
+      int rate;
+      rate = (accepted[p] - counts[p]) * 100 / WINDOW;
+      if (rate < minimum) minimum = rate;
+    end
+    wait_all_quiet();
+    idle_start = $realtime;
+    wait_cycles(WINDOW);
+    idle_end = $realtime;
+    $display("FIGURE intake_rate_pct %0d", minimum);
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    if (minimum < 100) bench_error($sformatf("intake rate %0d commands per 100 cycles, below 100", minimum));
+
+    // Uncontended forwards and parked waiters
+    forward_first = scoreboard.forward_latency.size();
+    issue_first = scoreboard.retire_issue.size();
+    for (int p = 0; p < PCS; p++) set_dram(p, 6, 6, 0);
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          workload_forwards(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+    wait_all_quiet();
+
+    worst_forward = 0;
+    for (int i = forward_first; i < scoreboard.forward_latency.size(); i++) begin
+      if (scoreboard.forward_latency[i] > worst_forward) worst_forward = scoreboard.forward_latency[i];
+    end
+    worst_issue = 0;
+    for (int i = issue_first; i < scoreboard.retire_issue.size(); i++) begin
+      if (scoreboard.retire_issue[i] > worst_issue) worst_issue = scoreboard.retire_issue[i];
+      if (scoreboard.retire_issue[i] != RETIRE_ISSUE_CYCLES) begin
+        bench_error($sformatf("waiter left %0d cycles after its retire, the design's figure is %0d", scoreboard.retire_issue[i], RETIRE_ISSUE_CYCLES));
+      end
+    end
+    if (scoreboard.forward_latency.size() - forward_first < 2 * PCS) bench_error("too few forwards measured");
+    if (scoreboard.retire_issue.size() - issue_first < PCS) bench_error("too few waiters timed");
+    $display("FIGURE forward_latency_cycles %0d", worst_forward);
+    $display("FIGURE retire_issue_cycles %0d", worst_issue);
+    if (worst_forward > FORWARD_LATENCY_LIMIT) bench_error($sformatf("forwarded read took %0d cycles", worst_forward));
+
+    // Operations mixed with traffic
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          random_mix(pc, 150, 4);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  task automatic workload_forwards(int p);
+    int x;
+    int y;
+    int row;
+    row = 16 * p;
+    x = send_op(p, 62, row, row + 3, 4, 7);
+    wait_retired(p, x);
+    wait_cycles(10);
+    send_read(p, 62, row, 4);
+    wait_outstanding(p);
+    wait_cycles(5);
+    send_read(p, 62, row, 5);
+    wait_outstanding(p);
+
+    // One parked READ and one parked WRITE, each timed from its retire
+    y = send_op(p, 61, row, row + 1, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    send_read(p, 61, row + 1, 2);
+    wait_sent(p);
+    wait_cycles(15);
+    release_engine(p);
+    wait_retired(p, y);
+    wait_outstanding(p);
+    y = send_op(p, 61, row + 4, row + 5, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 61, row + 5, 3));
+    wait_sent(p);
+    wait_cycles(15);
+    release_engine(p);
+    wait_retired(p, y);
+    wait_outstanding(p);
+  endtask
+
+  // Parking on PENDING and ACTIVE entries, forwards, closes and one-beat results
+  task automatic test_park_forward();
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          park_forward_channel(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  task automatic park_forward_channel(int p);
+    int x;
+    int y;
+    int z;
+    int w;
+
+    // Commands that passed the match stage before the operation see the old data
+    send_read(p, 5, 100, 8);
+    void'(send_write(p, 5, 100, 9));
+    send_read(p, 5, 100, 9);
+    send_read(p, 5, 101, 8);
+    wait_sent(p);
+    wait_matched(p);
+
+    // PENDING: the LAUNCH has no DRAM credit
+    dram_hold[p] = 1;
+    for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, 20, i, 0);
+    while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+    x = send_op(p, 5, 100, 103, 8, 11, RESULT_BOTH, 0, 1, 2);
+    wait_allocated(p, x);
+    send_read(p, 5, 100, 8);
+    send_read(p, 5, 101, 9);
+    wait_sent(p);
+    wait_cycles(12);
+    if (op_of(p, x).launched) bench_error($sformatf("pc %0d: LAUNCH left with no DRAM credit", p));
+    dram_hold[p] = 0;
+
+    // ACTIVE
+    wait_holding(p);
+    send_read(p, 5, 100, 9);
+    send_read(p, 5, 103, 11);
+    wait_sent(p);
+    wait_cycles(10);
+    release_engine(p);
+    wait_retired(p, x);
+    wait_outstanding(p);
+
+    // DONE: both beats forward, other addresses go to the DRAM core
+    send_read(p, 5, 100, 8);
+    send_read(p, 5, 100, 9);
+    send_read(p, 5, 102, 10);
+    send_read(p, 5, 100, 8);
+    wait_outstanding(p);
+
+    // A WRITE closes the window
+    void'(send_write(p, 5, 103, 11));
+    send_read(p, 5, 100, 8);
+    send_read(p, 5, 100, 9);
+    wait_outstanding(p);
+
+    // One-beat result: beat 1 comes from the DRAM core with its old data
+    y = send_op(p, 6, 200, 201, 4, 7, RESULT_BEAT0, 0, 0, 2);
+    wait_retired(p, y);
+    send_read(p, 6, 200, 4);
+    send_read(p, 6, 200, 5);
+    wait_outstanding(p);
+
+    // No result at all
+    w = send_op(p, 6, 300, 300, 0, 1, RESULT_NONE, 0, 0, 1);
+    wait_retired(p, w);
+    send_read(p, 6, 300, 0);
+    send_read(p, 6, 300, 1);
+    wait_outstanding(p);
+
+    // WRITE then READ of one address parked on one operation
+    z = send_op(p, 7, 300, 300, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 7, 300, 0));
+    send_read(p, 7, 300, 0);
+    send_read(p, 7, 300, 1);
+    void'(send_write(p, 7, 300, 2));
+    send_read(p, 7, 300, 2);
+    wait_sent(p);
+    wait_cycles(8);
+    release_engine(p);
+    wait_retired(p, z);
+    wait_outstanding(p);
+  endtask
+
+  // Bank-mode fences
+  task automatic test_fence();
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          fence_channel(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  task automatic fence_channel(int p);
+    int x;
+    int x2;
+    int y;
+    int v;
+    int u;
+    int bank;
+    bank = 30 + (p % 2) * 20;
+
+    // Host-mode fence with older commands still inside the partition
+    dram_hold[p] = 1;
+    for (int i = 0; i < 6; i++) void'(send_write(p, bank, i, 0));
+    for (int i = 0; i < 4; i++) send_read(p, bank, i, 1);
+    wait_sent(p);
+    wait_cycles(4);
+    x = send_op(p, bank, 50, 51, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_allocated(p, x);
+    send_read(p, bank, 60, 0);
+    send_read(p, bank, 50, 0);
+    void'(send_write(p, bank, 61, 1));
+    send_read(p, bank + 1, 0, 0);
+    wait_cycles(30);
+    if (op_of(p, x).launched) bench_error($sformatf("pc %0d: LAUNCH sent before older commands to its bank left", p));
+    bank_mode_expect(p, bank, 0);
+    dram_hold[p] = 0;
+    wait_holding(p);
+    wait_cycles(10);
+    bank_mode_expect(p, bank, 1);
+
+    // Near-bank mode: a second operation needs no fence
+    x2 = send_op(p, bank, 70, 70, 0, 1, RESULT_BOTH, 0, 0, 2);
+    wait_allocated(p, x2);
+    send_read(p, bank, 80, 0);
+    void'(send_write(p, bank, 81, 0));
+    send_read(p, bank, 70, 0);
+    wait_cycles(20);
+    release_engine(p);
+    wait_retired(p, x2);
+    wait_outstanding(p);
+    wait_cycles(20);
+    bank_mode_expect(p, bank, 0);
+
+    // An operation allocated while commands to its bank wait in the intake (host mode)
+    dram_hold[p] = 1;
+    for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, 20, i, 3);
+    while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+    for (int i = 0; i < 3; i++) send_read(p, bank + 2, 0, i);
+    for (int i = 0; i < 3; i++) void'(send_write(p, bank + 2, 1, i));
+    wait_sent(p);
+    y = send_op(p, bank + 2, 0, 1, 0, 7, RESULT_BOTH, 0, 0, 1);
+    wait_cycles(30);
+    dram_hold[p] = 0;
+    wait_retired(p, y);
+    wait_outstanding(p);
+
+    // The same in near-bank mode
+    v = send_op(p, bank + 3, 40, 40, 0, 1, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    dram_hold[p] = 1;
+    for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, 21, i, 3);
+    while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+    for (int i = 0; i < 3; i++) send_read(p, bank + 3, 0, i);
+    for (int i = 0; i < 3; i++) void'(send_write(p, bank + 3, 0, i + 4));
+    wait_sent(p);
+    u = send_op(p, bank + 3, 0, 0, 0, 7, RESULT_BOTH, 0, 0, 1);
+    wait_cycles(30);
+    dram_hold[p] = 0;
+    wait_cycles(10);
+    release_engine(p);
+    wait_retired(p, u);
+    wait_outstanding(p);
+    send_read(p, bank + 3, 0, 0);
+    send_read(p, bank + 3, 0, 1);
+    send_read(p, bank + 3, 0, 2);
+    wait_outstanding(p);
+    wait_cycles(20);
+    bank_mode_expect(p, bank, 0);
+    bank_mode_expect(p, bank + 3, 0);
+  endtask
+
+  // Wait queue, forward queue, operation queue and credits run out
+  task automatic test_exhaustion();
+    fork
+      exhaust_wait_queue(0);
+      exhaust_forward_queue(1);
+      exhaust_operations(2);
+      exhaust_credits(3);
+      exhaust_wait_queue(4);
+      exhaust_forward_queue(5);
+      random_stress(6);
+      random_stress(7);
+    join
+  endtask
+
+  task automatic exhaust_wait_queue(int p);
+    int x;
+    x = send_op(p, 5, 0, 3, 0, 15, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    flow_watch[p] = 1;
+    for (int i = 0; i < TRACKED_OPS + 2 * INTAKE_DEPTH + 8; i++) begin
+      if (i % 3 == 0) void'(send_write(p, 5, i % 4, 2 + i % 14));
+      else send_read(p, 5, i % 4, i % 16);
+    end
+    wait_cycles(100);
+    flow_watch[p] = 0;
+    if (starve_max[p] < 20) bench_error($sformatf("pc %0d: intake kept accepting with the wait queue full", p));
+    if (host_queue[p].size() == 0) bench_error($sformatf("pc %0d: all commands entered with the wait queue full", p));
+    starve_max[p] = 0;
+    release_engine(p);
+    wait_retired(p, x);
+    wait_outstanding(p);
+  endtask
+
+  task automatic exhaust_forward_queue(int p);
+    int x;
+    set_dram(p, 24, 24, 0);
+    x = send_op(p, 8, 10, 10, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    wait_cycles(5);
+
+    // Forwards behind a train of DRAM returns, with independent WRITEs
+    flow_watch[p] = 1;
+    for (int i = 0; i < 48; i++) begin
+      case (i % 4)
+        0: send_read(p, 9, i, 0);
+        1: send_read(p, 8, 10, i % 2);
+        2: void'(send_write(p, 11, i, 1));
+        default: send_read(p, 9, i, 2);
+      endcase
+    end
+    wait_sent(p);
+    if (starve_max[p] > 12) bench_error($sformatf("pc %0d: intake stalled %0d cycles while the forward queue had room", p, starve_max[p]));
+    starve_max[p] = 0;
+    wait_outstanding(p);
+
+    // Fill the forward queue outright
+    for (int i = 0; i < 24; i++) send_read(p, 9, 100 + i, 0);
+    for (int i = 0; i < 2 * FORWARD_QUEUE_DEPTH + 4; i++) send_read(p, 8, 10, i % 2);
+    for (int i = 0; i < 8; i++) void'(send_write(p, 12, i, 0));
+    wait_outstanding(p);
+    flow_watch[p] = 0;
+    starve_max[p] = 0;
+    set_dram(p, 6, 6, 0);
+  endtask
+
+  task automatic exhaust_operations(int p);
+    localparam int COUNT = TRACKED_OPS + OP_QUEUE_DEPTH + 2;
+    op_ready_dropped[p] = 0;
+    for (int i = 0; i < COUNT; i++) begin
+      void'(send_op(p, 10 + i % 40, 2 * i, 2 * i, 0, 1, RESULT_BOTH, 0, 1, 1));
+    end
+    while (op_queue.size() > 0 && !op_ready_dropped[p]) @(negedge clk);
+    wait_cycles(200);
+    if (!op_ready_dropped[p]) bench_error($sformatf("pc %0d: op_ready never dropped with the range table full", p));
+    if (scoreboard.allocations(p) > TRACKED_OPS) bench_error($sformatf("pc %0d: %0d operations allocated into %0d entries", p, scoreboard.allocations(p), TRACKED_OPS));
+    send_read(p, 10, 0, 0);
+    send_read(p, 11, 2, 1);
+    release_all(p);
+    if (live_allocated_max[p] != TRACKED_OPS) bench_error($sformatf("pc %0d: at most %0d operations live, expected a full table", p, live_allocated_max[p]));
+    wait_outstanding(p);
+  endtask
+
+  task automatic exhaust_credits(int p);
+    dram_hold[p] = 1;
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2 == 0) send_read(p, 3, i, 0);
+      else void'(send_write(p, 3, i, 1));
+    end
+    wait_cycles(60);
+    if (dram_received[p] != DRAM_CREDITS) bench_error($sformatf("pc %0d: DRAM core got %0d commands with no credit back", p, dram_received[p]));
+    if (host_credits[p] != 0) bench_error($sformatf("pc %0d: host still has %0d credits", p, host_credits[p]));
+    dram_hold[p] = 0;
+    wait_outstanding(p);
+    set_dram(p, 2, 30, 50);
+    for (int i = 0; i < 150; i++) begin
+      if (i % 3 == 0) void'(send_write(p, 4, i % 8, i % 5));
+      else send_read(p, 4, i % 8, i % 5);
+    end
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+  endtask
+
+  task automatic random_stress(int p);
+    set_dram(p, 3, 25, 30);
+    random_mix(p, 250, 8);
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+  endtask
+
+  // Reclaim of DONE entries
+  task automatic test_reclaim();
+    fork
+      reclaim_channel(0);
+      reclaim_channel(5);
+      random_stress(2);
+    join
+  endtask
+
+  task automatic reclaim_channel(int p);
+    int first[TRACKED_OPS];
+    int oldest;
+    int n;
+    int victim;
+    longint best;
+
+    // Fill the table with DONE entries
+    for (int i = 0; i < TRACKED_OPS; i++) begin
+      first[i] = send_op(p, 50 + i % 4, 100 + 2 * i, 100 + 2 * i, 0, 1, RESULT_BOTH, 0, 0, 1);
+      wait_retired(p, first[i]);
+    end
+    wait_cycles(10);
+
+    // The entry that retired first is taken
+    n = send_op(p, 60, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_launched(p, n);
+    if (op_of(p, n).entry != op_of(p, first[0]).entry) begin
+      bench_error($sformatf("pc %0d: new operation took entry %0d, the oldest DONE entry is %0d", p, op_of(p, n).entry, op_of(p, first[0]).entry));
+    end
+    wait_retired(p, n);
+    send_read(p, 50, 100, 0);
+    send_read(p, 50, 100, 1);
+    wait_outstanding(p);
+
+    // A READ to the next victim between match and resolve
+    for (int offset = -3; offset <= 5; offset++) begin
+      victim = offset + 4;
+      if (offset < 0) begin
+        send_read(p, 50 + victim % 4, 100 + 2 * victim, 0);
+        wait_cycles(-offset);
+        n = send_op(p, 61, 4 * victim, 4 * victim, 0, 1, RESULT_BOTH, 0, 0, 1);
+      end else begin
+        n = send_op(p, 61, 4 * victim, 4 * victim, 0, 1, RESULT_BOTH, 0, 0, 1);
+        wait_cycles(offset);
+        send_read(p, 50 + victim % 4, 100 + 2 * victim, 0);
+      end
+      wait_retired(p, n);
+      wait_outstanding(p);
+    end
+
+    // A queued forward keeps its entry from being reclaimed
+    set_dram(p, 25, 25, 0);
+    victim = 10;
+    for (int i = 0; i < 32; i++) send_read(p, 21, i, 0);
+    wait_cycles(30);
+    send_read(p, 50 + victim % 4, 100 + 2 * victim, 0);
+    send_read(p, 50 + victim % 4, 100 + 2 * victim, 1);
+    wait_matched(p);
+    n = send_op(p, 50 + victim % 4, 100 + 2 * victim, 100 + 2 * victim, 0, 1, RESULT_BOTH, 0, 0, 0);
+    wait_retired(p, n);
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+    send_read(p, 50 + victim % 4, 100 + 2 * victim, 0);
+    wait_outstanding(p);
+  endtask
+
+  // Tracking errors, failed retires, reserved opcodes
+  task automatic test_errors();
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          errors_channel(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  task automatic inject(int p, bit result, bit retire, int entry, int beat, int status);
+    while (engine_busy[p]) @(negedge clk);
+    inject_result[p] = result;
+    inject_retire[p] = retire;
+    inject_entry[p] = 6'(entry);
+    inject_beat[p] = 1'(beat);
+    inject_status[p] = 2'(status);
+    @(negedge clk);
+    inject_result[p] = 0;
+    inject_retire[p] = 0;
+    @(negedge clk);
+  endtask
+
+  task automatic errors_channel(int p);
+    int x;
+    int y;
+    int z;
+
+    // Results and retires for FREE entries
+    inject(p, 1, 0, 5, 0, 0);
+    inject(p, 0, 1, 9, 0, 1);
+    inject(p, 1, 0, 31, 1, 0);
+    inject(p, 0, 1, 31, 0, 0);
+
+    // ... and for a DONE entry, which keeps its own result
+    x = send_op(p, 15, 10, 10, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    inject(p, 1, 0, op_of(p, x).entry, 0, 0);
+    inject(p, 0, 1, op_of(p, x).entry, 0, 0);
+    send_read(p, 15, 10, 0);
+    send_read(p, 15, 10, 1);
+    wait_outstanding(p);
+
+    // Failed retires still release their waiters
+    y = send_op(p, 16, 20, 21, 0, 3, RESULT_BOTH, 1 + p % 3, 1, 1);
+    wait_holding(p);
+    send_read(p, 16, 21, 2);
+    send_read(p, 16, 20, 0);
+    void'(send_write(p, 16, 20, 3));
+    wait_sent(p);
+    wait_cycles(6);
+    release_engine(p);
+    wait_retired(p, y);
+    z = send_op(p, 17, 1, 1, 0, 1, RESULT_BEAT0, 3, 0, 1);
+    wait_retired(p, z);
+    send_read(p, 17, 1, 0);
+    wait_outstanding(p);
+
+    // Reserved opcodes are dropped
+    send_raw(p, 4'h0, 3, 3, 3);
+    send_raw(p, 4'h3, 3, 3, 3);
+    send_raw(p, OPCODE_LAUNCH, 3, 3, 3);
+    send_read(p, 3, 3, 3);
+    send_raw(p, 4'hf, 3, 3, 3);
+    void'(send_write(p, 3, 3, 3));
+    send_read(p, 3, 3, 3);
+    wait_outstanding(p);
+  endtask
+
+  // Second-review cases
+  task automatic test_review_cases();
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          review_channel(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+    wait_all_quiet();
+    review_reset_cases();
+  endtask
+
+  task automatic review_channel(int p);
+    int a;
+    int b;
+    int c;
+    int x;
+    int y;
+    int z;
+    int w;
+    int first_issue;
+
+    // Decision 1: a command sent once op_allocated is seen is younger
+    a = send_op(p, 5, 0, 0, 0, 1, RESULT_BOTH, 0, 1, 1);
+    b = send_op(p, 6, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+    void'(send_write(p, 5, 0, 0, a + 1));
+    void'(send_write(p, 6, 0, 1, b + 1));
+    wait_sent(p);
+    wait_cycles(10);
+    release_engine(p);
+    wait_retired(p, b);
+    send_read(p, 5, 0, 0);
+    send_read(p, 6, 0, 1);
+    send_read(p, 6, 0, 0);
+    wait_outstanding(p);
+
+    // Decision 2: a queued forward keeps its CLOSED entry from being freed
+    x = send_op(p, 8, 10, 10, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    set_dram(p, 25, 25, 0);
+    for (int i = 0; i < 30; i++) send_read(p, 21, i, 0);
+    wait_cycles(30);
+    send_read(p, 8, 10, 0);
+    send_read(p, 8, 10, 1);
+    void'(send_write(p, 8, 10, 1));
+    wait_matched(p);
+    c = send_op(p, 9, 3, 3, 0, 1, RESULT_BOTH, 0, 0, 0);
+    wait_retired(p, c);
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+
+    // Decision 3: waiters drain while new WRITEs park, engine beats beside forwards
+    w = send_op(p, 17, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, w);
+    y = send_op(p, 10, 0, 0, 0, 7, RESULT_BOTH, 0, 1, 1);
+    z = send_op(p, 11, 0, 0, 0, 7, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    for (int i = 2; i < 8; i++) void'(send_write(p, 10, 0, i));
+    wait_sent(p);
+    wait_cycles(4);
+    engine_release[p] = 1;
+    @(negedge clk);
+    engine_release[p] = 0;
+    for (int i = 2; i < 8; i++) void'(send_write(p, 11, 0, i));
+    wait_retired(p, y);
+    wait_holding(p);
+    for (int i = 0; i < 8; i++) send_read(p, 17, 0, i % 2);
+    release_engine(p);
+    for (int i = 0; i < 8; i++) send_read(p, 17, 0, i % 2);
+    wait_retired(p, z);
+    for (int i = 0; i < 8; i++) begin
+      send_read(p, 10, 0, i);
+      send_read(p, 11, 0, i);
+    end
+    wait_outstanding(p);
+
+    // Decision 4: a parked WRITE closes its entry before the next forward decision
+    w = send_op(p, 12, 5, 5, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 12, 5, 2));
+    wait_sent(p);
+    wait_cycles(6);
+    release_engine(p);
+    wait_retired(p, w);
+    send_read(p, 12, 5, 0);
+    send_read(p, 12, 5, 1);
+    wait_outstanding(p);
+
+    // Decision 5: a newer operation on the bank stops forwards from older entries
+    x = send_op(p, 13, 7, 7, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    y = send_op(p, 13, 9, 9, 0, 1, RESULT_BOTH, 0, 1, 1);
+    wait_allocated(p, y);
+    wait_cycles(2);
+    send_read(p, 13, 7, 0);
+    wait_outstanding(p);
+    release_engine(p);
+    wait_retired(p, y);
+    z = send_op(p, 13, 7, 7, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_allocated(p, z);
+    wait_cycles(2);
+    send_read(p, 13, 7, 0);
+    send_read(p, 13, 7, 1);
+    wait_cycles(10);
+    release_engine(p);
+    wait_retired(p, z);
+    wait_outstanding(p);
+    send_read(p, 13, 7, 0);
+    wait_outstanding(p);
+
+    // R-3: beat 1 of a reused entry is not valid
+    a = send_op(p, 14, 1, 1, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, a);
+    void'(send_write(p, 14, 1, 0));
+    wait_outstanding(p);
+    wait_cycles(10);
+    b = send_op(p, 15, 2, 2, 0, 1, RESULT_BEAT0, 0, 0, 1);
+    wait_retired(p, b);
+    send_read(p, 15, 2, 0);
+    send_read(p, 15, 2, 1);
+    wait_outstanding(p);
+
+    // R-12: a parked WRITE and a parked READ each leave the cycle after the retire
+    first_issue = scoreboard.retire_issue.size();
+    c = send_op(p, 16, 3, 3, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 16, 3, 3));
+    wait_sent(p);
+    wait_cycles(15);
+    release_engine(p);
+    wait_retired(p, c);
+    wait_outstanding(p);
+    c = send_op(p, 16, 4, 4, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    send_read(p, 16, 4, 2);
+    wait_sent(p);
+    wait_cycles(15);
+    release_engine(p);
+    wait_retired(p, c);
+    wait_outstanding(p);
+    for (int i = first_issue; i < scoreboard.retire_issue.size(); i++) begin
+      if (scoreboard.retire_issue[i] != RETIRE_ISSUE_CYCLES) begin
+        bench_error($sformatf("pc %0d: parked command left %0d cycles after its retire", p, scoreboard.retire_issue[i]));
+      end
+    end
+  endtask
+
+  task automatic review_reset_cases();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    int x;
+    int received;
+
+    // Decision 6: DRAM credits restart at DRAM_CREDITS after a core reset
+    dram_hold[0] = 1;
+    received = dram_received[0];
+    for (int i = 0; i < 12; i++) send_read(0, 2, i, 0);
+    wait_cycles(40);
+    if (dram_received[0] - received != DRAM_CREDITS) bench_error($sformatf("DRAM core got %0d commands before any credit", dram_received[0] - received));
+
+    // R-6: a core reset with reads and operations in flight
+    for (int p = 1; p < PCS; p++) begin
+      set_dram(p, 10, 20, 20);
+      for (int i = 0; i < 20; i++) send_read(p, 4, i, 0);
+      void'(send_op(p, 5, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 6));
+      for (int i = 0; i < 10; i++) void'(send_write(p, 5, 0, i % 4));
+    end
+    wait_cycles(25);
+    fork
+      core_reset();
+      begin
+        // R-7: accesses presented in the first cycle after the reset
+        @(negedge clk);
+        while (rst_n) @(negedge clk);
+        @(negedge clk);
+        x = send_op(3, 7, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+        for (int p = 0; p < PCS; p++) send_read(p, 2, 100, 0);
+        for (int p = 0; p < PCS; p++) void'(send_write(p, 7, 0, 0));
+        while (!rst_n) axi_step();
+        axi_read(16'h0000, value, response, completed, 0);
+        if (!completed || response != RESP_OKAY || value != ID_VALUE) bench_error($sformatf("first AXI read after reset gave %h, response %0d", value, response));
+      end
+    join
+    for (int i = 0; i < 12; i++) send_read(0, 2, 200 + i, 0);
+    wait_cycles(40);
+    if (dram_received[0] != DRAM_CREDITS) bench_error($sformatf("after reset, DRAM core got %0d commands before any credit", dram_received[0]));
+    dram_hold[0] = 0;
+    for (int p = 0; p < PCS; p++) set_dram(p, 6, 6, 0);
+    wait_all_quiet();
+    for (int p = 0; p < PCS; p++) send_read(p, 7, 0, 0);
+    wait_all_quiet();
+  endtask
+
+  // Registers
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    logic [15:0] unmapped[8];
+    int x;
+
+    reg_expect(16'h0000, ID_VALUE);
+    reg_expect(16'h0004, 32'h1, 32'h1);
+    reg_expect(16'h0008, CONFIG_VALUE);
+    for (int p = 0; p < PCS; p++) begin
+      for (int r = 0; r < 4; r++) reg_expect(park_address(p) + 16'(4 * r), 32'h0);
+      reg_expect(16'h0200 + 16'(8 * p), 32'h0);
+      reg_expect(16'h0204 + 16'(8 * p), 32'h0);
+    end
+
+    // Read-only registers ignore writes
+    reg_write(16'h0000, 32'h1234_5678);
+    reg_write(16'h0008, 32'hffff_ffff);
+    reg_write(park_address(3), 32'h55);
+    reg_write(park_address(6) + 16'h8, 32'h66);
+    reg_write(16'h0200 + 16'(8 * 7) + 16'h4, 32'hffff_ffff);
+    reg_expect(16'h0000, ID_VALUE);
+    reg_expect(16'h0008, CONFIG_VALUE);
+    reg_expect(park_address(3), 32'h0);
+    reg_expect(park_address(6) + 16'h8, 32'h0);
+    reg_expect(16'h0200 + 16'(8 * 7) + 16'h4, 32'h0);
+
+    // CONTROL byte strobes
+    reg_write(16'h0004, 32'h0, 4'hf);
+    reg_expect(16'h0004, 32'h0, 32'h1);
+    reg_write(16'h0004, 32'h1, 4'h0);
+    reg_expect(16'h0004, 32'h0, 32'h1);
+    reg_write(16'h0004, 32'hffff_ffff, 4'he);
+    reg_expect(16'h0004, 32'h0, 32'h1);
+    reg_write(16'h0004, 32'h1, 4'h1);
+    reg_expect(16'h0004, 32'h1, 32'h1);
+
+    // Unmapped addresses
+    unmapped = '{16'h000c, 16'h0010, 16'h00fc, 16'h0180, 16'h01f0, 16'h0240, 16'h0300, 16'hfffc};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], value, response, completed);
+      if (!completed || response != RESP_DECERR || value != 0) bench_error($sformatf("read of unmapped %h gave %h, response %0d", unmapped[i], value, response));
+      reg_write(unmapped[i], 32'hffff_ffff, 4'hf, RESP_DECERR);
+    end
+    reg_expect(16'h0004, 32'h1, 32'h1);
+
+    // forward_enable = 0 sends would-be forwards to the DRAM core
+    for (int p = 0; p < PCS; p++) void'(send_op(p, 40 + p, 3, 3, 0, 1, RESULT_BOTH, 0, 0, 1));
+    for (int p = 0; p < PCS; p++) wait_retired(p, 0);
+    reg_write(16'h0004, 32'h0, 4'h1);
+    wait_cycles(2 * CONTROL_SETTLE);
+    for (int p = 0; p < PCS; p++) begin
+      send_read(p, 40 + p, 3, 0);
+      send_read(p, 40 + p, 3, 1);
+    end
+    wait_all_quiet();
+    wait_cycles(CONTROL_SETTLE);
+    reg_write(16'h0004, 32'h1, 4'h1);
+    wait_cycles(2 * CONTROL_SETTLE);
+    for (int p = 0; p < PCS; p++) begin
+      send_read(p, 40 + p, 3, 0);
+      send_read(p, 40 + p, 3, 1);
+    end
+    wait_all_quiet();
+
+    // BANK_MODE for a high bank, and counters after traffic
+    x = send_op(6, 44, 0, 0, 0, 1, RESULT_BOTH, 0, 1, 1);
+    wait_holding(6);
+    wait_cycles(10);
+    reg_expect(16'h0200 + 16'(8 * 6) + 16'h4, 32'h1 << 12);
+    reg_expect(16'h0200 + 16'(8 * 6), 32'h0);
+    send_raw(6, 4'h9, 0, 0, 0);
+    release_engine(6);
+    wait_retired(6, x);
+    for (int p = 0; p < PCS; p++) random_mix(p, 30, 1);
+  endtask
+
+  // An AXI transfer with a reset landing at a given offset; reports what came back
+  task automatic axi_cut(bit write, int offset_clk, bit core, output bit slverr);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    longint fall;
+    longint answered;
+    slverr = 0;
+    fall = -1;
+    answered = -1;
+    axi_accepted_cycle = -1;
+    fork
+      begin
+        if (write) axi_write(16'h0004, 32'h1, 4'hf, response, completed);
+        else axi_read(16'h0000, value, response, completed);
+        answered = cycle;
+      end
+      begin
+        axi_step();
+        repeat (offset_clk) @(negedge clk);
+        fall = cycle + 1;
+        if (core) core_reset();
+        else axi_reset();
+      end
+    join
+    if (core) begin
+      // A transfer taken before the reset and still open a few cycles into it must end in SLVERR
+      if (!completed) bench_error("AXI transfer cut by a core reset got no response");
+      else if (response == RESP_SLVERR) slverr = 1;
+      else if (response != RESP_OKAY || (!write && value != ID_VALUE)) bench_error($sformatf("AXI transfer cut by a core reset answered %0d with %h", response, value));
+      else if (axi_accepted_cycle >= 0 && axi_accepted_cycle < fall && answered > fall + RESET_LAG) begin
+        bench_error($sformatf("AXI transfer open across a core reset answered OKAY %0d cycles into the reset", answered - fall));
+      end
+    end else if (completed && (response != RESP_OKAY || (!write && value != ID_VALUE))) begin
+      bench_error($sformatf("AXI transfer around an AXI reset answered %0d with %h", response, value));
+    end
+    wait_cycles(4);
+  endtask
+
+  // Core reset alone
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    bit slverr;
+    int slverrs;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PCS; p++) begin
+        automatic int pc = p;
+        set_dram(pc, 4, 20, 20);
+        running++;
+        fork
+          begin
+            random_mix(pc, 60, 2, 30);
+            running--;
+          end
+        join_none
+      end
+      wait_cycles(40 + 25 * round);
+      traffic_stop = 1;
+      while (running > 0) @(negedge clk);
+      traffic_stop = 0;
+      fork
+        core_reset();
+        begin
+          @(negedge clk);
+          while (rst_n) @(negedge clk);
+          @(negedge clk);
+          void'(send_op(round, 41, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1));
+          for (int p = 0; p < PCS; p++) send_read(p, 41, 0, 0);
+          while (!rst_n) axi_step();
+          axi_read(16'h0004, value, response, completed, 0);
+          if (!completed || response != RESP_OKAY || value[0] != 1) bench_error($sformatf("first AXI read after reset gave %h, response %0d", value, response));
+        end
+      join
+      for (int p = 0; p < PCS; p++) set_dram(p, 6, 6, 0);
+      wait_all_quiet();
+      for (int p = 0; p < PCS; p++) begin
+        scoreboard.quiet_check(p);
+        if (host_credits[p] != INTAKE_DEPTH) bench_error($sformatf("pc %0d: %0d host credits after reset", p, host_credits[p]));
+      end
+    end
+
+    // A core reset in each clk cycle of an AXI transfer
+    slverrs = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      axi_cut(offset % 2 == 1, offset, 1, slverr);
+      slverrs += slverr;
+      wait_ready();
+    end
+    if (slverrs == 0) bench_error("no AXI transfer was cut off by a core reset");
+    reg_expect(16'h0004, 32'h1, 32'h1);
+  endtask
+
+  // AXI reset alone, core traffic running
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    bit slverr;
+
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          random_mix(pc, 120, 3);
+          running--;
+        end
+      join_none
+    end
+    for (int offset = 0; offset < 20; offset++) begin
+      axi_cut(offset % 2 == 1, offset, 0, slverr);
+      axi_read(16'h0000, value, response, completed);
+      if (!completed || response != RESP_OKAY || value != ID_VALUE) bench_error($sformatf("first AXI read after an AXI reset gave %h, response %0d", value, response));
+    end
+    fork
+      axi_reset();
+      begin
+        while (axi_rst_n) axi_step();
+        while (!axi_rst_n) axi_step();
+        axi_write(16'h0004, 32'h1, 4'h1, response, completed, 0);
+        if (!completed || response != RESP_OKAY) bench_error("first AXI write after an AXI reset failed");
+      end
+    join
+    while (running > 0) @(negedge clk);
+    reg_expect(16'h0008, CONFIG_VALUE);
+  endtask
+
+  // Both resets together from random states
+  task automatic test_reset_both();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+
+    for (int round = 0; round < 10; round++) begin
+      bit write;
+      int offset;
+      for (int p = 0; p < PCS; p++) begin
+        automatic int pc = p;
+        set_dram(pc, random_range(2, 10), random_range(10, 30), random_range(0, 40));
+        running++;
+        fork
+          begin
+            random_mix(pc, random_range(20, 80), random_range(0, 3), 20);
+            running--;
+          end
+        join_none
+      end
+      wait_cycles(random_range(10, 120));
+      traffic_stop = 1;
+      while (running > 0) @(negedge clk);
+      traffic_stop = 0;
+      write = random32() % 2 == 1;
+      offset = round;
+      fork
+        begin
+          if (write) axi_write(16'h0004, 32'h1, 4'hf, response, completed);
+          else axi_read(16'h0000, value, response, completed);
+          if (completed && response != RESP_OKAY && response != RESP_SLVERR) bench_error($sformatf("AXI transfer cut by both resets answered %0d", response));
+        end
+        begin
+          axi_step();
+          repeat (offset) @(negedge clk);
+          both_reset();
+        end
+        begin
+          @(negedge clk);
+          while (rst_n) @(negedge clk);
+          @(negedge clk);
+          void'(send_op(round % PCS, 42, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1));
+          for (int p = 0; p < PCS; p++) send_read(p, 42, 0, 0);
+        end
+      join
+      while (!rst_n || !axi_rst_n) axi_step();
+      axi_read(16'h0000, value, response, completed, 0);
+      if (!completed || response != RESP_OKAY || value != ID_VALUE) bench_error($sformatf("first AXI read after both resets gave %h, response %0d", value, response));
+      for (int p = 0; p < PCS; p++) set_dram(p, 6, 6, 0);
+      if (round % 3 == 2) begin
+        wait_all_quiet();
+        for (int p = 0; p < PCS; p++) begin
+          scoreboard.quiet_check(p);
+          if (host_credits[p] != INTAKE_DEPTH) bench_error($sformatf("pc %0d: %0d host credits after reset", p, host_credits[p]));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    reset_age = 0;
+    checks_on = 0;
+    op_counter = 0;
+    traffic_stop = 0;
+    axi_busy = 0;
+    running = 0;
+    axi_accepted_cycle = -1;
+    scan_en = 0;
+    scan_in = '0;
+    host_cmd_valid = '0;
+    host_cmd = '0;
+    host_wdata = '0;
+    op_valid = 0;
+    op_pc = '0;
+    op_bank = '0;
+    op_row_first = '0;
+    op_row_last = '0;
+    op_col_first = '0;
+    op_col_last = '0;
+    op_descriptor = '0;
+    axi_awvalid = 0;
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_wvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_rready = 0;
+    axi_writes_open = 0;
+    axi_reads_open = 0;
+    axi_aw_count = 0;
+    axi_w_count = 0;
+    axi_reset_age = 0;
+    dram_hold = '0;
+    engine_release = '0;
+    inject_result = '0;
+    inject_retire = '0;
+    for (int p = 0; p < PCS; p++) begin
+      host_credits[p] = 0;
+      host_pause[p] = 0;
+      next_tag[p] = 0;
+      accepted[p] = 0;
+      ops_sent[p] = 0;
+      starve_run[p] = 0;
+      starve_max[p] = 0;
+      flow_watch[p] = 0;
+      op_ready_dropped[p] = 0;
+      live_allocated_max[p] = 0;
+      max_credits_seen[p] = 0;
+      inject_entry[p] = '0;
+      inject_beat[p] = 0;
+      inject_status[p] = '0;
+      for (int t = 0; t < 256; t++) tag_busy[p][t] = 0;
+      set_dram(p, 6, 6, 0);
+    end
+    rst_n = 0;
+    axi_rst_n = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 1;
+    cycle_limit = 60000;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    start_run();
+    case (test_name)
+      "workload":      test_workload();
+      "park_forward":  test_park_forward();
+      "fence":         test_fence();
+      "exhaustion":    test_exhaustion();
+      "reclaim":       test_reclaim();
+      "errors":        test_errors();
+      "review_cases":  test_review_cases();
+      "registers":     test_registers();
+      "reset_core":    test_reset_core();
+      "reset_axi":     test_reset_axi();
+      "reset_both":    test_reset_both();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
