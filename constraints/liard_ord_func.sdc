@@ -1,0 +1,92 @@
+# liard_ord, functional mode (ps, fF)
+
+# Core clock and the AXI4-Lite clock
+# axi_clk is clk divided by two outside the subsystem, so its rising edges fall on every second
+# clk edge and the two are timed as one synchronous pair.
+create_clock -name clk -period 900 [get_ports clk]
+create_clock -name axi_clk -period 1800 -waveform {0 900} [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have only a typical Liberty, so they carry twice the derate. They sit inside
+# the partitions, so this binds only where the partitions are read flat with their Liberty loaded.
+foreach macro {fakeram7_64x256 fakeregfile_64x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+        set_timing_derate -early -cell_delay 0.90 $cells
+        set_timing_derate -late -cell_delay 1.10 $cells
+    }
+}
+
+# Functional mode holds the scan enable low, so every scan flop loads its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Host ports
+set host_inputs [get_ports -filter "direction == input" host_*]
+set host_outputs [get_ports -filter "direction == output" host_*]
+set_input_delay {*}$clk_outside -max 450 $host_inputs
+set_input_delay {*}$clk_outside -min 0 $host_inputs
+set_output_delay {*}$clk_outside -max 450 $host_outputs
+set_output_delay {*}$clk_outside -min 0 $host_outputs
+
+# Operation issue
+set op_inputs [get_ports -filter "direction == input" op_*]
+set op_outputs [get_ports -filter "direction == output" op_*]
+set_input_delay {*}$clk_outside -max 360 $op_inputs
+set_input_delay {*}$clk_outside -min 0 $op_inputs
+set_output_delay {*}$clk_outside -max 360 $op_outputs
+set_output_delay {*}$clk_outside -min 0 $op_outputs
+
+# DRAM core and engine ports
+set dram_inputs [get_ports -filter "direction == input" {dram_* eng_*}]
+set dram_outputs [get_ports -filter "direction == output" dram_*]
+set_input_delay {*}$clk_outside -max 315 $dram_inputs
+set_input_delay {*}$clk_outside -min 0 $dram_inputs
+set_output_delay {*}$clk_outside -max 315 $dram_outputs
+set_output_delay {*}$clk_outside -min 0 $dram_outputs
+
+# Core reset
+set_input_delay {*}$clk_outside -max 450 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+
+# Scan ports
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$clk_outside -max 450 $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max 450 $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+# scan_in reaches only scan-input pins, which ignore it while scan_en is 0. The route to the
+# upper partitions does not fit one cycle after the 450 ps budget, so it gets a second cycle here.
+set_multicycle_path 2 -setup -from [get_ports scan_in*]
+# Hold stays at the launch edge.
+set_multicycle_path 1 -hold -from [get_ports scan_in*]
+
+# scan_out is read only while shifting, and the route down from the upper partitions gets a
+# second cycle for the same reason.
+set_multicycle_path 2 -setup -to [get_ports scan_out*]
+# Hold stays at the launch edge.
+set_multicycle_path 1 -hold -to [get_ports scan_out*]
+
+# AXI4-Lite ports and their reset, on axi_clk
+set axi_inputs [get_ports -filter "direction == input" {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$axi_outside -max 900 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 900 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
