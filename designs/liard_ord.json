@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

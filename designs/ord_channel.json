@@ -58,7 +58,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=7"
     ],
     "instance": "dut.u_channel_0"
   },
