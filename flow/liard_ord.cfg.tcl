@@ -1,0 +1,96 @@
+# liard_ord settings
+
+# Synthesis
+# The partition enters as a black box with its placed timing view.
+set top_module liard_ord
+set partition_master ord_channel
+set black_boxes {ord_channel}
+set vt_flavours {RVT LVT SLVT}
+set macro_masters {ord_channel}
+set block_views(ord_channel) build/ord_channel/views/ord_channel_%s.lib
+set block_lefs(ord_channel) build/ord_channel/views/ord_channel.lef
+set sdc_file constraints/liard_ord_func.sdc
+
+# Outline
+# The core follows from the partition's outline: two columns of two partitions beside a
+# spine of constant width, over the host strip. The spine's foot needs 180 um for every
+# spine-side partition pin; above the lower pair it could narrow to 90 um, but the die
+# would keep its width, and the upper partitions would sit further from their DRAM ports.
+# The side gaps leave rows of 15 um beside the partitions' 1.08 um halo, so the DRAM-side
+# port buffers get taps.
+set core_margin {2.16 2.16 2.16 2.16}
+set host_strip 85.05
+set spine_width 180.09
+set side_gap 16.20
+set column_channel 10.8
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {south {M5 M7} west {M4 M6} east {M4 M6}}
+set pin_spacing_tracks 2
+set foot_order {
+    clk axi_clk rst_n axi_rst_n scan_en scan_in scan_out
+    op_valid op_ready op_pc op_bank op_row_first op_row_last op_col_first op_col_last
+    op_descriptor op_allocated axi_
+}
+
+# Cells of each pseudo-channel's spine stages, by name as the database keeps it
+set strip_prefix {u_spine.g_pc\[%d\].u_strip.}
+set mid_spine_prefix {u_spine.g_pc\[%d\].u_mid.}
+
+# Partitions by channel
+set partition_slots {
+    0 {left lower}
+    1 {left upper}
+    2 {right lower}
+    3 {right upper}
+}
+set macro_halo 1.08
+set tap_distance 25
+
+# Power grid
+# The top's straps run M7 to M9 and land on the partitions' M6 supply pins. Via arrays
+# between M6 and M7, and between M8 and M9, need the cut pitches below or they break the
+# via spacing rules.
+set rail_width 0.018
+set supply_pin_layers M9
+set straps {
+    M5 {width 0.120 spacing 0.096 pitch 6.48 offset 3.24}
+    M6 {width 0.288 spacing 0.128 pitch 6.40 offset 3.20}
+    M7 {width 0.544 spacing 0.256 pitch 10.88 offset 2.72}
+    M8 {width 1.600 spacing 1.200 pitch 21.60 offset 5.40}
+    M9 {width 1.600 spacing 1.200 pitch 21.60 offset 5.40}
+}
+set strap_connections {
+    M1 M2 {}
+    M2 M5 {}
+    M5 M6 {}
+    M6 M7 0.078
+    M7 M8 0.114
+    M8 M9 0.114
+}
+set macro_connections {
+    ord_channel M6 M7 0.078
+}
+
+# Placement
+set place_density 0.55
+set scan_chains 8
+set scan_first_chain 32
+set partition_scan_chains 8
+set bands_per_chain 4
+
+# Picture
+set picture_width 3000
+
+# Reports: worst paths into each group of registers
+set path_groups {
+    host_strip u_spine.g_pc*.u_strip.*/D
+    mid_spine u_spine.g_pc*.u_mid.*/D
+    dispatch u_dispatch.*/D
+    fences u_fence_sequencer.*/D
+    registers u_regfile.*/D
+    axi u_axi_slave.*/D
+    partitions u_channel_*/*
+}

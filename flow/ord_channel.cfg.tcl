@@ -1,0 +1,75 @@
+# ord_channel settings
+
+# Synthesis
+set top_module ord_channel
+set black_boxes {}
+set vt_flavours {RVT LVT SLVT}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64}
+set sdc_file constraints/ord_channel_func.sdc
+
+# Outline
+# The first synthesis at TRACKED_OPS = 24 gave 12,068 um2 of cells (by their LEF
+# outlines) beside 9,805 um2 of macros. At 62% that asks for 35,280 um2 of core, twice
+# as tall as wide: 2,460 sites (132.84 um) by 984 rows (265.68 um).
+set target_utilization 0.62
+set core_sites 2460
+set core_rows 984
+set core_margin {1.08 1.08 0.54 0.54}
+
+# Layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers {west {M4 M6} east {M4 M6}}
+set pin_spacing_tracks 2
+set shared_ports {
+    scan_in scan_en rst_n config_forward_enable op_fence op_bank
+    op_row_first op_row_last op_col_first op_col_last op_descriptor scan_out
+}
+
+# Macros
+# Result banks sit on the spine side with pins west, wait-queue data and descriptor
+# memories on the DRAM side with pins east, each pseudo-channel in its own half.
+set spine_strip 20.0
+set dram_strip 20.0
+set macro_halo 1.08
+set tap_distance 25
+
+# Power grid
+# Supply pins stay on the M6 straps, where the top's M7 straps land on them.
+set rail_width 0.018
+set supply_pin_layers M6
+set straps {
+    M5 {width 0.120 spacing 0.096 pitch 6.48 offset 3.24}
+    M6 {width 0.288 spacing 0.128 pitch 6.40 offset 3.20}
+}
+set strap_connections {
+    M1 M2 {}
+    M2 M5 {}
+    M5 M6 {}
+}
+set macro_connections {
+    {fakeram7_64x256 fakeregfile_64x64} M4 M5 {}
+}
+
+# Placement
+set place_density 0.68
+set scan_chains 8
+set scan_first_chain 0
+set bands_per_chain 4
+
+# Picture
+set picture_width 1200
+
+# Reports: worst paths into each group of registers
+set path_groups {
+    intake u_pc_*.u_intake.*/D
+    match u_pc_*.u_match.*/D
+    wait_queue u_pc_*.u_wait_queue.*/D
+    dram_issue u_pc_*.u_dram_issue.*/D
+    launch u_pc_*.u_launch.*/D
+    range_table u_pc_*.u_range_table.*/D
+    forward_queue u_pc_*.u_forward_queue.*/D
+    result_buffer u_pc_*.u_result_buffer.*/D
+    return u_pc_*.u_return_merge.*/D
+    clock_gates */ENA
+}

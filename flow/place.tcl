@@ -1,0 +1,53 @@
+# Placement: global placement, scan stitching, repair and legalisation
+
+source flow/open.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement with the ports fixed
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+source flow/scan_stitch.tcl
+
+# Repair and legalisation
+# scan_en is held low by case analysis in the functional constraints, so its net is
+# buffered only when repair is told to take such ports too.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+write_verilog $build/2_place.v
+
+# Reports
+estimate_parasitics -placement
+set report $build/2_place
+report_design_area > $report.area.rpt
+report_wns > $report.timing.rpt
+report_tns >> $report.timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack >> $report.timing.rpt
+set paths [open $report.paths.rpt w]
+close $paths
+foreach {group pattern} $path_groups {
+    set ends [get_pins -quiet -hierarchical $pattern]
+    set paths [open $report.paths.rpt a]
+    puts $paths "\n== $group: [llength $ends] ends match $pattern"
+    close $paths
+    if {[llength $ends] > 0} {
+        report_checks -path_delay max -to $ends -group_path_count 3 >> $report.paths.rpt
+    }
+}
+set macro_cells {}
+foreach master $macro_masters {
+    lappend macro_cells {*}[get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+}
+set macro_pins [get_pins -of_objects $macro_cells]
+report_checks -path_delay max -from $macro_pins -group_path_count 3 >> $report.paths.rpt
+report_checks -path_delay max -to $macro_pins -group_path_count 3 >> $report.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+
+# Congestion estimate
+# The global routes go only into the report; the checkpoint above holds none.
+global_route -allow_congestion -verbose -congestion_report_file $report.congestion_regions.rpt
