@@ -1,6 +1,10 @@
 # Synthesis and layout of the partition and the top, through placement
 
 include tools/tools.mk
+include model/model.mk
+-include .ci/ci.mk
+
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -119,3 +123,7 @@ check-%: $(BUILD)/%/2_place.odb
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Both levels through placement
+all: place-ord_channel abstract-ord_channel place-liard_ord
+.PHONY: all
