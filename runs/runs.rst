@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 27 ps setup uncertainty. Before the clock tree, clocks
+are ideal and wires are estimated from placement, and every figure rests on the
+typical-only SRAM views, so placed figures are estimates. Hold is judged only after
+the clock tree, and DRC only after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - `first_synthesis.rst`
+     - ord_channel
+     - synthesis, TRACKED_OPS 32, 24, 20
+     - -309 / -128 / -250 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 85,808 / 67,713 / 59,881 cells
+   * - R02
+     - `first_placement.rst`
+     - ord_channel
+     - global and detailed placement
+     - 0.0
+     - 0.0
+     - not run
+     - 0 (11.1% of the die above 100%)
+     - not routed
+     - 24,450 um2 cells and macros, 69%
+   * - R02
+     - `first_placement.rst`
+     - liard_ord
+     - global and detailed placement
+     - -189.7
+     - -4,604.7
+     - not run
+     - 0 (6.1% of the die above 100%)
+     - not routed
+     - 155,165 um2 with partitions, 51%
