@@ -8,8 +8,14 @@ clock and power budgets recomputed from the kit. Each row is a case that broke
 the first plan (R-1 to R-15) or the revised one (S-1 to S-6), with the fix now
 in the plan and the interface specification and the test or run that covers
 it. Figures in R-8 to R-15 are hand estimates from the kit's LEF and Liberty
-files. The status column is updated when the covering test or run first
-passes.
+files. F-1 was found later by the model check of the protocol, and T-1 by the
+first placement.
+
+In the status column, "passes (RTL)" means that the named testbench runs pass
+on the RTL in the simulator at ``TRACKED_OPS`` 24. No netlist has been
+simulated yet. Layout rows rest on the first synthesis and placement and the
+floorplan check, with ideal clocks and typical-only SRAM views, so their
+figures are estimates. "open" means not yet measured or not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +33,12 @@ passes.
        parks on it. The operation's fence and LAUNCH wait for the READ, the
        READ waits for the operation, and the pseudo-channel stops.
      - high, deadlock
-     - The match stage is the single order point. Allocation, close and free
-       take effect at resolve, a hit whose entry changed generation is
-       dropped, and the fence and LAUNCH wait only for commands matched before
-       the allocation.
+     - The match stage is the single order point. An operation is allocated
+       at the match-stage edge, the command then in the match register is
+       older and holds back the reclaim of every entry it hits, and the fence
+       and LAUNCH wait only for commands matched before the allocation.
      - review_cases, fence
-     - planned
+     - passes (RTL)
    * - R-2
      - A WRITE and a READ to one address park on one entry. After the retire
        the WRITE issues and frees the entry, and the READ waits on a FREE
@@ -40,9 +46,10 @@ passes.
        resolve does the same to a READ in flight.
      - high, wrong data or hang
      - CLOSED state for a DONE entry that a WRITE hit. An entry frees only
-       with an empty matrix column. Generation check at resolve.
+       with an empty matrix column. No reclaim of an entry that the command
+       in the match register hits.
      - reclaim, review_cases
-     - planned
+     - passes (RTL)
    * - R-3
      - The engine returns only beat 0 while beat 1 still holds an older
        operation's data, a READ anywhere in a wide window gets one of the
@@ -51,8 +58,8 @@ passes.
      - The engine writes its result into the DRAM core before it retires, so
        the buffer is a copy. Each beat has a valid bit. Only the two result
        addresses are forwarded.
-     - park_forward
-     - planned
+     - park_forward, review_cases
+     - passes (RTL)
    * - R-4
      - After a burst of DRAM reads every forward meets a DRAM return, waits in
        the pipeline and stops independent commands for about the DRAM read
@@ -60,10 +67,10 @@ passes.
        WRITE, meet on one single-port macro.
      - high, throughput and lost data
      - Forward token queue that reads the result bank only when the return
-       port is free, with a two-beat skid. A one-beat write buffer with a row
-       compare before each result bank and the wait-queue SRAM.
+       port is free, with a two-beat skid. A one-beat write buffer before
+       each result bank and a two-beat one before the wait-queue SRAM.
      - park_forward, workload
-     - planned
+     - passes (RTL)
    * - R-5
      - With one entry left, operations for one pseudo-channel arrive on three
        successive cycles before the full table can lower ``op_ready``. Two
@@ -72,7 +79,7 @@ passes.
      - Operation queue per pseudo-channel with credits held by the dispatch,
        and a registered ``op_ready``.
      - exhaustion
-     - planned
+     - passes (RTL)
    * - R-6
      - A core reset alone leaves a READ, credits and a retire in the DRAM core
        and engines. After the reset the data leaves with the next READ's tag,
@@ -82,8 +89,8 @@ passes.
      - ``rst_n`` is shared with the DRAM core interfaces and engines, which
        drive nothing while it is low and drop what they hold. The credit rule
        was changed again by S-6.
-     - reset_core, reset_both
-     - planned
+     - reset_core, reset_both, review_cases
+     - passes (RTL)
    * - R-7
      - The top leaves reset a few cycles before the partitions. A command sent
        in the first cycle after the reset reaches an intake still in reset
@@ -93,31 +100,31 @@ passes.
      - The host holds no credit after a reset. Each partition grants its
        intake and operation credits after its own last reset stage, and
        ``op_ready`` stays low until then.
-     - reset_core, reset_both
-     - planned
+     - reset_core, reset_both, review_cases
+     - passes (RTL)
    * - R-8
      - About 1,550 host ports lie under each lower partition, and their wires
        run sideways in the host strip on M4 and M6. A 20 um strip has 364
        usable tracks.
      - high, unroutable
      - Strip height set from its horizontal tracks (18 per um), 86 um.
-     - top global route record in runs/
-     - planned
+     - first placement and floorplan check, top global route record in runs/
+     - placed, global route open
    * - R-9
      - The spine was sized for the host bits only, but every spine-side
        partition pin starts at its foot (5,364 wires), which needs 168 um at
        32 tracks per um, not 140 um.
      - high, unroutable
      - Spine 180 um wide, die width recomputed.
-     - top global route record in runs/
-     - planned
+     - first placement and floorplan check, top global route record in runs/
+     - placed, global route open
    * - R-10
      - The die left 5 um beside each partition for 3,360 TSV-side port
        buffers, whose rows then get no taps.
      - high, placement check fails
      - Side gaps of 14 um plus the core margin.
-     - early sign-off in CI
-     - planned
+     - first placement and floorplan check, early sign-off in CI
+     - placed
    * - R-11
      - The retire-to-issue cycle as one cone is about 26 cell stages, about
        1,290 ps at SS in RVT and 950 ps in LVT, against 873 ps.
@@ -126,7 +133,7 @@ passes.
        at park time, fixed-priority pick. About 13 stages, 785 ps in RVT
        (estimate).
      - first placement record in runs/
-     - planned
+     - placed slack +32 ps at SS (estimate)
    * - R-12
      - A parked WRITE's data sits in a single-port SRAM with a registered
        address. With data in the same cycle as its command it can leave two
@@ -135,8 +142,8 @@ passes.
      - On the DRAM port, write data follows its command by exactly one cycle
        for every WRITE and LAUNCH, and the retire cycle's grant drives the
        SRAM address.
-     - park_forward
-     - planned
+     - park_forward, review_cases
+     - passes (RTL)
    * - R-13
      - The cell estimate left out about 4,300 intake buffer flops and the SRAM
        hold buffers, and its area per cell was below the smallest cell. A
@@ -144,22 +151,22 @@ passes.
      - medium, size and sign-off capacity
      - Area range raised, cell count watched from the first synthesis,
        ``TRACKED_OPS`` set from it.
-     - first placement record in runs/
-     - planned
+     - first synthesis and first placement records in runs/
+     - done, TRACKED_OPS 24
    * - R-14
      - About 21,000 data pipeline flops in the host strip, spine and partition
        pins had no enable and clocked every cycle, about 21 mW at idle.
      - medium, idle power
      - Every register behind a clock gate on its valid or write enable.
      - workload (idle window)
-     - planned
+     - open
    * - R-15
      - Fed at one point per bump, the top's grid read 2.7% static IR drop
        against its 2.0% share.
      - medium, IR drop
      - Bumps modeled as pads on the M9 straps.
      - sign-off IR check at both levels (full sign-off run)
-     - planned
+     - open
    * - S-1
      - The host could not tell whether a command was ordered before or after
        an operation. A READ sent to see an operation's result could pass the
@@ -169,7 +176,7 @@ passes.
        visible to the match stage, and commands sent after the host sees it
        are younger.
      - review_cases
-     - planned
+     - passes (RTL)
    * - S-2
      - A forward token waiting for the return port did not hold its entry.
        The entry was freed or reclaimed, and the token then read the next
@@ -178,7 +185,7 @@ passes.
      - Adopted: a waiting token counts as a use of its entry, and an entry
        with a use is neither freed nor reclaimed.
      - reclaim, review_cases
-     - planned
+     - passes (RTL)
    * - S-3
      - A WRITE must park while the wait-queue write buffer is full and the
        SRAM is being read, or an engine beat meets a full result-bank write
@@ -188,7 +195,7 @@ passes.
        result-bank write buffer blocks forward reads of that bank, and engine
        beats always win.
      - park_forward, review_cases
-     - planned
+     - passes (RTL)
    * - S-4
      - A parked WRITE issued to the DRAM core but left its DONE entry
        forwardable, so a younger READ got the result copy instead of the
@@ -198,7 +205,7 @@ passes.
        issues, before any later forward decision. Only CLOSED entries free
        themselves, and DONE entries stay until reclaimed.
      - park_forward, review_cases
-     - planned
+     - passes (RTL)
    * - S-5
      - A newer operation on the same bank overwrote an older DONE entry's
        result address and was then reclaimed. A READ then hit only the older
@@ -207,7 +214,7 @@ passes.
      - Adopted: allocating an operation marks every other live entry of its
        bank not forwardable until that entry is allocated again.
      - review_cases
-     - planned
+     - passes (RTL)
    * - S-6
      - After a core reset the DRAM core, which leaves reset before the
        partition, had to grant credits without knowing when the partition
@@ -218,8 +225,28 @@ passes.
      - Adopted: the partition's DRAM credit counter resets to
        ``DRAM_CREDITS``, the DRAM core sends no credit for a reset, no command
        goes without a credit, and READs stop while the tag queue is full.
-     - reset_core, exhaustion
-     - planned
+     - reset_core, exhaustion, review_cases
+     - passes (RTL)
+   * - F-1
+     - Found by the pipeline model. A CLOSED entry frees in the same edge as
+       a READ at resolve parks on it. A new operation is then allocated the
+       entry, the READ waits for it, and its LAUNCH waits for the READ, which
+       is older. The pseudo-channel stops.
+     - high, deadlock
+     - An entry is not freed in an edge in which the command at resolve parks
+       on it (interface specification, section Range table and entry states).
+     - model; testbench case not yet written
+     - open, the RTL's free test does not yet carry the rule
+   * - T-1
+     - At the first top placement the upper partitions' ``scan_out`` wires,
+       about 500 um, missed the functional-mode budget even with a second
+       cycle, by 190 ps.
+     - medium, timing
+     - Planned: retime every partition chain through one top-level scan flop
+       at the foot of the spine and buffer the partitions' ``scan_out``
+       pins.
+     - first placement record in runs/
+     - open
 
 Three lesser points are settled in the interface specification. The intake
 rate is stated without operations, because a LAUNCH takes a DRAM port cycle. A

@@ -13,3 +13,5 @@ of an HBM4 base die.
   plan, their fixes and the tests that cover them.
 * `Liard-ORD integration <integration.rst>`_: how the top is assembled from
   the partitions, and the views handed over.
+* `Model check of the ordering protocol <model_check.rst>`_: the Murphi
+  models, what they found and how their rules map onto the RTL.

@@ -15,27 +15,29 @@ one channel, which is two pseudo-channels.
      - orientation
      - pseudo-channels (slice 0, slice 1)
    * - ``u_channel_0``
-     - lower right
-     - R0
+     - lower left
+     - MY
      - 0, 1
    * - ``u_channel_1``
-     - lower left
+     - upper left
      - MY
      - 2, 3
    * - ``u_channel_2``
-     - upper right
+     - lower right
      - R0
      - 4, 5
    * - ``u_channel_3``
-     - upper left
-     - MY
+     - upper right
+     - R0
      - 6, 7
 
 Channel c's slice p is the top's pseudo-channel 2c + p, so a field of W bits
 per pseudo-channel connects the partition's bits ``[W*p +: W]`` to the top's
 bits ``[W*(2c+p) +: W]``. ``op_valid`` of channel c is the dispatch's one-hot
 for pseudo-channels 2c and 2c+1, and the other ``op_`` fields are shared by
-both slices. Scan chains 8c to 8c+7 of the top run through channel c.
+both slices. Scan chains 8c to 8c+7 of the top run through channel c, on plain
+wires in the top for now (the plan, section Scan, gives the retiming flop that
+is planned at the foot of the spine).
 
 The ``dram_`` and ``eng_`` ports run straight from the die's side edge to the
 partition pins opposite, across the side gap, with no register in the top.
@@ -50,7 +52,8 @@ Port budgets
 ============
 
 The partition's port budgets are one set for all four placements. They are
-derived in the plan, section Port budgets, and are repeated here from there.
+derived in the plan, section Port budgets, together with the conditions that
+the top's layout must keep, and are included here from there.
 
 .. include:: plan.rst
    :start-after: .. budgets-table-start

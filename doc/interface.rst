@@ -170,7 +170,8 @@ Top ports
    * - ``eng_result_entry``
      - in
      - 48
-     - 6-bit entry index per pseudo-channel
+     - 6-bit entry index per pseudo-channel, valid from 0 to
+       ``TRACKED_OPS`` - 1 (23)
    * - ``eng_result_beat``
      - in
      - 8
@@ -186,7 +187,7 @@ Top ports
    * - ``eng_retire_entry``
      - in
      - 48
-     - 6-bit entry index per pseudo-channel
+     - 6-bit entry index per pseudo-channel, as ``eng_result_entry``
    * - ``eng_retire_status``
      - in
      - 16
@@ -415,12 +416,12 @@ every pseudo-channel indefinitely.
 Range table and entry states
 ----------------------------
 
-Each pseudo-channel tracks up to ``TRACKED_OPS`` (32) operations, one per
-range-table entry. An entry holds its operation's bank, window (first and last
-row, first and last column), state, a generation count, two beat-valid bits, a
-forwardable flag, the number of waiting forward tokens (its forward uses) and
-its column of the wait queue's dependence matrix. The entry has waiters when
-that column is not empty.
+Each pseudo-channel tracks up to ``TRACKED_OPS`` (24) operations, one per
+range-table entry, numbered 0 to 23. An entry holds its operation's bank,
+window (first and last row, first and last column), state, two beat-valid bits,
+a forwardable flag and its column of the wait queue's dependence matrix. The
+entry has waiters when that column is not empty, and a forward use while a
+forward token of the entry waits (section Forwards).
 
 .. list-table::
    :header-rows: 1
@@ -447,17 +448,26 @@ that column is not empty.
        that depends on it issues
    * - CLOSED
      - FREE
-     - its column is empty and it has no forward use
+     - its column is empty, it has no forward use, and the command at resolve
+       does not park on it in the same edge
 
-At allocation the generation count changes, both beat-valid bits clear and the
-entry becomes forwardable. Every other entry of the same bank that is not FREE
+At allocation both beat-valid bits clear and the entry becomes forwardable. Every other entry of the same bank that is not FREE
 becomes not forwardable until it is itself allocated again, because a newer
 operation on the bank may change data that its result copy holds. A DONE entry
 stays DONE until a WRITE closes it or an operation reclaims it.
 
-An operation that finds no FREE entry reclaims the DONE entry that retired
-first among those with no waiters and no forward use. If there is none, the
-operation waits in the operation queue, and host commands go on.
+The entry for the next allocation is chosen one cycle ahead: the lowest FREE
+entry, or if there is none, the DONE entry that retired first among those with
+no waiters and no forward use (a reclaim). An entry that the command in the
+match register hits is never chosen for a reclaim, and no allocation takes
+place while the command in the match register hits the chosen entry. If there
+is no entry, the operation waits in the operation queue, and host commands go
+on.
+
+The rule on the free edge matters for deadlock. A command that parks on a
+CLOSED entry depends on it. If that entry were freed in the same edge and
+allocated again, the command would wait for a younger operation whose LAUNCH
+waits for the command.
 
 Match, resolve and the order point
 ----------------------------------
@@ -467,16 +477,20 @@ the command's row and column lie inside the window's ranges, inclusive. A
 window with first greater than last in either range is empty and is never hit.
 An operation's LAUNCH is still sent.
 
-The match stage is the pseudo-channel's single order point. A command is older
-than an operation if it passes the match stage before the operation's entry is
-allocated, and younger otherwise. An operation enters the match stage from the
-operation queue in a cycle taken from host commands, and is allocated its entry
-in the resolve stage one cycle later. Allocation, close and free take effect in
-the resolve stage, and every later resolve sees them. A command in the match
-stage while an operation is being allocated is therefore older than that
-operation. If the command hit the entry that the operation reclaims (the
-generation changed between match and resolve), that hit is dropped, so a
-command never parks on an operation younger than itself.
+The match stage is the pseudo-channel's single order point. In each cycle it
+takes either the operation at the head of the operation queue or the command
+at the head of the intake, never both. An operation is allocated its entry at
+the edge at which it leaves the operation queue, and the window is compared
+with every command that enters the match register after that edge. A command
+is older than an operation if its hits were registered at or before the edge
+before the allocation, and younger otherwise. The command that sits in the
+match register during the allocation is therefore older, and it resolves at
+the allocation edge against the table as it was. Resolve decides on the entry
+states of its own cycle and drops a hit on an entry that is FREE by then.
+Because the command in the match register holds back any reclaim of an entry
+that it hits, a hit can never land on a later operation, and no generation
+count is needed. An operation is allocated only while the launch queue
+(section Fences and launches) has room.
 
 ``op_allocated[p]`` pulses once for each operation, in operation order, in the
 cycle in which its entry becomes visible to the match stage. It is registered
@@ -487,13 +501,14 @@ issues the operation after that WRITE's credit has come back.
 
 An operation waiting in the operation queue takes the match stage ahead of host
 commands whenever an entry can be allocated for it. This cannot starve the host
-for long, because every operation holds an entry until it retires.
+for long, because every operation holds an entry until it retires and at most
+four wait for their LAUNCH.
 
 Resolve
 -------
 
-Let H be the set of entries that a command hits, after the generation check.
-The resolve stage decides:
+Let H be the set of entries that a command hits and that are not FREE at
+resolve. The resolve stage decides:
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +542,12 @@ A READ is forwarded only when all of these hold:
 * the entry has no waiters.
 
 A READ that hits two entries (overlapping windows) is never forwarded. "Pass"
-sends the command to the DRAM core. A pass or forward that cannot go this cycle
-(no DRAM credit, the read-tag queue full for a READ, the forward queue full, or
-the DRAM port taken by a higher priority) holds the resolve stage, and the
-pseudo-channel's intake waits behind it.
+puts the command into a three-command pass-through queue in front of the DRAM
+command port. The resolve stage holds the command, and the intake waits behind
+it, while the pass-through queue is full, while a READ finds the forward queue
+full, or while a command that may park finds no free wait-queue slot or, for a
+WRITE, a full write buffer. A pass-through command waits in its queue for the
+DRAM port, a DRAM credit and, for a READ, room in the read-tag queue.
 
 Wait queue
 ----------
@@ -539,14 +556,19 @@ A parked command takes one of ``TRACKED_OPS`` wait-queue slots and pulses
 ``status_park[p]``. It depends on every entry in H (so none of them can be
 freed or reclaimed while it waits), and it is ordered behind every older parked
 slot that shares an entry with it. A WRITE's data is kept in the wait-queue
-SRAM. If no slot is free, the command waits in the resolve stage until one
-frees.
+SRAM, which it reaches through a two-beat write buffer. The buffer is written
+into the SRAM in any cycle in which no parked WRITE is read from it, and a
+parked WRITE that leaves before its data has been written takes the data from
+the buffer. If no slot is free, the command waits in the resolve stage until
+one frees.
 
 A slot is ready when none of its entries is PENDING or ACTIVE and no older
 slot that shares an entry with it is still parked. So slots that share an
-entry leave in the order in which they parked, and ready slots that share no
-entry may leave in any order. At most one slot leaves per cycle. A ready slot
-that cannot go this cycle does not hold back the others.
+entry leave in the order in which they parked. Of the ready slots, the lowest
+numbered one that can go leaves, at most one per cycle. A WRITE can go with a
+DRAM credit, and a READ needs a DRAM credit, room in the read-tag queue and
+room for two tokens in the forward queue, whichever way it leaves. A ready
+slot that cannot go does not hold back the others.
 
 When a slot leaves:
 
@@ -568,7 +590,7 @@ DRAM command port
 Each pseudo-channel sends at most one command per cycle, and only with a DRAM
 credit. When several are waiting, a slot leaving the wait queue goes first,
 then a LAUNCH whose conditions are met (see Fences and launches), then the
-command in the resolve stage. A pseudo-channel never has more than
+head of the pass-through queue. A pseudo-channel never has more than
 ``READ_TAG_DEPTH`` (32) READs at the DRAM core whose data has not come back,
 and never more than ``DRAM_CREDITS`` (8) commands unaccounted for by a returned
 credit.
@@ -583,10 +605,13 @@ is forwardable only if it lies inside the window, so beat 1 has none when
 ``eng_result_valid`` with ``eng_result_beat`` = b, which also sets its valid
 bit. A later result for the same beat overwrites the earlier one.
 
-A forward pulses ``status_forward[p]`` when it is decided and queues a token
-(entry, beat, tag). The token counts as a forward use of its entry until the
-result copy has been read, so the entry is neither freed nor reclaimed while a
-forward of it is pending. The engine must write its result into the DRAM core
+A forward queues a token (entry, beat, tag), from the resolve stage or, a
+cycle after its grant, from a slot leaving the wait queue. An entry has a
+forward use while any queued token names it, until the token's result-copy
+read has taken place, so the entry is neither freed nor reclaimed while a
+forward of it is pending. A token reads its result bank in a cycle in which
+no DRAM data holds the return port and the bank has no engine beat waiting in
+its write buffer, and ``status_forward[p]`` pulses for that read. The engine must write its result into the DRAM core
 before it retires, so a forward returns the same data as a READ of the DRAM
 core would. When ``CONTROL.forward_enable`` is 0, every READ that would have
 been forwarded goes to the DRAM core instead.
@@ -653,7 +678,9 @@ The engine then sends zero or more result beats for the entry and exactly one
 retire. A result or retire is taken only for an ACTIVE entry. A retire moves
 the entry to DONE, pulses ``fence_retire_valid[p]`` with the entry's bank, and
 pulses ``status_retire_error[p]`` if its status is not 0. The entry retires in
-the same way whatever its status.
+the same way whatever its status. The engines must run the operations of one
+bank in LAUNCH order and write each result into the DRAM core before its
+retire.
 
 
 Fences and launches
@@ -672,22 +699,28 @@ is in host mode with a count of 0 after a core reset.
 * On ``fence_retire_valid[p]`` the count goes down by one, and the bank returns
   to host mode when the count reaches 0.
 
-In the partition, an entry allocated with ``op_fence`` = 1 holds every younger
-host command to its bank in the intake, before the match stage. Because the
-intake is in order, this holds every younger command of the pseudo-channel for
-the fence's round trip. When every older host command to the bank has left the
-partition (loaded the DRAM command register, or been dropped), the partition
-pulses ``fence_drained_valid[p]`` with the bank. On the matching
-``fence_release_valid[p]`` it sends the LAUNCH, and the hold ends when the
-LAUNCH loads the DRAM command register. Commands that were held are then
-matched against the now ACTIVE entry like any other.
+In the partition, every allocated operation waits for its LAUNCH in a launch
+queue of four, and LAUNCHes leave in allocation order, whatever their banks.
+At allocation the operation records the older commands still in the
+pseudo-channel: the pass-through commands queued ahead of it, and the parked
+commands to its bank. It is drained when all of these have left the
+partition (loaded the DRAM command register, or left the wait queue as a
+forward). A forwarded READ never goes to the DRAM core and holds no LAUNCH.
+None of the older commands can be parked on the new entry, because they were
+matched before it existed.
 
-An entry allocated with ``op_fence`` = 0 needs no round trip, but its LAUNCH
-still waits until every older host command to its bank has left the partition
-and every older fencing entry of its bank has sent its LAUNCH. A forwarded READ
-never goes to the DRAM core and does not hold a LAUNCH. None of the older
-commands can be parked on the new entry, because they were matched before it
-existed.
+An operation allocated with ``op_fence`` = 0 launches when it is at the head
+of the launch queue and drained. One allocated with ``op_fence`` = 1 holds
+every younger host command to its bank at the intake head from the edge after
+its allocation. Because the intake is in order, this holds every younger
+command of the pseudo-channel for the fence's round trip, while operations
+still enter the match stage. When the operation is at the head of the launch
+queue and drained, the partition pulses ``fence_drained_valid[p]`` with the
+bank. On the matching ``fence_release_valid[p]`` it sends the LAUNCH, and the
+hold ends when the LAUNCH loads the DRAM command register. Commands that were
+held are then matched against the now ACTIVE entry like any other. A
+``fence_release_valid[p]`` that does not match the bank of a drained fence at
+the head of the queue breaks the protocol.
 
 The ``fence_drained`` and ``fence_retire`` ports carry one message per cycle
 per pseudo-channel. Messages that are due in the same cycle go out on
@@ -707,11 +740,12 @@ Errors
    * - host command with a reserved opcode (including 8)
      - dropped at the match stage, credit returned, nothing sent
      - ``status_tracking_error``, TRACKING_ERROR_COUNT
-   * - result for an entry that is not ACTIVE (including an index of 32 or
+   * - result for an entry that is not ACTIVE (including an index of 24 or
        more)
      - dropped
      - ``status_tracking_error``, TRACKING_ERROR_COUNT
-   * - retire for an entry that is not ACTIVE
+   * - retire for an entry that is not ACTIVE (including an index of 24 or
+       more)
      - dropped, no ``fence_retire``
      - ``status_tracking_error``, TRACKING_ERROR_COUNT
    * - retire with a nonzero status
@@ -763,8 +797,8 @@ slave on ``axi_clk`` with a 16-bit byte address and 32-bit data. Address bits
    * - 0x0008
      - CONFIG
      - RO
-     - 0x00080820
-     - [7:0] TRACKED_OPS, [15:8] INTAKE_DEPTH, [23:16] DRAM_CREDITS
+     - 0x00080818
+     - [7:0] TRACKED_OPS (24), [15:8] INTAKE_DEPTH, [23:16] DRAM_CREDITS
    * - 0x0100 + 0x10 p
      - PARK_COUNT[p]
      - RO
@@ -797,6 +831,12 @@ slave on ``axi_clk`` with a 16-bit byte address and 32-bit data. Address bits
      - bit b set while bank 32 + b is in near-bank mode
 
 The counters are 32 bits wide, count the matching status pulses, and wrap. A
+park is counted when the command parks, a forward when its result copy is read,
+a retire error when the retire is taken, and a tracking error when it is found.
+Up to three tracking errors can be found in one cycle (a reserved opcode, a
+result and a retire), and ``status_tracking_error[p]`` sends them one pulse per
+cycle. Should more than eight be waiting to be sent, the excess is not
+counted. A
 write to CONTROL changes bit 0 only when ``axi_wstrb[0]`` is 1. Every other
 address reads DECERR with data 0 and ignores writes with DECERR.
 
@@ -813,19 +853,22 @@ be taken together with a write, or with half of one, but not after it. All
 readies rise again after the edge at which the last response handshake
 completes.
 
-Let n be the ``axi_clk`` edge at which a read is taken or a write becomes
-complete. The core-domain register file performs the access at the ``clk`` edge
-half an ``axi_clk`` cycle later, and the slave registers the reply at edge
-n + 1. ``axi_bvalid`` or ``axi_rvalid`` is high from edge n + 1 until its
-handshake. When a read and a complete write are both waiting, the read is
-performed first and the write one ``axi_clk`` cycle later.
+The slave hands a complete transfer to the core-domain register file at the
+``axi_clk`` edge after it was taken, the register file performs the access at
+a later ``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` rises at the first
+``axi_clk`` edge after the access and stays high until its handshake. The
+response comes at least two ``axi_clk`` edges after the transfer is taken. The
+testbench should not depend on an exact count, which timing closure may change
+by one. When a complete write and a read are both waiting, the write is
+performed first.
 
 A CONTROL write reaches the partitions within 4 ``clk`` cycles of the access.
 Forward decisions in those cycles may use the old or the new value. A counter
-read includes every event of its pseudo-channel more than 4 ``clk`` cycles old.
-Events in the last 4 cycles may or may not be included, so a counter is exact
-once its pseudo-channel has been idle for 4 cycles. A BANK_MODE read that meets
-a mode change in the same cycle returns the old or the new bit.
+reaches its new value 2 ``clk`` cycles after the partition's status pulse. A
+counter is therefore exact once its pseudo-channel has been quiet (nothing
+sampled at ``host_cmd`` or the engine ports, nothing at ``host_rdata``) for 16
+``clk`` cycles. A BANK_MODE read that meets a mode change in the same cycle
+returns the old or the new bit.
 
 
 Where requests meet
@@ -846,8 +889,8 @@ Where requests meet
      - Independent. No order between them.
    * - a command and an operation's allocation
      - The match stage decides (section Match, resolve and the order point).
-       A command in the match stage during the allocation is older. A hit on
-       an entry that is reclaimed between match and resolve is dropped.
+       The command in the match register during the allocation is older. An
+       entry that it hits is not reclaimed before it resolves.
    * - a command to a bank with a fencing entry
      - Held in the intake if younger than the entry. Older commands count
        towards the drain.
@@ -868,9 +911,10 @@ Where requests meet
        core behind the WRITE. A forward decided before the close returns the
        result copy, which the WRITE does not change.
    * - a command and the free of an entry that it hit
-     - The hit on the freed entry is dropped. It could only have led to a
-       pass, because a CLOSED entry with no waiters neither parks nor
-       forwards a command.
+     - A hit on an entry freed before resolve is dropped. It could only have
+       led to a pass, because a CLOSED entry with no waiters neither parks nor
+       forwards a command. An entry on which the command parks at resolve is
+       not freed in that edge.
    * - a reclaim and a waiting forward token
      - The entry is not reclaimed while the token waits.
    * - a new operation and a DONE entry of the same bank
@@ -885,17 +929,19 @@ Where requests meet
        written. A forward returns the last beat written before the retire.
    * - a parking WRITE and an issuing WRITE on the wait-queue SRAM
      - The issuing WRITE's read goes first. The parking data waits in the
-       write buffer, and the resolve stage stalls for a cycle if the buffer is
-       already full. Each WRITE leaves with its own data.
+       two-beat write buffer, and the resolve stage stalls a WRITE that may
+       park while the buffer is full. Each WRITE leaves with its own data.
    * - an operation and a host command for the match stage
      - The operation goes first if an entry can be allocated for it.
    * - a waiter, a LAUNCH and a passing command for the DRAM port
      - In that order of priority.
+   * - two LAUNCHes
+     - In allocation order, whatever their banks.
    * - a dispatch and the last retire of one bank in the same cycle
      - The count does not reach 0, the bank stays in near-bank mode and the
        operation gets ``op_fence`` = 0.
-   * - an AXI4-Lite read and write taken at the same edge
-     - The read is performed first and returns the old value.
+   * - an AXI4-Lite read and a complete write waiting together
+     - The write is performed first, and the read returns the new value.
    * - a reset and an AXI4-Lite transfer
      - Section Resets.
 
@@ -907,15 +953,22 @@ Both resets are synchronous and active low. Let edge 0 be the first ``clk``
 edge that samples ``rst_n`` low and edge r the first that samples it high
 again.
 
-* ``rst_n`` goes through a register at the top's pin and one in the top's
-  reset pipeline, so the top's logic is held in reset from edge 2 to edge r + 1.
-  The partition registers it again at its pin and in one stage of its own, so
-  the partitions' logic is held in reset from edge 4 to edge r + 3.
+* The top's port registers (host strip, ``op_`` pins with ``op_ready``, and
+  ``op_allocated``) take ``rst_n`` straight from the pin and are cleared at
+  edges 0 to r - 1.
+* The top's reset pipeline has three registers, so the rest of the top's logic
+  (mid-spine, dispatch, fence sequencer and register file) is cleared at edges
+  3 to r + 2.
+* Each partition registers its reset at the pin, which clears its shared
+  operation and configuration pin registers at edges 4 to r + 3, and each
+  pseudo-channel adds a stage of its own, so the pseudo-channels are cleared at
+  edges 5 to r + 4.
 * The DRAM core and the engines share ``rst_n`` at the port. While it is low
   they drive no valid, credit, result or retire, and they drop every command,
   LAUNCH and operation that they hold or receive.
 * ``axi_rst_n`` resets the AXI4-Lite slave at every ``axi_clk`` edge that samples
-  it low. One register in the AXI4-Lite domain carries it to the core side.
+  it low. The core side sees it only as the slave's request to the register
+  file falling.
 
 What each reset does
 --------------------
@@ -946,23 +999,24 @@ No port takes a transfer while the logic behind it is in reset.
    * - port
      - during and after a core reset
    * - ``host_``
-     - The host drops its credits at edge 0. The top's outputs are quiet from
-       edge 2. A partition grants its credits only after its own last reset
-       stage has released, so the first ``host_cmd_credit`` pulse is at the
-       port after edge r + 6, followed by seven more on successive cycles.
-       The host's first command can be sampled at edge r + 7.
+     - The host drops its credits at edge 0, and the top's ``host_`` outputs
+       are quiet after edge 0. A pseudo-channel grants its credits only after
+       its own reset stage has released, so the first ``host_cmd_credit``
+       pulse is at the port after edge r + 7, followed by seven more on
+       successive cycles. The host's first command can be sampled at edge
+       r + 8. A command sampled at edge 0 or later is lost.
    * - ``op_``
-     - ``op_ready`` is low from edge 2 until the operation credits arrive,
-       and rises after edge r + 6. An operation taken at edge 0, 1 or 2,
-       before the top's logic is in reset, is lost with the reset.
+     - ``op_ready`` is low after edge 0 until the operation credits arrive,
+       and rises after edge r + 7. An operation taken at edge 0, while
+       ``op_ready`` is still high, is lost with the reset.
    * - ``dram_``, ``eng_``
-     - A partition can still send a command until edge 4, which the DRAM
-       core, in reset, drops. A partition in reset ignores its ``dram_`` and
-       ``eng_`` inputs.
+     - A pseudo-channel can still load a command or LAUNCH at edge 4, which
+       the DRAM core samples at edge 5 and, in reset, drops. A pseudo-channel
+       in reset ignores its ``dram_`` and ``eng_`` inputs.
    * - AXI4-Lite
      - The slave sees the core domain in reset from the first ``axi_clk``
-       edge at or after ``clk`` edge 2, and out of reset from the first at or
-       after edge r + 2. Its readies are low in between.
+       edge at or after ``clk`` edge 1, and out of reset from the first at or
+       after edge r + 4. Its readies are low in between.
 
 After an AXI4-Lite reset, the slave's readies rise after the first ``axi_clk``
 edge that samples ``axi_rst_n`` high (if the core domain is out of reset), so

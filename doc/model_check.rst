@@ -222,6 +222,44 @@ Writing the models also forced the decisions below, and each belongs in the spec
 * The fence hold lasts from allocation to LAUNCH. A held command waits at the intake head while operations
   still enter match.
 
+How the model's rules map onto the RTL
+--------------------------------------
+
+The RTL was written after the models and keeps their order point, but reaches
+some of their rules by other means. The interface specification states the
+RTL's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - model
+     - RTL
+   * - Allocation at resolve, one-bit generation per entry, a hit counts only
+       with an unchanged generation.
+     - Allocation at the match-stage edge, with the entry chosen a cycle
+       ahead. The command in the match register is older, and no entry that
+       it hits is reclaimed before it resolves, so a hit can only meet the
+       same operation or a FREE entry, which resolve ignores. No generation
+       is kept.
+   * - An entry launches when no elder PENDING entry of its bank remains.
+     - A launch queue of four in allocation order for all banks. Its order is
+       one of those that the model allows, and an operation waits in the
+       operation queue while the launch queue is full.
+   * - Forward use count equal to the queued tokens.
+     - The uses are decoded from the queued tokens themselves, so they equal
+       them by construction.
+   * - Ideal wait-queue SRAM.
+     - A two-beat write buffer, with the resolve stall of a WRITE that may
+       park while it is full.
+   * - Pass-through command held at resolve while the DRAM port is taken.
+     - A three-command pass-through queue between resolve and the DRAM port.
+       A LAUNCH waits until the pass-through commands queued ahead of it at
+       its allocation have left.
+   * - Free test after the same edge's park (the fault found).
+     - Not yet. The RTL frees a CLOSED entry on a registered copy of the
+       waiters, which does not hold the same edge's park.
+
 Seeded faults
 -------------
 
@@ -253,8 +291,8 @@ report and a failure.
 Testbench cases
 ---------------
 
-Each counterexample and review state is to become a case of the testbench run ``review_cases``, except the
-forward case, which belongs to the forward run. The cases had not been written when the models were run.
+Each counterexample and review state is to become a case of the testbench. The testbench's ``review_cases`` run
+covers the decisions with cases of its own, but the cases below, under these names, have not been written yet.
 
 .. list-table::
    :header-rows: 1

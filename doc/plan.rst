@@ -15,8 +15,9 @@ spine that carries the host traffic to the partitions, operation dispatch, the
 bank-mode fence sequencer, the reset pipeline and the AXI4-Lite registers. What
 is seen at the ports and registers of both levels is specified in the interface
 specification. This document gives the sizes, floorplan, clocking, budgets and
-targets, and derives the main figures. Unless a figure is marked as measured,
-it is a hand estimate.
+targets, and derives the main figures. Figures from the first synthesis and
+placement are marked as such. They rest on ideal clocks and on the typical-only
+SRAM views, so they are estimates too. Every other figure is a hand estimate.
 
 .. list-table:: Names
    :header-rows: 1
@@ -49,8 +50,12 @@ Sizes
 =====
 
 The sizes below are set in ``ord_pkg``. ``TRACKED_OPS`` is the one sizing
-parameter of the specification (accepted range 12 to 36). It is planned at 32
-and is set once from the first synthesis.
+parameter of the specification, planned there at 32 with an accepted range of 12
+to 36 and an estimate of 68,000 cells a partition. We set it from the first
+synthesis of the partition, which gave 85,808 cells at 32 and 67,713 at 24. The
+count at 24 is the one nearest the estimate, and it also leaves the partition
+well inside the 110,000 synthesized cells that sign-off fits on one level on
+this machine.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +65,7 @@ and is set once from the first synthesis.
      - value
      - what it sizes
    * - ``TRACKED_OPS``
-     - 32
+     - 24
      - range-table entries and wait-queue slots per pseudo-channel
    * - ``INTAKE_DEPTH``
      - 8
@@ -80,6 +85,10 @@ and is set once from the first synthesis.
    * - ``CHANNEL_SCAN_CHAINS``, ``TOP_SCAN_CHAINS``
      - 8, 8
      - scan chains per partition and in the top (40 at the top's ports)
+
+The entry ports stay 6 bits wide, so that a change of ``TRACKED_OPS`` within
+its range changes no pin. An entry number of ``TRACKED_OPS`` or more is
+invalid.
 
 The derivations count clock edges. Edge 0 is the edge at which the first
 register of the loop loads.
@@ -102,23 +111,22 @@ credit back no later than it runs out. The loop is:
    * - 1
      - mid-spine register
    * - 2
-     - partition intake register
+     - intake head register, which is the partition's pin register
    * - 3
-     - match stage, which releases the slot
+     - the match stage takes the command, and the credit register at the
+       partition's output pin loads in the same edge
    * - 4
-     - credit register at the partition's output pin
-   * - 5
      - mid-spine register (return direction)
-   * - 6
+   * - 5
      - host strip output register, ``host_cmd_credit`` at the port
-   * - 7
+   * - 6
      - the host reacts within the port budgets, and its next command loads the
        host strip input register
 
-A credit is out of the host's hands for 7 cycles, so 7 credits keep the port
-busy every cycle. ``INTAKE_DEPTH`` = 8 covers this with one spare, which also
-covers a match stage split in two if placed timing calls for it. A second spine
-stage in both directions would add two edges and need a depth of 9.
+A credit is out of the host's hands for 6 cycles, so 6 credits keep the port
+busy every cycle. ``INTAKE_DEPTH`` = 8 leaves two spare, which cover a match
+stage split in two, or a second spine stage in one direction, if timing ever
+calls for one.
 
 Operation queue
 ---------------
@@ -136,26 +144,26 @@ register, so the loop is:
    * - edge
      - event
    * - 0
-     - an operation leaves its slot for the match stage
+     - an operation is allocated and leaves its slot, and the ``op_credit``
+       register at the partition's output pin loads
    * - 1
-     - ``op_credit`` register at the partition's output pin
+     - credit register in the dispatch
    * - 2
-     - credit counter in the dispatch
+     - credit count and ``op_ready`` register at the top's pins
    * - 3
-     - ``op_ready`` register at the top's pins
+     - the issuer reacts, the transfer takes place at the pins, and the
+       dispatch registers load
    * - 4
-     - the issuer reacts, and the operation loads the top's ``op_`` input
-       registers
+     - fence look-up, partition-bound dispatch register
    * - 5
-     - dispatch register (pseudo-channel decode and fence look-up)
+     - partition ``op_`` pin registers
    * - 6
-     - partition ``op_`` input registers
-   * - 7
      - the operation is written into the freed slot
 
-The loop is 7 cycles, so ``OP_QUEUE_DEPTH`` = 8 lets operations stream to one
-pseudo-channel at one per cycle with one spare. A mid-spine register on these
-signals would add two edges, and is why they have none.
+The loop is 6 cycles, so ``OP_QUEUE_DEPTH`` = 8 lets operations stream to one
+pseudo-channel at one per cycle with two spare. A mid-spine register on these
+signals would add two edges and use up the spare, which is why they have
+none.
 
 DRAM credits
 ------------
@@ -174,15 +182,15 @@ Read tags
 ---------
 
 The tag of every READ sent to the DRAM core waits in an in-order tag queue
-until its data comes back. The tag is pushed when the READ loads the command
-register (edge 0) and popped when its data loads the ``dram_rdata`` register.
-With a DRAM core that samples the READ at edge 1 and drives its data from a
-register L cycles later, the pop is at edge L + 2. Reads stream at one per
-cycle while L + 2 is at most ``READ_TAG_DEPTH``, and one slot is kept for the
-registered full flag, so 32 covers a DRAM core read latency of up to 29 cycles
-(26 ns). The partition stops sending READs while the queue is full. This costs
-rate, never data. The testbench's DRAM core model must stay within that latency
-for the intake rate target.
+until its data comes back. A READ loads the command register at edge 0, its tag
+is written from there at edge 1, and the tag is popped when the data loads the
+``dram_rdata`` pin register. With a DRAM core that samples the READ at edge 1
+and drives its data from a register L cycles later, the pop is at edge L + 3.
+The room flag is registered, so READs stop when 30 tags are in use and the two
+that may still be on their way fill the queue. Reads therefore stream at one
+per cycle for a DRAM core read latency of up to about 27 cycles (24 ns). A
+stop costs rate, never data. The testbench's DRAM core model must stay within
+that latency for the intake rate target.
 
 Note that the DRAM credits do not bound the outstanding reads, because a credit
 comes back when the command leaves the DRAM core's buffer and not when its data
@@ -193,8 +201,8 @@ Forward queue
 
 DRAM read data has no back-pressure and takes the return port first. A forward
 therefore waits as a token (entry, beat, tag) and reads the result bank only in
-a cycle in which the return port is free, with a two-beat skid for DRAM data
-that arrives after the read. With the port free, a token spends one cycle in
+a cycle in which the return port is free, with a two-beat skid behind the SRAM
+data register for DRAM data that arrives after the read. With the port free, a token spends one cycle in
 the queue and one slot is held back for the registered full flag. 8 tokens
 therefore absorb a run of about six back-to-back DRAM returns while forwards
 arrive at one per cycle, and any longer run at a lower forward rate.
@@ -223,11 +231,11 @@ host port. Counted in edges after the command is sampled at the top's port:
    * - 1
      - mid-spine register (top)
    * - 2
-     - partition intake register, bypassing an empty intake buffer
+     - partition intake head register, bypassing an empty intake buffer
    * - 3
      - match stage, hit vector registered
    * - 4
-     - resolve stage, forward decision and result-bank address registered
+     - resolve stage, forward token queued
    * - 5
      - result-bank SRAM read
    * - 6
@@ -239,9 +247,9 @@ host port. Counted in edges after the command is sampled at the top's port:
    * - 9
      - host strip output register, data at ``host_rdata``
 
-That is 9 cycles against the specification's limit of 12. The three spare
-cycles can take a second spine stage or a split match stage if placed timing
-calls for one.
+That is 9 cycles against the specification's limit of 12, and the testbench
+measures the same (section Targets). The three spare cycles can take a second
+spine stage or a split match stage if timing calls for one.
 
 The other timed requirement is the retire-to-issue cycle. A retire is
 registered at the partition's pin as a one-hot entry vector, and a waiter that
@@ -249,12 +257,12 @@ it frees loads the DRAM command register at the next edge. That cycle holds
 only the matrix column clear, the ready reduction over the slots, a
 fixed-priority pick, the 48-bit command multiplexer and the wait-queue SRAM
 address, since the slot-to-slot order is registered when a command parks. We
-estimate about 13 cell stages, or about 785 ps at SS in RVT. Done as one cone
-from the retire's entry index it would be about 26 stages and miss at SS even
-in LVT. A parked WRITE's data comes from the SRAM read that its grant starts,
+estimated about 13 cell stages, or about 785 ps at SS in RVT, where one cone
+from the retire's entry index would be about 26 stages and miss at SS even in
+LVT. The first placement met this cycle (design review, R-11). A parked WRITE's data comes from the SRAM read that its grant starts,
 which is why write data on the DRAM port follows its command by exactly one
 cycle. The match stage (the command's bank, row and column fanned out to the
-32 entries of its pseudo-channel, with two 16-bit and two 6-bit magnitude
+24 entries of its pseudo-channel, with two 16-bit and two 6-bit magnitude
 compares and a 6-bit equality each) is about 11 stages, about 490 ps at SS in
 RVT.
 
@@ -269,6 +277,8 @@ host, return, operation, fence, status, configuration, clock, reset and scan
 ports, and its other long edge carries the DRAM and engine ports, which face
 the TSV fields at the die's left and right edges. The right-hand partitions
 are placed R0 and the left-hand ones MY, so one abstract serves all four.
+Channels 0 and 1 are the left column (lower and upper), channels 2 and 3 the
+right column.
 Pseudo-channel 0 owns the upper half of both long edges and pseudo-channel 1
 the lower half, with pins in the order in which the logic uses them.
 
@@ -276,13 +286,13 @@ the lower half, with pins in the order in which the logic uses them.
 
     +-------------------------------------------------------------+
     |   +-------------+                       +-------------+     |
-    |   | u_channel_3 |                       | u_channel_2 |     |
-    |   |  MY  pc 6,7 |         spine         |  R0  pc 4,5 |     |
+    |   | u_channel_1 |                       | u_channel_3 |     |
+    |   |  MY  pc 2,3 |         spine         |  R0  pc 6,7 |     |
     |   |             |                       |             |     |
     |   +-------------+  mid-spine registers  +-------------+     |
     |   +-------------+                       +-------------+     |
-    |   | u_channel_1 |                       | u_channel_0 |     |
-    |   |  MY  pc 2,3 |                       |  R0  pc 0,1 |     |
+    |   | u_channel_0 |                       | u_channel_2 |     |
+    |   |  MY  pc 0,1 |                       |  R0  pc 4,5 |     |
     |   |             |  dispatch, fences,    |             |     |
     |   +-------------+  registers, reset     +-------------+     |
     |   host strip: port registers and buffers                    |
@@ -352,8 +362,9 @@ Partition outline
 -----------------
 
 The partition's outline follows from its cell area at the specification's 62%
-utilization and a 2:1 shape. The macro area is exact. The cell figures are the
-estimate, to be replaced by the first synthesis.
+utilization and a 2:1 shape. The macro area is exact. The first row is the
+plan's estimate and the second the first synthesis, from which the outline was
+set.
 
 .. list-table::
    :header-rows: 1
@@ -368,25 +379,28 @@ estimate, to be replaced by the first synthesis.
    * - estimate
      - 68,000
      - 10,000 to 12,000
-     - 9,804
+     - 9,805
      - 31,900 to 35,200
      - 127 x 253 to 133 x 266
-   * - **first synthesis** (filled in by the layout team)
-     - not yet run
-     - not yet run
-     - 9,804
-     - not yet run
-     - not yet run
+   * - first synthesis, ``TRACKED_OPS`` 24
+     - 67,713
+     - 12,068
+     - 9,805
+     - 35,280
+     - 132.84 x 265.68
 
-The cell area includes scan. The estimate is about 17,000 flops before the
-intake buffers, which add about 4,900 (8 slots of 305 bits in each
-pseudo-channel). Core area is (cells + macros) / 0.62 and the width is the
-square root of half of it. With hold buffers at the SRAM inputs the placed
-count may come near 100,000 cells, close to the 110,000 cells that sign-off
-fits on one level, so the first synthesis also decides ``TRACKED_OPS``.
+Core area is (cells + macros) / 0.62 and the width is the square root of half
+of it, rounded to whole sites and rows. The cell area is taken from the cells'
+LEF outlines and includes scan. The synthesized partition holds 25,829 flops.
+The die around that core is 133.92 x 267.84 um.
+
+After placement and repair, the first placement holds 80,573 instances, of
+which 5,525 are taps, at 69% utilization (estimate, see runs/ for the run and
+its commit). That is the count to compare with sign-off's capacity, and it
+leaves room for the clock tree and hold buffers.
 
 The macros are 6 x ``fakeram7_64x256`` (33.25 x 46.8 um) and 2 x
-``fakeregfile_64x64`` (8.36 x 28.0 um), 9,804 um2 in all.
+``fakeregfile_64x64`` (8.36 x 28.0 um), 9,805 um2 in all.
 
 Spine width
 -----------
@@ -410,57 +424,51 @@ bits, 120 AXI4-Lite bits, 80 scan bits and 5 clocks and resets. Spread evenly
 over a 484 um edge, about 1,550 of them lie under each lower partition and its
 side gap (152 um). Their wires must run sideways inside the strip on M4 and M6,
 which give half of (20.8 + 15.6) = 18 usable tracks per um of strip height. The
-strip is therefore 1,550 / 18 = 86 um high. Crowding more ports under the foot
-of the spine can shrink it (at full use of the foot's edge about 46 um). We
-keep 86 um until the top's first global route shows the congestion.
+strip therefore needs 1,550 / 18 = 86 um. Crowding more ports under the foot
+of the spine could shrink it (at full use of the foot's edge about 46 um). The
+first placement uses 85 um, a whole number of rows, and the top's first global
+route will show whether that holds.
 
 Die outline
 -----------
 
+The die is built up from the partition's die, the spine, the strip and the
+gaps. The figures are those of the first placement (estimate).
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - component
-     - lower end (um)
-     - upper end (um)
+     - size (um)
    * - core margin, left and right
-     - 2 x 5
-     - 2 x 5
+     - 2 x 2.16
    * - side gaps beside the partitions
-     - 2 x 14
-     - 2 x 14
+     - 2 x 16.2
    * - partitions, two columns
-     - 2 x 127
-     - 2 x 133
+     - 2 x 133.92
    * - spine
-     - 180
-     - 180
+     - 180.09
    * - **die width**
-     - **472**
-     - **484**
+     - **484.65**
    * - core margin, bottom and top
-     - 2 x 5
-     - 2 x 5
+     - 2 x 2.16
    * - host strip
-     - 86
-     - 86
+     - 85.05
    * - partitions, two rows
-     - 2 x 253
-     - 2 x 266
+     - 2 x 267.84
    * - channel between lower and upper partitions
-     - 10
-     - 10
+     - 10.8
    * - **die height**
-     - **612**
-     - **638**
+     - **635.85**
 
-The earlier first estimate of 470 x 610 um matches the lower end. The side gaps
-of 14 um (plus the core margin) give the TSV-side port buffers rows with taps.
-The channel between the partitions of one column is 10 um, within the
-specification's 12 um. The die's side edges carry 2 x 1,680 = 3,360 pins each
-on M4 and M6, about 35% of their sites, and these are placed opposite the
-partition pins that they feed.
+The side gaps leave rows of about 15 um beside each partition's 1.08 um halo,
+so the TSV-side port buffers get rows with taps. The channel between the
+partitions of one column is within the specification's 12 um. The die's side
+edges carry 2 x 1,680 = 3,360 pins each on M4 and M6, about 35% of their
+sites, and these are placed opposite the partition pins that they feed. The
+top holds 45,656 synthesized cells against the specification's estimate of
+30,000, most of them in the host strip and mid-spine stages.
 
 Inside the partition
 --------------------
@@ -594,117 +602,114 @@ ps minimum delay in and out.
 
 The host, operation, DRAM, engine and AXI4-Lite figures are the
 specification's. ``rst_n`` gets the host side's 450 ps, and the scan ports 4 ns
-of the 10 ns shift period.
+of the 10 ns shift period. In ``func`` mode the scan ports carry 450 ps, and the
+top's constraints give the paths from ``scan_in`` and to ``scan_out`` a second
+cycle, because they cannot reach an upper partition's chains in one. That
+exception is safe, since ``scan_en`` is held at 0 in ``func`` mode and no scan
+path is then used, but it still missed at the first placement. We plan to
+retime every chain through one top-level scan flop at the foot of the spine,
+which removes the exception.
 
-The partition's budgets are one set, valid in all four placements. They come
-from where the top's registers sit and how far their wires run. We estimate
-repeated wires on M4 and M5 at SS from the PDK's wire parasitics (about 20
-ohm/um and 0.18 fF/um) and the RVT inverters and buffers at SS. Optimal
-repeaters give 0.44 to 0.63 ps/um. We plan with 0.6 ps/um, which includes the
-5% OCV and some detour. A scan flop's clock-to-output at SS is about 90 ps and
-its setup about 35 ps, and we allow 40 ps of clock skew between a top register
-and a partition register.
+Partition budgets
+-----------------
 
-The worst wires from the top's registers to a partition's pins are:
+The partition's budgets are one set, valid in all four placements, so every
+figure is taken at the farthest placement. Every partition input is registered
+at its pin and every output leaves from a register, so the partition's own share
+of a port path is a pin buffer, a short route and a setup time or a
+clock-to-output, about 100 to 200 ps. We give the rest to the top.
 
-* For the host group, from a mid-spine register to the far end of a
-  partition's spine-side edge, 271 um up or down plus up to 90 um across the
-  spine, about 360 um or 220 ps.
-* For the control group, from the logic at the foot of the spine to the middle
-  of an upper partition's edge, where the control pins sit within 30 um of the
-  clock pin, about 530 um or 320 ps. Back to the ``op_`` registers in the host
-  strip it is about 570 um or 340 ps.
-* For the DRAM and engine group, from the die edge across the 14 um gap and the
-  core margin to the partition pin, about 20 um, or about 35 ps with one
-  buffer.
+The top's share was estimated with static timing on a hand-built chain, using
+the PDK's Liberty at SS (RVT) with the 5% derate and the platform's wire
+parasitics (about 20 ohm/um and 0.18 fF/um on M4 and M5, and 12.5 ohm/um and
+0.15 fF/um on M7):
 
-The spine-side ports get 600 ps outside and 300 ps inside the partition. That
-leaves the top 125 to 280 ps of margin on every group and the partition about
-200 ps for its pin-to-register paths. The DRAM and engine ports get the
-specification's 315 ps at the top's port plus 35 ps for the top's wire, so 350
-ps outside and 550 ps inside.
+* a flop's clock-to-output into a local buffer takes about 75 ps, and a
+  receiving flop's setup about 30 ps;
+* a wire repeated with ``BUFx6f`` every 60 to 70 um costs 0.86 ps/um on M4 and
+  M5 and 0.74 ps/um on M7, and we use 0.8 ps/um;
+* a port buffer and up to 40 um of wire take about 45 ps;
+* the top's clock tree must balance its registers to within 30 ps of the
+  partitions' registers, as sign-off checks at port registers.
+
+The distances come from the floorplan: the mid-spine registers are at most
+about 350 um from a partition's host pins, the logic at the foot of the spine is
+up to about 500 um from the far control pins of an upper partition, and
+``op_allocated`` runs on to the host strip, about 600 um. The ``dram_`` and
+``eng_`` ports of the top sit on the die edge beside their partition, with no
+register in between, so their path is the specification's 315 ps plus the
+top's short route. We add about 60 ps of margin (75 um of detour) to each
+top-side estimate and round up to 10 ps, except for the DRAM and engine ports,
+where 25 ps is enough because the route is short.
 
 .. budgets-table-start
 
-.. list-table:: Partition port budgets (``ord_channel``)
+.. list-table:: Partition port budgets (``ord_channel``, ``func`` mode, 900 ps)
    :header-rows: 1
-   :widths: 33 7 12 12 18 18
+   :widths: 36 32 16 16
 
    * - ports
-     - dir
-     - outside (ps)
-     - inside (ps)
-     - worst top wire (estimate)
-     - top's need (estimate, ps)
-   * - ``host_cmd_valid``, ``host_cmd``, ``host_wdata``
-     - in
+     - top side (estimate, ps)
+     - input delay (ps)
+     - output delay (ps)
+   * - ``host_*``
+     - in 75 + 280 + 30 = 385, out 280 + 30 + 30 = 340
+     - 450
+     - 400
+   * - ``dram_*``, ``eng_*``
+     - 315 + 45 + 30 = 390
+     - 415
+     - 415
+   * - ``op_*``, ``fence_*``, ``config_*``, ``status_*``, ``rst_n``
+     - in (500 um) 75 + 400 + 30 = 505, out (600 um) 480 + 30 + 30 = 540
+     - 570
      - 600
-     - 300
-     - 360 um
-     - 375
-   * - ``host_cmd_credit``, ``host_rdata_valid``, ``host_rdata``,
-       ``host_rdata_spare``, ``host_rdata_tag``
-     - out
-     - 600
-     - 300
-     - 360 um
-     - 320
-   * - ``op_valid``, ``op_fence``, ``op_bank``, ``op_row_first``,
-       ``op_row_last``, ``op_col_first``, ``op_col_last``,
-       ``op_descriptor``, ``fence_release_valid``, ``fence_release_bank``,
-       ``config_forward_enable``, ``rst_n``
-     - in
-     - 600
-     - 300
-     - 530 um
-     - 475
-   * - ``op_credit``, ``op_allocated``, ``fence_drained_valid``,
-       ``fence_drained_bank``, ``fence_retire_valid``, ``fence_retire_bank``,
-       ``status_*``
-     - out
-     - 600
-     - 300
-     - 570 um
-     - 445
-   * - ``dram_cmd_credit``, ``dram_rdata_valid``, ``dram_rdata``,
-       ``dram_rdata_spare``
-     - in
-     - 350
-     - 550
-     - 20 um
-     - 315 + 35
-   * - ``dram_cmd_valid``, ``dram_cmd``, ``dram_wdata``
-     - out
-     - 350
-     - 550
-     - 20 um
-     - 315 + 35
-   * - ``eng_result_*``, ``eng_retire_*``
-     - in
-     - 350
-     - 550
-     - 20 um
-     - 315 + 35
-   * - ``scan_in``, ``scan_en`` (shift mode, 10 ns)
-     - in
-     - 4,500
-     - 5,500
-     - 570 um
-     - 4,000 + 340
-   * - ``scan_out`` (shift mode, 10 ns)
-     - out
-     - 4,500
-     - 5,500
-     - 570 um
-     - 4,000 + 340
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the subsystem's scan ports
+     - 450
+     - 450
+
+.. list-table:: Partition port budgets (``shift`` mode, 10 ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ports
+     - input and output delay (ps)
+     - basis
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 4,600
+     - the subsystem's 4 ns and 600 ps of spine
+   * - ``dram_*``, ``eng_*``
+     - 4,100
+     - the subsystem's 4 ns and 100 ps, as in ``func``
+   * - all other ports
+     - as in ``func``
+     - register to register at the top
 
 .. budgets-table-end
 
-"Outside" is the input or output delay that the partition's constraints set,
-and "inside" is what the partition keeps of the 900 ps cycle. The top's need
-is clock-to-output, wire, skew allowance and uncertainty for an input, and
-wire, setup, skew allowance and uncertainty for an output. Minimum delays are 0
-ps. In ``func`` mode ``scan_en`` is a constant and has no budget.
+Every budget counts from the mean clock arrival at the partition's own
+registers, with 0 ps minimum delay, a ``BUFx2`` driver and a 4 fF load on every
+port. After the 27 ps of setup uncertainty, each budget leaves the partition at
+least 273 ps, which covers its worst need of about 200 ps, and the top-side
+estimates all fit in what remains. The host input is the tightest, because the
+intake head register sits behind its bypass multiplexer.
+
+The budgets rest on these conditions at the top, which its layout must keep:
+
+* dispatch, fence release, ``config_forward_enable`` and the partition resets
+  leave registers at the foot of the spine with no logic after them;
+* host data passes the mid-spine registers, at most about 350 um from any
+  partition pin;
+* the top's clock tree balances the partitions' registers to within 30 ps of
+  its own;
+* the ``dram_`` and ``eng_`` top ports are placed beside their partition, at
+  most about 40 um of route away.
+
+The functional constraints were read on the first placed partition with
+placement parasitics and ideal clocks at SS. Every port group met setup with at
+least 80 ps to spare (host inputs +82 ps, the worst), and the few hold misses of
+a few ps at 0 ps minimum delay are left to hold repair.
 
 
 Resets
@@ -712,9 +717,10 @@ Resets
 
 Both resets are synchronous, because the kit's scan flops have no asynchronous
 reset. The pipeline depths that the derivation below uses are given in the
-interface specification, section Resets. In short, ``rst_n`` reaches the top's
-logic through two registers and the partitions' logic through four, and the
-DRAM core and engines, which share ``rst_n``, see it at the port.
+interface specification, section Resets. In short, the top's port registers take
+``rst_n`` straight from the pin, the top's other logic gets it through three
+registers and the pseudo-channels through five, and the DRAM core and engines,
+which share ``rst_n``, see it at the port.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. Let edge 0 be the first
 edge that samples it low.
@@ -722,27 +728,26 @@ edge that samples it low.
 * Every pipeline stage is cleared in one edge, because every valid, credit and
   state flop has its own synchronous reset and data registers are qualified by
   their valid bits.
-* A partition enters reset at edge 4, so it can still send a command or LAUNCH
-  from its output register until then. The DRAM core samples that command at
-  edge 4 and must still be in reset to drop it, which needs 5 cycles.
-* The top enters reset at edge 2 and must still be in reset at edge 4 to drop
-  the last credit, status or fence pulse that a partition sent, which needs 3
-  cycles. The host and the operation issuer see the top's outputs quiet from
-  edge 2.
-* The AXI4-Lite slave sees the core domain's reset at an ``axi_clk`` edge,
-  which comes every second ``clk`` edge, so the top's reset stage must be
-  asserted for at least 2 cycles.
+* A pseudo-channel's last edge before reset is edge 4, so a command or LAUNCH
+  that it loads then is at its pins until edge 5. The DRAM core samples it at
+  edge 5 and must still be in reset to drop it, which needs 6 cycles.
+* The last credit, status or fence pulse that a partition sends reaches the
+  top's logic at edge 5. That logic is in reset from edge 3, so it drops the
+  pulse as long as the reset lasts 3 cycles or more.
+* The AXI4-Lite slave sees the core domain in reset at an ``axi_clk`` edge,
+  which comes every second ``clk`` edge. Its view of the core stays low for
+  more than 3 ``clk`` cycles in every case, so this sets no bound.
 
-The longest of these is 5 cycles. We ask for 8, which leaves room for three
-more distribution stages if placement needs them (each adds one cycle to the
-bound) and is a whole number (4) of ``axi_clk`` cycles.
+The longest of these is 6 cycles. We ask for 8, which leaves room for two more
+distribution stages if placement needs them (each adds one cycle to the bound)
+and is a whole number (4) of ``axi_clk`` cycles.
 
 ``axi_rst_n`` must be low for at least 2 ``axi_clk`` cycles. The AXI4-Lite
-domain holds only the slave, which is cleared at the first edge. The core side
-sees the AXI reset through one register at its next ``clk`` edge and then
-clears its half of the handshake. A second cycle keeps the slave held while
-the core side does this, whichever ``clk`` edge the last request was performed
-at.
+domain holds only the slave, which is cleared at the first edge. Its request to
+the core-domain register file falls with it, the register file's acknowledge
+follows within a ``clk`` cycle, and the slave raises no new request while the
+acknowledge is still high. One cycle would therefore do, and the second is
+spare.
 
 
 Power
@@ -778,11 +783,18 @@ Scan
 ====
 
 Every flop is a scan flop, swapped after the floorplan and stitched by location
-after global placement, in chains that stay within one clock domain. Each
-partition has 8 chains and the top 8 more. At the top, chains 8c to 8c+7 belong
-to channel c and chains 32 to 39 to the top, whose ``axi_clk`` flops have a
-chain of their own. The RTL declares every scan port and ties the scan outputs
-low.
+after global placement, in chains that stay within one clock domain. The RTL
+declares every scan port and ties the scan outputs low.
+
+Each partition has 8 chains of about 3,229 flops each at ``TRACKED_OPS`` 24. The
+top has 8 chains of its own, seven on ``clk`` and one on ``axi_clk``. At the
+top's ports, chains 8c to 8c+7 are those of channel c and chains 32 to 39 the
+top's. A partition's chains pass through the top on plain wires from the top's
+``scan_in`` ports to the partition's pins and back to ``scan_out``. Those wires
+are up to about 600 um long for an upper partition, which is why we plan to
+retime each of them through one top-level scan flop at the foot of the spine
+(section Port budgets). That adds one flop to each partition chain as seen
+from the top's ports.
 
 
 Targets
@@ -799,7 +811,7 @@ Targets
    * - setup and hold, flat across both levels, extracted parasitics
      - no negative slack in ``func`` and ``shift``, SS and FF
      - sign-off timing per level, and the project's flat timing script
-     - not yet
+     - not yet (placed setup, estimate: partition met, top -190 ps)
    * - SLVT share
      - at most 32% of cells
      - project script on the final netlists
@@ -815,26 +827,29 @@ Targets
    * - forwarded read latency
      - at most 12 cycles (9 designed)
      - testbench figure ``forward_latency_cycles``
-     - not yet
+     - 9 (RTL)
    * - intake rate
      - 100 commands per 100 cycles on every pseudo-channel, independent
        commands and no operations
      - testbench figure ``intake_rate_pct`` (workload run)
-     - not yet
+     - 100 (RTL)
    * - retire to issue
      - a waiter at the DRAM command register in the cycle after its retire is
        registered
      - testbench assertion and figure ``retire_issue_cycles``
-     - not yet
+     - 1 cycle (RTL)
    * - partition floorplan
      - 62% utilization, 2:1, M1 to M6, channels at most 12 um
      - the project's floorplan check in CI
-     - not yet
+     - met at the first placement
 
 The specification's Targets section is the source of the first six rows. The
 intake rate follows from one command per cycle per pseudo-channel in its
 Function section. A LAUNCH takes a DRAM port cycle, which is why the rate is
-stated without operations.
+stated without operations. The testbench figures come from its workload run on
+the RTL in the simulator at ``TRACKED_OPS`` 24. No netlist has been simulated
+yet. The placed timing figures are from the first placement (see runs/ for the
+run and its commit), with ideal clocks and typical-only SRAM views.
 
 
 Late change
@@ -847,9 +862,9 @@ retire status only feeds the retire-error count, and forwards return zero
 spare bits.
 
 The change needs one flop per entry that holds whether the entry's operation
-failed (set at retire, cleared at allocation), a 32-to-1 select by the
+failed (set at retire, cleared at allocation), a 24-to-1 select by the
 forwarded entry in each pseudo-channel, and the spare-bit multiplexer in the
-return merge. That is about 64 flops and 150 gates per partition (estimate),
+return merge. That is about 48 flops and 120 gates per partition (estimate),
 and we spread twice that as spare cells through the range-table and return
 areas, with some free area beside them. Outline, pins and macro placement stay
 frozen. The ECO is a script on the signed-off database, its RTL change is a
