@@ -121,6 +121,9 @@ abstract-$(PARTITION): $(foreach corner,SS TT FF,$(VIEWS)/$(PARTITION)_$(corner)
 check-%: $(BUILD)/%/2_place.odb
 	LEVEL=$* STAGE_INPUT=$< $(PNR_RUN) flow/check_floorplan.tcl
 
+# The top's chain lengths add the partition's, from its check
+check-$(TOP): check-$(PARTITION)
+
 versions:
 	@$(TOOL_VERSIONS)
 

@@ -64,24 +64,13 @@ set_input_delay {*}$clk_outside -max 450 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
 # Scan ports
+# Every chain starts and ends in a scan flop beside these ports, so they need no exception.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside -max 450 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max 450 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
-
-# scan_in reaches only scan-input pins, which ignore it while scan_en is 0. The route to the
-# upper partitions does not fit one cycle after the 450 ps budget, so it gets a second cycle here.
-set_multicycle_path 2 -setup -from [get_ports scan_in*]
-# Hold stays at the launch edge.
-set_multicycle_path 1 -hold -from [get_ports scan_in*]
-
-# scan_out is read only while shifting, and the route down from the upper partitions gets a
-# second cycle for the same reason.
-set_multicycle_path 2 -setup -to [get_ports scan_out*]
-# Hold stays at the launch edge.
-set_multicycle_path 1 -hold -to [get_ports scan_out*]
 
 # AXI4-Lite ports and their reset, on axi_clk
 set axi_inputs [get_ports -filter "direction == input" {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]

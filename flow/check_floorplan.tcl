@@ -253,6 +253,42 @@ if {$level ne "ord_channel"} {
     }
 }
 
+# Spine stages in their regions: every cell of a pseudo-channel's host strip and
+# mid-spine stage in its group, and placed inside the group's box
+if {$level ne "ord_channel"} {
+    incr checked
+    set stages {}
+    for {set pseudo_channel 0} {$pseudo_channel < 8} {incr pseudo_channel} {
+        lappend stages [format $strip_prefix $pseudo_channel] host_strip_$pseudo_channel
+        lappend stages [format $mid_spine_prefix $pseudo_channel] mid_spine_$pseudo_channel
+    }
+    foreach instance [$block getInsts] {
+        set name [$instance getName]
+        foreach {prefix region_name} $stages {
+            if {[string first $prefix $name] != 0} {
+                continue
+            }
+            set group [$instance getGroup]
+            if {$group eq "NULL" || [$group getName] ne $region_name} {
+                fail "$name is not in the group $region_name"
+                break
+            }
+            set inside 0
+            set box [$instance getBBox]
+            foreach region_box [[$group getRegion] getBoundaries] {
+                if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax]
+                    && [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                fail "$name lies outside the region $region_name"
+            }
+            break
+        }
+    }
+}
+
 # Pins: sides, halves and layers
 incr checked
 set widths [port_widths]
@@ -330,7 +366,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Scan: every flop a scan flop, each on one chain, chains whole and within one domain
+# Scan: every flop a scan flop, each on one chain, chains whole and within one domain.
+# A chain of the top may pass through one partition, from its scan_in pin to the
+# scan_out pin of the same number.
 incr checked
 set scan_flops [dict create]
 foreach instance [$block getInsts] {
@@ -341,8 +379,9 @@ foreach instance [$block getInsts] {
         fail "[$instance getName] is a plain flop ($master)"
     }
 }
-set chain_lengths {}
-for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+set partition_chains [expr {[info exists partition_scan_chains] ? $partition_scan_chains : 0}]
+set chain_record {}
+for {set chain 0} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
         fail "chain $chain has no scan_in"
@@ -351,18 +390,43 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
     set net [$scan_in getNet]
     set length 0
     set ended 0
+    set passed {}
     while {$length <= [dict size $scan_flops]} {
         set next ""
+        set through ""
         foreach sink [sinks_through_buffers $net] {
             if {[string match *dbBTerm* $sink]} {
                 if {[$sink getName] eq "scan_out\[$chain\]"} {
                     set ended 1
                 }
-            } elseif {[[$sink getMTerm] getName] eq "SI"} {
+                continue
+            }
+            set pin [[$sink getMTerm] getName]
+            if {$pin eq "SI"} {
                 set next [$sink getInst]
+            } elseif {[[[$sink getInst] getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+                set through [list [$sink getInst] $index]
             }
         }
-        if {$ended || $next eq ""} {
+        if {$ended} {
+            break
+        }
+        if {$through ne ""} {
+            lassign $through macro index
+            if {$passed ne ""} {
+                fail "chain $chain passes through a second partition, [$macro getName]"
+                break
+            }
+            set passed $through
+            set out [$macro findITerm "scan_out\[$index\]"]
+            if {[$out getNet] eq "NULL"} {
+                fail "chain $chain ends at [$macro getName] scan_in\[$index\]"
+                break
+            }
+            set net [$out getNet]
+            continue
+        }
+        if {$next eq ""} {
             break
         }
         set name [$next getName]
@@ -383,7 +447,22 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
     if {!$ended} {
         fail "chain $chain does not reach scan_out\[$chain\]"
     }
-    lappend chain_lengths $length
+
+    # The top's chains 8c to 8c+7 run through channel c
+    set expected ""
+    if {$chain < $partition_chains * 4} {
+        set expected [list [expr {$chain / $partition_chains}] [expr {$chain % $partition_chains}]]
+    }
+    set found ""
+    if {$passed ne ""} {
+        lassign $passed macro index
+        set property [odb::dbStringProperty_find $macro floorplan_role]
+        set found [list [lindex [$property getValue] 1] $index]
+    }
+    if {$found ne $expected} {
+        fail "chain $chain passes through partition chain {$found}, expected {$expected}"
+    }
+    lappend chain_record [list $chain $length [expr {$passed eq "" ? "" : [[lindex $passed 0] getName]}] [lindex $found 1]]
 }
 dict for {name seen} $scan_flops {
     if {!$seen} {
@@ -391,34 +470,45 @@ dict for {name seen} $scan_flops {
         break
     }
 }
-puts "scan chains: $chain_lengths flops"
 
-# The partitions' chains pass through the top's own scan ports
-if {$level ne "ord_channel"} {
-    incr checked
-    foreach macro $macros {
-        set property [odb::dbStringProperty_find $macro floorplan_role]
-        set channel [lindex [$property getValue] 1]
-        for {set index 0} {$index < $partition_scan_chains} {incr index} {
-            set chain [expr {$channel * $partition_scan_chains + $index}]
-            set reached 0
-            foreach sink [sinks_through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
-                if {[string match *dbITerm* $sink] && [$sink getInst] eq $macro
-                    && [[$sink getMTerm] getName] eq "scan_in\[$index\]"} {
-                    set reached 1
-                }
-            }
-            foreach sink [sinks_through_buffers [[$macro findITerm "scan_out\[$index\]"] getNet]] {
-                if {[string match *dbBTerm* $sink] && [$sink getName] eq "scan_out\[$chain\]"} {
-                    incr reached
-                }
-            }
-            if {$reached != 2} {
-                fail "chain $chain does not pass through [$macro getName] as its chain $index"
+# Chain lengths for the shift tests: the flops at this level, and at the top those of the
+# partition chain passed, from the partition's own record. Every flop drives its next
+# stage from QN, so a chain inverts once for each flop.
+set partition_lengths [dict create]
+if {$partition_chains > 0} {
+    set partition_record build/$partition_master/scan_chains.rpt
+    if {![file exists $partition_record]} {
+        fail "no $partition_record for the partition's chain lengths"
+    } else {
+        set channel [open $partition_record]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*([0-9]+)\s+([0-9]+)\s+-\s+-\s+([0-9]+)} $line -> chain flops total]} {
+                dict set partition_lengths $chain $total
             }
         }
+        close $channel
     }
 }
+set record [open $build/scan_chains.rpt w]
+puts $record [format "%-6s %-8s %-12s %-10s %s" chain flops partition its_chain total]
+foreach entry $chain_record {
+    lassign $entry chain length instance index
+    set total $length
+    if {$instance ne ""} {
+        if {[dict exists $partition_lengths $index]} {
+            set total [expr {$length + [dict get $partition_lengths $index]}]
+        } else {
+            fail "no length recorded for partition chain $index"
+            set total "?"
+        }
+    } else {
+        set instance -
+        set index -
+    }
+    puts $record [format "%-6s %-8s %-12s %-10s %s" $chain $length $instance $index $total]
+}
+close $record
+puts "scan chains: [llength $chain_record], lengths in $build/scan_chains.rpt"
 
 # Every scan enable and clock-gate test enable hangs on scan_en
 incr checked

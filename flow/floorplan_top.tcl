@@ -105,12 +105,27 @@ proc ranked {entries} {
     return $names
 }
 
+# Each side's host ports lie under its own partitions. From the die's corner towards the
+# foot they run lower partition slice 1, slice 0, then upper partition slice 1, slice 0,
+# so that the pins furthest up the spine have their ports nearest to it.
+set side_channels [dict create left {} right {}]
+foreach side {left right} {
+    foreach row {lower upper} {
+        foreach slice {1 0} {
+            dict for {channel slot} $partition_slots {
+                if {$slot eq [list $side $row]} {
+                    dict lappend side_channels $side [expr {2 * $channel + $slice}]
+                }
+            }
+        }
+    }
+}
 set bottom_pins {}
-for {set pseudo_channel 0} {$pseudo_channel < 4} {incr pseudo_channel} {
+foreach pseudo_channel [dict get $side_channels left] {
     lappend bottom_pins {*}[ranked [dict get $host $pseudo_channel]]
 }
 lappend bottom_pins {*}[ranked $foot]
-for {set pseudo_channel 4} {$pseudo_channel < 8} {incr pseudo_channel} {
+foreach pseudo_channel [lreverse [dict get $side_channels right]] {
     lappend bottom_pins {*}[ranked [dict get $host $pseudo_channel]]
 }
 

@@ -39,12 +39,12 @@ set foot_order {
 set strip_prefix {u_spine.g_pc\[%d\].u_strip.}
 set mid_spine_prefix {u_spine.g_pc\[%d\].u_mid.}
 
-# Partitions by channel
+# Partitions by channel, as the floorplan in the documents numbers them
 set partition_slots {
-    0 {left lower}
-    1 {left upper}
-    2 {right lower}
-    3 {right upper}
+    0 {right lower}
+    1 {left lower}
+    2 {right upper}
+    3 {left upper}
 }
 set macro_halo 1.08
 set tap_distance 25
@@ -75,6 +75,11 @@ set macro_connections {
 }
 
 # Placement
+# The placer's own buffering is left out: over the spine's long routes it left chains of
+# small buffers every 15 um, three times slower than repeaters at the right spacing.
+# repair_design buffers those routes after placement instead.
+set place_keep_resize 0
+set setup_margin 10
 set place_density 0.55
 set scan_chains 8
 set scan_first_chain 32

@@ -52,6 +52,9 @@ set macro_connections {
 }
 
 # Placement
+# Setup repair aims 20 ps past the period here, for the clock tree and routes to come.
+set setup_margin 20
+set place_keep_resize 1
 set place_density 0.68
 set scan_chains 8
 set scan_first_chain 0

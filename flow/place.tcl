@@ -4,7 +4,8 @@ source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement with the ports fixed
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 \
+    -keep_resize_below_overflow $place_keep_resize
 
 source flow/scan_stitch.tcl
 
@@ -13,6 +14,11 @@ source flow/scan_stitch.tcl
 # buffered only when repair is told to take such ports too.
 estimate_parasitics -placement
 repair_design -case_ports
+detailed_placement
+
+# Setup repair at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -47,6 +53,28 @@ set macro_pins [get_pins -of_objects $macro_cells]
 report_checks -path_delay max -from $macro_pins -group_path_count 3 >> $report.paths.rpt
 report_checks -path_delay max -to $macro_pins -group_path_count 3 >> $report.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+
+# Threshold voltage mix, by cell count
+set vt_counts [dict create RVT 0 LVT 0 SLVT 0]
+set cell_count 0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cell_count
+    foreach {vt tag} {SLVT SL LVT L RVT R} {
+        if {[string match *_75t_$tag [$master getName]]} {
+            dict incr vt_counts $vt
+            break
+        }
+    }
+}
+set vt_report [open $report.vt.rpt w]
+dict for {vt count} $vt_counts {
+    puts $vt_report [format "%-5s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cell_count}]]
+}
+close $vt_report
 
 # Congestion estimate
 # The global routes go only into the report; the checkpoint above holds none.

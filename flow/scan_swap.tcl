@@ -16,7 +16,8 @@ if {$scan_enable eq "NULL"} {
 # Flops
 # Each DFFHQN becomes the SDFH of the same drive and Vt. Both store D and drive QN, so
 # the function is unchanged while scan_en is low. The SDFH has two more pins, so the
-# master can't be swapped in place: the instance is made anew under its own name.
+# master can't be swapped in place: the instance is made anew under its own name, and
+# it must join the placement group of the old one, or the floorplan's regions lose it.
 set swapped 0
 foreach instance [$block getInsts] {
     set master_name [[$instance getMaster] getName]
@@ -31,6 +32,7 @@ foreach instance [$block getInsts] {
         error "no SDFHx${drive}_ASAP7_75t_$vt in the libraries"
     }
     set name [$instance getName]
+    set group [$instance getGroup]
     set connections {}
     foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
@@ -44,6 +46,9 @@ foreach instance [$block getInsts] {
         [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     incr swapped
 }
 puts "scan flops: $swapped swapped"
