@@ -242,11 +242,11 @@ figures are estimates. "open" means not yet measured or not yet fixed.
        about 500 um, missed the functional-mode budget even with a second
        cycle, by 190 ps.
      - medium, timing
-     - Planned: retime every partition chain through one top-level scan flop
-       at the foot of the spine and buffer the partitions' ``scan_out``
-       pins.
-     - first placement record in runs/
-     - open
+     - Every top chain starts and ends in a scan flop at the foot of the
+       spine, the partitions' chain ends stand at their scan pins, and the
+       functional-mode scan exceptions are deleted.
+     - second placement record in runs/
+     - fixed at placement (scan paths +100 ps and better at SS, estimate)
 
 Three lesser points are settled in the interface specification. The intake
 rate is stated without operations, because a LAUNCH takes a DRAM port cycle. A

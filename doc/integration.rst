@@ -15,29 +15,30 @@ one channel, which is two pseudo-channels.
      - orientation
      - pseudo-channels (slice 0, slice 1)
    * - ``u_channel_0``
-     - lower left
-     - MY
+     - lower right
+     - R0
      - 0, 1
    * - ``u_channel_1``
-     - upper left
+     - lower left
      - MY
      - 2, 3
    * - ``u_channel_2``
-     - lower right
+     - upper right
      - R0
      - 4, 5
    * - ``u_channel_3``
-     - upper right
-     - R0
+     - upper left
+     - MY
      - 6, 7
 
 Channel c's slice p is the top's pseudo-channel 2c + p, so a field of W bits
 per pseudo-channel connects the partition's bits ``[W*p +: W]`` to the top's
 bits ``[W*(2c+p) +: W]``. ``op_valid`` of channel c is the dispatch's one-hot
 for pseudo-channels 2c and 2c+1, and the other ``op_`` fields are shared by
-both slices. Scan chains 8c to 8c+7 of the top run through channel c, on plain
-wires in the top for now (the plan, section Scan, gives the retiming flop that
-is planned at the foot of the spine).
+both slices. Scan chains 8c to 8c+7 of the top run through channel c. Every top chain
+starts and ends in a scan flop placed beside its port at the foot of the spine,
+so the long wires between the foot and the partitions are timed as flop to flop
+in functional mode and need no exception.
 
 The ``dram_`` and ``eng_`` ports run straight from the die's side edge to the
 partition pins opposite, across the side gap, with no register in the top.

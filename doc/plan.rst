@@ -277,8 +277,8 @@ host, return, operation, fence, status, configuration, clock, reset and scan
 ports, and its other long edge carries the DRAM and engine ports, which face
 the TSV fields at the die's left and right edges. The right-hand partitions
 are placed R0 and the left-hand ones MY, so one abstract serves all four.
-Channels 0 and 1 are the left column (lower and upper), channels 2 and 3 the
-right column.
+Channel 0 stands lower right, channel 1 lower left, channel 2 upper right and
+channel 3 upper left.
 Pseudo-channel 0 owns the upper half of both long edges and pseudo-channel 1
 the lower half, with pins in the order in which the logic uses them.
 
@@ -286,13 +286,13 @@ the lower half, with pins in the order in which the logic uses them.
 
     +-------------------------------------------------------------+
     |   +-------------+                       +-------------+     |
-    |   | u_channel_1 |                       | u_channel_3 |     |
-    |   |  MY  pc 2,3 |         spine         |  R0  pc 6,7 |     |
+    |   | u_channel_3 |                       | u_channel_2 |     |
+    |   |  MY  pc 6,7 |         spine         |  R0  pc 4,5 |     |
     |   |             |                       |             |     |
     |   +-------------+  mid-spine registers  +-------------+     |
     |   +-------------+                       +-------------+     |
-    |   | u_channel_0 |                       | u_channel_2 |     |
-    |   |  MY  pc 0,1 |                       |  R0  pc 4,5 |     |
+    |   | u_channel_1 |                       | u_channel_0 |     |
+    |   |  MY  pc 2,3 |                       |  R0  pc 0,1 |     |
     |   |             |  dispatch, fences,    |             |     |
     |   +-------------+  registers, reset     +-------------+     |
     |   host strip: port registers and buffers                    |
@@ -602,13 +602,11 @@ ps minimum delay in and out.
 
 The host, operation, DRAM, engine and AXI4-Lite figures are the
 specification's. ``rst_n`` gets the host side's 450 ps, and the scan ports 4 ns
-of the 10 ns shift period. In ``func`` mode the scan ports carry 450 ps, and the
-top's constraints give the paths from ``scan_in`` and to ``scan_out`` a second
-cycle, because they cannot reach an upper partition's chains in one. That
-exception is safe, since ``scan_en`` is held at 0 in ``func`` mode and no scan
-path is then used, but it still missed at the first placement. We plan to
-retime every chain through one top-level scan flop at the foot of the spine,
-which removes the exception.
+of the 10 ns shift period. In ``func`` mode the scan ports carry 450 ps with no
+exception. The wires to an upper partition's chains cannot be crossed in one
+cycle after that budget, so every top chain starts and ends in a scan flop
+placed beside its port at the foot of the spine, and the long wires run from
+flop to flop.
 
 Partition budgets
 -----------------
@@ -789,12 +787,10 @@ declares every scan port and ties the scan outputs low.
 Each partition has 8 chains of about 3,229 flops each at ``TRACKED_OPS`` 24. The
 top has 8 chains of its own, seven on ``clk`` and one on ``axi_clk``. At the
 top's ports, chains 8c to 8c+7 are those of channel c and chains 32 to 39 the
-top's. A partition's chains pass through the top on plain wires from the top's
-``scan_in`` ports to the partition's pins and back to ``scan_out``. Those wires
-are up to about 600 um long for an upper partition, which is why we plan to
-retime each of them through one top-level scan flop at the foot of the spine
-(section Port budgets). That adds one flop to each partition chain as seen
-from the top's ports.
+top's. Every top chain, the partitions' included, starts and ends in a scan flop at
+the foot of the spine (section Port budgets), because the wires to an upper
+partition are up to about 600 um long. That adds two flops to each chain as seen
+from the top's ports: 3,231 for a partition chain of 3,229.
 
 
 Targets
