@@ -20,6 +20,7 @@ package ord_ref_pkg;
 
   int unsigned error_count = 0;
   bit checks_enabled = 0;
+  string case_name[PSEUDO_CHANNELS];
 
   function automatic void bench_error(string message);
     error_count++;
@@ -171,6 +172,7 @@ package ord_ref_pkg;
     bit beat_valid[2];
     bit gone;
     longint gone_cycle;
+    operation gone_by;
     bit waiter_timed;
 
     function bit contains(addr_t address);
@@ -260,7 +262,8 @@ package ord_ref_pkg;
     endfunction
 
     function void fail(int p, string message);
-      bench_error($sformatf("pc %0d: %s", p, message));
+      if (case_name[p] != "") bench_error($sformatf("pc %0d, case %s: %s", p, case_name[p], message));
+      else bench_error($sformatf("pc %0d: %s", p, message));
     endfunction
 
     // Core reset: every command and operation in flight is lost
@@ -492,6 +495,11 @@ package ord_ref_pkg;
         if (x.launched && x.bank == bank && h.index < x.lo) begin
           fail(p, $sformatf("command %h older than the operation in entry %0d reached the DRAM core after its LAUNCH", h.command, x.entry));
         end
+        // Older or younger, no command in the window may reach the bank while the operation runs
+        if (x.launched && !x.retired && !x.surely_before(h.index) && x.contains(h.address)) begin
+          fail(p, $sformatf("command %h (index %0d) in the window of the running operation in entry %0d reached the DRAM core before its retire",
+                            h.command, h.index, x.entry));
+        end
         if (x.surely_before(h.index) && x.contains(h.address)) begin
           if (!x.retired) begin
             fail(p, $sformatf("command %h left before the operation it waits on (bank %0d) retired", h.command, x.bank));
@@ -531,12 +539,16 @@ package ord_ref_pkg;
       end
       if (!x.allocated) fail(p, "LAUNCH before op_allocated was seen");
       foreach (c.ops[i]) begin
+        if (i < x.seq && !c.ops[i].launched) fail(p, $sformatf("LAUNCH of operation %0d went before that of the older operation %0d", x.seq, i));
+      end
+      foreach (c.ops[i]) begin
         operation y;
         y = c.ops[i];
         if (y != x && y.launched && !y.gone && y.entry == entry) begin
           if (!y.retired) fail(p, $sformatf("entry %0d given to a new operation while its operation is live", entry));
           y.gone = 1;
           y.gone_cycle = cycle;
+          y.gone_by = x;
         end
       end
       // Older commands to the bank must have reached the DRAM core first
@@ -595,6 +607,17 @@ package ord_ref_pkg;
       end
     endfunction
 
+    // A WRITE into a retired operation's window closes its entry, which may then be freed
+    function bit maybe_freed(int p, operation x, host_command r);
+      if (!x.retired) return 0;
+      foreach (channel[p].commands[i]) begin
+        host_command w;
+        w = channel[p].commands[i];
+        if (w.index < r.index && w.opcode == OPCODE_WRITE && w.index >= x.lo && x.contains(w.address)) return 1;
+      end
+      return 0;
+    endfunction
+
     // Whether the READ must, must not, or may be forwarded.
     // A parked READ takes its forward decision when it issues, after the waiters ahead of it
     // have left, so waiters alone never prevent a forward here; a WRITE between the operation
@@ -611,7 +634,7 @@ package ord_ref_pkg;
       foreach (c.ops[i]) begin
         operation y;
         y = c.ops[i];
-        if (y.lo <= r.index && y.contains(r.address) && !(y.gone && y.gone_cycle < r.sample_cycle)) hits.push_back(y);
+        if (y.lo <= r.index && y.contains(r.address) && !(y.gone && (y.gone_cycle < r.sample_cycle || y.gone_by.surely_before(r.index)))) hits.push_back(y);
       end
       if (hits.size() == 0) return FORWARD_NEVER;
       enable = forward_enable_over(r.sample_cycle, cycle);
@@ -622,7 +645,8 @@ package ord_ref_pkg;
         sure = 0;
         any_result = 0;
         foreach (hits[i]) begin
-          if (hits[i].surely_before(r.index)) sure++;
+          // An entry reclaimed around the READ's match may or may not still be hit
+          if (hits[i].surely_before(r.index) && !maybe_freed(p, hits[i], r) && !(hits[i].gone && r.index >= hits[i].gone_by.lo)) sure++;
           if (hits[i].writes(r.address)) any_result = 1;
         end
         if (sure >= 2 || !any_result) return FORWARD_NEVER;

@@ -341,7 +341,11 @@ module liard_ord_tb;
     drive_ports();
     cycle = cycle + 1;
     if (cycle > cycle_limit) begin
-      bench_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      string open_cases;
+      open_cases = "";
+      for (int p = 0; p < PCS; p++) if (case_name[p] != "") open_cases = {open_cases, $sformatf(" %s (pc %0d)", case_name[p], p)};
+      if (open_cases == "") open_cases = " none";
+      bench_error($sformatf("watchdog: run passed %0d cycles, cases still open:%s", cycle_limit, open_cases));
       for (int p = 0; p < PCS; p++) begin
         $display("  pc %0d: queued %0d, credits %0d, outstanding %0d, live operations %0d, engine %b/%b, DRAM buffered %0d",
                  p, host_queue[p].size(), host_credits[p], scoreboard.outstanding(p), scoreboard.live_ops(p),
@@ -474,6 +478,15 @@ module liard_ord_tb;
         host_wdata[p*DATA_W +: DATA_W] <= '0;
       end
     end
+  endtask
+
+  // Case names, reported by the scoreboard and the watchdog
+  task automatic begin_case(int p, string name);
+    case_name[p] = name;
+  endtask
+
+  task automatic end_case(int p);
+    case_name[p] = "";
   endtask
 
   // Stimulus helpers
@@ -1232,6 +1245,7 @@ module liard_ord_tb;
     bank_mode_expect(p, bank, 0);
 
     // An operation allocated while commands to its bank wait in the intake (host mode)
+    begin_case(p, "intake_order_fence");
     dram_hold[p] = 1;
     for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, 20, i, 3);
     while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
@@ -1244,7 +1258,10 @@ module liard_ord_tb;
     wait_retired(p, y);
     wait_outstanding(p);
 
+    end_case(p);
+
     // The same in near-bank mode
+    begin_case(p, "intake_order_near");
     v = send_op(p, bank + 3, 40, 40, 0, 1, RESULT_BOTH, 0, 1, 1);
     wait_holding(p);
     dram_hold[p] = 1;
@@ -1264,6 +1281,7 @@ module liard_ord_tb;
     send_read(p, bank + 3, 0, 1);
     send_read(p, bank + 3, 0, 2);
     wait_outstanding(p);
+    end_case(p);
     wait_cycles(20);
     bank_mode_expect(p, bank, 0);
     bank_mode_expect(p, bank + 3, 0);
@@ -1385,6 +1403,9 @@ module liard_ord_tb;
       reclaim_channel(5);
       random_stress(2);
     join
+
+    // Alone on the operation port, so that the new operation lands while the tokens wait
+    forward_reclaim_channel(3);
   endtask
 
   task automatic reclaim_channel(int p);
@@ -1442,6 +1463,85 @@ module liard_ord_tb;
     set_dram(p, 6, 6, 0);
     send_read(p, 50 + victim % 4, 100 + 2 * victim, 0);
     wait_outstanding(p);
+  endtask
+
+  // Forward tokens wait behind a train of DRAM returns. The entry that retired first, which the next
+  // reclaim would take, has tokens queued while a new operation is allocated and writes its result.
+  task automatic forward_reclaim_channel(int p);
+    int first[TRACKED_OPS];
+    int index;
+    int n;
+    int victim;
+    int latency_first;
+    longint worst;
+
+    for (int i = 0; i < TRACKED_OPS; i++) first[i] = send_op(p, 40 + i, 200 + 2 * i, 200 + 2 * i, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, first[TRACKED_OPS - 1]);
+    wait_cycles(10);
+
+    begin_case(p, "forward_behind_return");
+    set_dram(p, 25, 25, 0);
+    latency_first = scoreboard.forward_latency.size();
+    for (int i = 0; i < 30; i++) send_read(p, 21, i, 0);
+    send_read(p, 41, 202, 0);
+    send_read(p, 41, 202, 1);
+    wait_outstanding(p);
+    worst = 0;
+    for (int i = latency_first; i < scoreboard.forward_latency.size(); i++) begin
+      if (scoreboard.forward_latency[i] > worst) worst = scoreboard.forward_latency[i];
+    end
+    if (scoreboard.forward_latency.size() - latency_first != 2) bench_error($sformatf("pc %0d: %0d forwards behind the DRAM returns, expected 2", p, scoreboard.forward_latency.size() - latency_first));
+    if (worst <= 9) bench_error($sformatf("pc %0d: forward took %0d cycles, so it never waited behind a DRAM return", p, worst));
+    end_case(p);
+
+    // The oldest DONE entry with two tokens queued must not be reclaimed
+    begin_case(p, "forward_reclaim");
+    // The operation is sent as the first of these READs is sampled, so that it is allocated just
+    // after the first tokens are queued and before the DRAM returns let them through
+    victim = first[0];
+    index = scoreboard.channel[p].commands.size() + 30;
+    for (int i = 0; i < 30; i++) send_read(p, 21, 40 + i, 0);
+    for (int i = 0; i < 4; i++) send_read(p, 40, 200, i % 2);
+    while (scoreboard.channel[p].commands.size() < index + 1) @(negedge clk);
+    n = send_op(p, 30, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 0);
+    wait_allocated(p, n);
+    if (!scoreboard.channel[p].commands[index].returned || !scoreboard.channel[p].commands[index + 3].returned) begin
+      wait_launched(p, n);
+      if (op_of(p, n).entry == op_of(p, victim).entry) begin
+        bench_error($sformatf("pc %0d: entry %0d reclaimed while its forward tokens waited", p, op_of(p, n).entry));
+      end
+    end else begin
+      bench_error($sformatf("pc %0d: forward_reclaim tokens returned before the allocation, the case did not race", p));
+    end
+    wait_retired(p, n);
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+    end_case(p);
+
+    // A READ of the entry that the next reclaim takes, with the new operation on the same window
+    begin_case(p, "reclaim_in_flight");
+    for (int offset = -3; offset <= 6; offset++) begin
+      operation oldest;
+      oldest = null;
+      foreach (scoreboard.channel[p].ops[i]) begin
+        operation x;
+        x = scoreboard.channel[p].ops[i];
+        if (x.retired && !x.gone && (oldest == null || x.retire_cycle < oldest.retire_cycle)) oldest = x;
+      end
+      if (offset < 0) begin
+        send_read(p, oldest.bank, oldest.row_first, oldest.col_first);
+        wait_cycles(-offset);
+        n = send_op(p, oldest.bank, oldest.row_first, oldest.row_last, oldest.col_first, oldest.col_last, RESULT_BOTH, 0, 0, 1);
+      end else begin
+        n = send_op(p, oldest.bank, oldest.row_first, oldest.row_last, oldest.col_first, oldest.col_last, RESULT_BOTH, 0, 0, 1);
+        while (op_of(p, n) == null) @(negedge clk);
+        wait_cycles(offset);
+        send_read(p, oldest.bank, oldest.row_first, oldest.col_first);
+      end
+      wait_retired(p, n);
+      wait_outstanding(p);
+    end
+    end_case(p);
   endtask
 
   // Tracking errors, failed retires, reserved opcodes
@@ -1507,6 +1607,18 @@ module liard_ord_tb;
     send_read(p, 17, 1, 0);
     wait_outstanding(p);
 
+    // Two and three tracking errors in one cycle, one pulse each
+    begin_case(p, "tracking_errors_same_cycle");
+    inject(p, 1, 1, 7, 0, 0);
+    inject(p, 1, 1, 63, 1, 2);
+    for (int offset = 0; offset < 6; offset++) begin
+      send_raw(p, 4'h6, 3, 4, 4);
+      wait_cycles(offset);
+      inject(p, 1, 1, 24 + offset, offset % 2, 1);
+    end
+    wait_outstanding(p);
+    end_case(p);
+
     // Reserved opcodes are dropped
     send_raw(p, 4'h0, 3, 3, 3);
     send_raw(p, 4'h3, 3, 3, 3);
@@ -1533,6 +1645,14 @@ module liard_ord_tb;
     while (running > 0) @(negedge clk);
     wait_all_quiet();
     review_reset_cases();
+
+    // Known table state after the reset above
+    table_full_back_to_back(4);
+    fork
+      free_park_race(0);
+      free_park_race(1);
+      free_park_race(6);
+    join
   endtask
 
   task automatic review_channel(int p);
@@ -1668,6 +1788,251 @@ module liard_ord_tb;
         bench_error($sformatf("pc %0d: parked command left %0d cycles after its retire", p, scoreboard.retire_issue[i]));
       end
     end
+
+    op_allocated_order(p);
+    matched_before_allocation(p);
+    write_read_parked(p);
+    parked_write_closes(p);
+    newer_overlap_unforwardable(p);
+    write_buffer_bypass(p);
+    result_bank_collision(p);
+  endtask
+
+  // A command at the match stage in the edge of an allocation is older: it reaches the DRAM core before
+  // the LAUNCH, a later one parks until the retire. The WRITE is swept across the allocation edge.
+  task automatic matched_before_allocation(int p);
+    longint older_delta;
+    longint younger_delta;
+    begin_case(p, "matched_before_allocation");
+    older_delta = -1000;
+    younger_delta = 1000;
+    for (int offset = -6; offset < 4; offset++) begin
+      int x;
+      int index;
+      int row;
+      operation op;
+      host_command write;
+      longint delta;
+      row = 40 + offset;
+      if (offset < 0) begin
+        void'(send_write(p, 24, row, 0));
+        wait_cycles(-offset);
+        x = send_op(p, 24, row, row, 0, 3, RESULT_BOTH, 0, 1, 1);
+      end else begin
+        x = send_op(p, 24, row, row, 0, 3, RESULT_BOTH, 0, 1, 1);
+        while (op_of(p, x) == null) @(negedge clk);
+        wait_cycles(offset);
+        void'(send_write(p, 24, row, 0));
+      end
+      wait_sent(p);
+      wait_cycles(2);
+      index = scoreboard.channel[p].commands.size() - 1;
+      wait_holding(p);
+      wait_cycles(8);
+      release_engine(p);
+      wait_retired(p, x);
+      wait_outstanding(p);
+      op = op_of(p, x);
+      write = scoreboard.channel[p].commands[index];
+      delta = write.sample_cycle - op.dispatch_cycle;
+      if (write.dram_cycle < op.launch_cycle) begin
+        if (delta > older_delta) older_delta = delta;
+      end else if (delta < younger_delta) begin
+        younger_delta = delta;
+      end
+      send_read(p, 24, row, 0);
+      wait_outstanding(p);
+    end
+    if (older_delta >= younger_delta) begin
+      bench_error($sformatf("pc %0d: WRITE %0d cycles after the operation was older, one at %0d younger", p, older_delta, younger_delta));
+    end
+    if (older_delta == -1000 || younger_delta == 1000) begin
+      bench_error($sformatf("pc %0d: matched_before_allocation sweep missed the allocation edge (%0d, %0d)", p, older_delta, younger_delta));
+    end
+    end_case(p);
+  endtask
+
+  // Operations leave op_allocated in order, and a READ sent on seeing it gets the result
+  task automatic op_allocated_order(int p);
+    int first;
+    int second;
+    begin_case(p, "op_allocated_order");
+    first = send_op(p, 22, 1, 1, 0, 1, RESULT_BOTH, 0, 1, 1);
+    second = send_op(p, 23, 1, 1, 0, 1, RESULT_BOTH, 0, 0, 1);
+    send_read(p, 22, 1, 0, first + 1);
+    send_read(p, 23, 1, 1, second + 1);
+    wait_sent(p);
+    wait_cycles(10);
+    release_engine(p);
+    wait_retired(p, second);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // WRITE and READ of one address parked on one operation, and the next operation on that window
+  task automatic write_read_parked(int p);
+    int x;
+    int y;
+    begin_case(p, "write_read_parked");
+    x = send_op(p, 28, 3, 3, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 28, 3, 0));
+    send_read(p, 28, 3, 0);
+    void'(send_write(p, 28, 3, 1));
+    send_read(p, 28, 3, 1);
+    send_read(p, 28, 3, 0);
+    wait_sent(p);
+    wait_cycles(6);
+    release_engine(p);
+    y = send_op(p, 28, 3, 3, 0, 3, RESULT_BOTH, 0, 0, 1);
+    send_read(p, 28, 3, 0);
+    wait_retired(p, y);
+    wait_outstanding(p);
+    send_read(p, 28, 3, 0);
+    send_read(p, 28, 3, 1);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // A parked WRITE closes its entry before the READ parked behind it decides
+  task automatic parked_write_closes(int p);
+    int x;
+    begin_case(p, "parked_write_closes");
+    x = send_op(p, 26, 5, 5, 0, 3, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    void'(send_write(p, 26, 5, 3));
+    send_read(p, 26, 5, 0);
+    send_read(p, 26, 5, 1);
+    wait_sent(p);
+    wait_cycles(6);
+    release_engine(p);
+    wait_retired(p, x);
+    wait_outstanding(p);
+    send_read(p, 26, 5, 0);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // A (row 10, columns 4..7) then B (row 10, columns 4..15) on one bank. B overwrites A's result
+  // addresses, so once a WRITE has closed and freed B, a READ that hits A alone must not forward.
+  task automatic newer_overlap_unforwardable(int p);
+    int a;
+    int b;
+    begin_case(p, "newer_overlap_unforwardable");
+    a = send_op(p, 27, 10, 10, 4, 7, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, a);
+    b = send_op(p, 27, 10, 10, 4, 15, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, b);
+    send_read(p, 27, 10, 4);
+    send_read(p, 27, 10, 5);
+    wait_outstanding(p);
+    void'(send_write(p, 27, 10, 9));
+    wait_outstanding(p);
+    wait_cycles(4);
+    send_read(p, 27, 10, 4);
+    send_read(p, 27, 10, 5);
+    send_read(p, 27, 10, 6);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // WRITEs park in a stream while the retire lands at each point of it, so waiters read the
+  // wait-queue SRAM while new data waits in its write buffer, and some leave from the buffer
+  task automatic write_buffer_bypass(int p);
+    begin_case(p, "write_buffer_bypass");
+    for (int offset = 0; offset < 10; offset++) begin
+      int x;
+      x = send_op(p, 29, offset, offset, 0, 15, RESULT_BOTH, 0, 1, 0);
+      wait_holding(p);
+      for (int i = 2; i < 12; i++) void'(send_write(p, 29, offset, i));
+      wait_cycles(offset);
+      engine_release[p] = 1;
+      @(negedge clk);
+      engine_release[p] = 0;
+      wait_retired(p, x);
+      wait_outstanding(p);
+      for (int i = 0; i < 12; i++) send_read(p, 29, offset, i);
+      wait_outstanding(p);
+    end
+    end_case(p);
+  endtask
+
+  // Back-to-back forwards from both result beats while an engine writes two consecutive beats
+  task automatic result_bank_collision(int p);
+    int x;
+    begin_case(p, "result_bank_collision");
+    x = send_op(p, 31, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    for (int offset = 0; offset < 8; offset++) begin
+      int y;
+      y = send_op(p, 32, offset, offset, 0, 1, RESULT_BOTH, 0, 1, 0);
+      wait_holding(p);
+      for (int i = 0; i < 6; i++) send_read(p, 31, 0, 0);
+      for (int i = 0; i < 6; i++) send_read(p, 31, 0, i % 2);
+      wait_cycles(offset);
+      engine_release[p] = 1;
+      @(negedge clk);
+      engine_release[p] = 0;
+      wait_retired(p, y);
+      send_read(p, 32, offset, 0);
+      send_read(p, 32, offset, 1);
+      wait_outstanding(p);
+    end
+    end_case(p);
+  endtask
+
+  // With 23 operations live, three more arrive on successive cycles. One takes the last entry and
+  // two wait in the operation queue until entries can be reclaimed.
+  task automatic table_full_back_to_back(int p);
+    int last;
+    begin_case(p, "table_full_back_to_back");
+    for (int i = 0; i < TRACKED_OPS - 1; i++) void'(send_op(p, 33 + i % 3, 4 * i, 4 * i, 0, 1, RESULT_BOTH, 0, i == 0, 0));
+    while (scoreboard.allocations(p) < TRACKED_OPS - 1) @(negedge clk);
+    for (int i = 0; i < 3; i++) last = send_op(p, 36, 8 * i, 8 * i, 0, 1, RESULT_BOTH, 0, 0, 0);
+    send_read(p, 36, 0, 0);
+    send_read(p, 36, 8, 1);
+    void'(send_write(p, 36, 16, 0));
+    wait_cycles(60);
+    if (scoreboard.allocations(p) != TRACKED_OPS) begin
+      bench_error($sformatf("pc %0d: %0d operations allocated with %0d live and one entry left", p, scoreboard.allocations(p), TRACKED_OPS - 1));
+    end
+    release_engine(p);
+    wait_retired(p, last);
+    wait_outstanding(p);
+    send_read(p, 36, 16, 0);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // Operation A retires, B (same bank) is launched and held, a WRITE closes A and on the next cycle a
+  // READ parks on A and B. The table is full, so an entry freed in that edge would go to C, and the
+  // READ would then wait on C while C's LAUNCH waits on the READ.
+  task automatic free_park_race(int p);
+    int a;
+    int b;
+    int c;
+    begin_case(p, "free_park_race");
+    for (int i = 0; i < TRACKED_OPS - 2; i++) void'(send_op(p, 37 + i % 2, 2 * i, 2 * i, 0, 1, RESULT_BOTH, 0, 0, 0));
+    a = send_op(p, 9, 10, 10, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, a);
+    wait_cycles(50);
+    b = send_op(p, 9, 10, 10, 1, 1, RESULT_BOTH, 0, 1, 1);
+    wait_holding(p);
+    wait_cycles(4);
+    void'(send_write(p, 9, 10, 0));
+    send_read(p, 9, 10, 1);
+    wait_sent(p);
+    wait_cycles(6);
+    c = send_op(p, 9, 12, 12, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_allocated(p, c);
+    wait_cycles(6);
+    release_engine(p);
+    wait_retired(p, c);
+    wait_outstanding(p);
+    send_read(p, 9, 10, 0);
+    send_read(p, 9, 10, 1);
+    wait_outstanding(p);
+    end_case(p);
   endtask
 
   task automatic review_reset_cases();
