@@ -37,7 +37,8 @@ figures are estimates. "open" means not yet measured or not yet fixed.
        at the match-stage edge, the command then in the match register is
        older and holds back the reclaim of every entry it hits, and the fence
        and LAUNCH wait only for commands matched before the allocation.
-     - review_cases, fence
+     - fence (``intake_order_fence``, ``intake_order_near``), review_cases
+       (``matched_before_allocation``)
      - passes (RTL)
    * - R-2
      - A WRITE and a READ to one address park on one entry. After the retire
@@ -235,8 +236,8 @@ figures are estimates. "open" means not yet measured or not yet fixed.
      - high, deadlock
      - An entry is not freed in an edge in which the command at resolve parks
        on it (interface specification, section Range table and entry states).
-     - model; testbench case not yet written
-     - open, the RTL's free test does not yet carry the rule
+     - model; review_cases (``free_park_race`` on pseudo-channels 0, 1 and 6)
+     - the case hangs on the RTL before the fix and passes after it
    * - T-1
      - At the first top placement the upper partitions' ``scan_out`` wires,
        about 500 um, missed the functional-mode budget even with a second
