@@ -9,6 +9,7 @@ include model/model.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
+PYTHON_EXE ?= python3
 
 BUILD := build
 PARTITION := ord_channel
@@ -35,7 +36,14 @@ pdn_inputs = $(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl $(call layout_common,$(1
 scan_inputs = $(BUILD)/$(1)/1_pdn.odb flow/scan_swap.tcl $(call layout_common,$(1)) $(call partition_views,$(1))
 place_inputs = $(BUILD)/$(1)/1_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(call layout_common,$(1)) \
 	$(call partition_views,$(1))
-abstract_inputs = $(BUILD)/$(1)/2_place.odb flow/abstract.tcl $(call layout_common,$(1))
+routed_views = $(if $(filter $(TOP),$(1)),$(foreach corner,SS FF,$(VIEWS)/$(PARTITION)_$(corner).lib))
+cts_inputs = $(BUILD)/$(1)/2_place.odb flow/cts.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/global_route.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+route_inputs = $(BUILD)/$(1)/4_groute.odb flow/detail_route.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+final_inputs = $(BUILD)/$(1)/5_route.odb flow/finish.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+gds_inputs = $(BUILD)/$(1)/final.def flow/gds_merge.py $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION).gds)
+abstract_source = $(if $(wildcard $(BUILD)/$(PARTITION)/5_route.odb),5_route,2_place)
+abstract_inputs = $(BUILD)/$(1)/$(abstract_source).odb flow/abstract.tcl $(call layout_common,$(1))
 picture_inputs = $(BUILD)/$(1)/2_place.def flow/picture.tcl $(call level_settings,$(1)) $(call partition_lef,$(1))
 
 # Stamps
@@ -61,6 +69,16 @@ $(BUILD)/%/place.stamp: $$(call place_inputs,$$*) FORCE
 $(BUILD)/%/abstract.stamp: $$(call abstract_inputs,$$*) FORCE
 	$(stamp)
 $(BUILD)/%/picture.stamp: $$(call picture_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/cts.stamp: $$(call cts_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/groute.stamp: $$(call groute_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/route.stamp: $$(call route_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/final.stamp: $$(call final_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/gds.stamp: $$(call gds_inputs,$$*) FORCE
 	$(stamp)
 
 # One layout stage: $(call layout,LEVEL,SCRIPT,INPUT,LOG[,ENVIRONMENT])
@@ -100,6 +118,44 @@ $(BUILD)/%/2_place.odb: $(BUILD)/%/place.stamp
 
 $(BUILD)/%/2_place.def: $(BUILD)/%/2_place.odb ;
 
+$(BUILD)/%/3_cts.odb: $(BUILD)/%/cts.stamp
+	$(call layout,$*,cts.tcl,$(BUILD)/$*/2_place.odb,3_cts)
+	@head -4 $(BUILD)/$*/3_cts.timing.rpt
+
+$(BUILD)/%/4_groute.odb: $(BUILD)/%/groute.stamp
+	$(call layout,$*,global_route.tcl,$(BUILD)/$*/3_cts.odb,4_groute)
+	@sed -n '/GRT-0096/,/GRT-0018/p' $(BUILD)/$*/4_groute.log > $(BUILD)/$*/4_groute.congestion.rpt
+	@head -4 $(BUILD)/$*/4_groute.timing.rpt
+
+$(BUILD)/%/4_groute.def: $(BUILD)/%/4_groute.odb ;
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	$(call layout,$*,detail_route.tcl,$(BUILD)/$*/4_groute.odb,5_route)
+	@head -4 $(BUILD)/$*/5_route.timing.rpt
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call layout,$*,finish.tcl,$(BUILD)/$*/5_route.odb,final)
+	@cat $(BUILD)/$*/final.checks.rpt
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# GDS, by KLayout from the DEF and the cells' own layouts. The memories have none.
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	@echo "gds: $*"
+	@$(PYTHON_EXE) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BUILD)/$*/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(if $(filter $(TOP),$*),--lef $(VIEWS)/$(PARTITION).lef --gds $(VIEWS)/$(PARTITION).gds, \
+			--lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef) \
+		$(foreach tag,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $@ > $(BUILD)/$*/final_gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/final_gds.log; exit 1; }
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	@LEVEL=$* STAGE_INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }
+
 # Picture, by OpenROAD's viewer since the layout tool draws none
 $(BUILD)/%/2_place.png: $(BUILD)/%/picture.stamp
 	@LEVEL=$* STAGE_INPUT=$(BUILD)/$*/2_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -110,13 +166,22 @@ $(BUILD)/%/2_place.png: $(BUILD)/%/picture.stamp
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_SS.lib ;
 
 $(VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/abstract.stamp
-	$(call layout,$(PARTITION),abstract.tcl,$(BUILD)/$(PARTITION)/2_place.odb,abstract_$*,CORNER=$*)
+	$(call layout,$(PARTITION),abstract.tcl,$(BUILD)/$(PARTITION)/$(abstract_source).odb,abstract_$*,CORNER=$*)
+
+$(VIEWS)/$(PARTITION).gds: $(BUILD)/$(PARTITION)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Targets by level
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
 place-%: $(BUILD)/%/2_place.odb $(BUILD)/%/2_place.png ;
-abstract-$(PARTITION): $(foreach corner,SS TT FF,$(VIEWS)/$(PARTITION)_$(corner).lib) ;
+cts-%: $(BUILD)/%/3_cts.odb ;
+groute-%: $(BUILD)/%/4_groute.odb ;
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/final.gds $(BUILD)/%/final.png ;
+abstract-$(PARTITION): $(foreach corner,SS TT FF,$(VIEWS)/$(PARTITION)_$(corner).lib) \
+	$(if $(wildcard $(BUILD)/$(PARTITION)/final.gds),$(VIEWS)/$(PARTITION).gds) ;
 
 check-%: $(BUILD)/%/2_place.odb
 	LEVEL=$* STAGE_INPUT=$< $(PNR_RUN) flow/check_floorplan.tcl

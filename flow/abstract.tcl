@@ -1,11 +1,16 @@
-# Views of the placed partition for the top: LEF, and Liberty for one corner a session
-# The constraints leave out the clock's driving cell for these views, since the timing
-# model would count its delay into every arc.
+# Views of the partition for the top: LEF, and Liberty for one corner a session
+# They come from the routed partition where it exists, else from the placed one. The
+# constraints are read without their driving cells (see flow/kit.tcl).
 
 set timing_model_views 1
 source flow/open.tcl
 
-estimate_parasitics -placement
+if {[string match *5_route.odb $::env(STAGE_INPUT)]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 file mkdir $build/views
 write_timing_model -library_name ${top_module}_$corner $build/views/${top_module}_$corner.lib
 if {$corner eq "SS"} {

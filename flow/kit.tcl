@@ -12,19 +12,56 @@ set lef_dir $platform_dir/lef
 set vt_tags {RVT R LVT L SLVT SL}
 
 # Liberty: every group of the first flavour (it gives the flops), then the others, then macros
-set liberty_files {}
-foreach vt $vt_flavours {
-    lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
-        lappend liberty_files $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
+proc liberty_for {corner} {
+    global vt_flavours macro_masters block_views lib_dir
+    set files {}
+    foreach vt $vt_flavours {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+            lappend files $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
+        }
     }
+    foreach master $macro_masters {
+        if {[info exists block_views($master)]} {
+            lappend files [format $block_views($master) $corner]
+        } else {
+            lappend files $lib_dir/$master.lib
+        }
+    }
+    return $files
 }
-foreach master $macro_masters {
-    if {[info exists block_views($master)]} {
-        lappend liberty_files [format $block_views($master) $corner]
-    } else {
-        lappend liberty_files $lib_dir/$master.lib
+set liberty_files [liberty_for $corner]
+
+# Several corners in one session
+# A stage that repairs hold sets timing_corners before it opens the design. The corners
+# must be named before the first library is read, so the libraries are read here, each
+# under its corner, and the plain list is left empty.
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+    foreach timing_corner $timing_corners {
+        foreach lib [liberty_for $timing_corner] {
+            read_liberty -corner $timing_corner $lib
+        }
     }
+    set liberty_files {}
+}
+
+# Constraints for timing views, without driving cells
+# write_timing_model counts a port's driving cell into every arc of the view, so the top
+# would read the driver twice. The views are written from a copy without those lines.
+if {[info exists timing_model_views] && $timing_model_views && [info exists build]} {
+    set channel [open $sdc_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    file mkdir $build/views
+    set sdc_file $build/views/[file rootname [file tail $sdc_file]]_undriven.sdc
+    set channel [open $sdc_file w]
+    foreach line $lines {
+        if {![regexp {^\s*set_driving_cell\M} $line]} {
+            puts $channel $line
+        }
+    }
+    close $channel
 }
 
 # LEF
@@ -56,8 +93,55 @@ set layout_dont_use {
     DFFHQx4* DFFLQ* SDFL* DFFASRHQN* DHLx* DLLx* ICG*
 }
 
+# Cells freed once the tree is built
+# Larger clock gates let the tree drive a gate's registers from fewer levels behind it,
+# so the gate is clocked later and its enable gets more of the cycle. Hold repair gets
+# the delay cells.
+set tree_cells {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* HB*}
+
 # Primary flavour cells
 set primary_tag [dict get $vt_tags [lindex $vt_flavours 0]]
 set tap_cell TAPCELL_ASAP7_75t_$primary_tag
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set buffer_cell BUFx4_ASAP7_75t_$primary_tag
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis and leaves the
+# top's straps free in estimates. These follow the extraction rules.
+proc set_upper_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Threshold voltage mix, by cell count, without macros, taps and fill
+proc write_vt_report {block file_name} {
+    set counts [dict create RVT 0 LVT 0 SLVT 0]
+    set total 0
+    foreach instance [$block getInsts] {
+        set master [$instance getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+            || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        incr total
+        foreach {vt tag} {SLVT SL LVT L RVT R} {
+            if {[string match *_75t_$tag [$master getName]]} {
+                dict incr counts $vt
+                break
+            }
+        }
+    }
+    set channel [open $file_name w]
+    dict for {vt count} $counts {
+        puts $channel [format "%-5s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+    }
+    close $channel
+    return [expr {100.0 * [dict get $counts SLVT] / $total}]
+}
+
+# Markers in a router's report; the report is read, since the check returns no count
+proc count_markers {file_name} {
+    set channel [open $file_name]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}

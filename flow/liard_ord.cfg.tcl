@@ -86,6 +86,15 @@ set scan_first_chain 32
 set partition_scan_chains 8
 set bands_per_chain 4
 
+# Clock tree and routing
+# The partitions keep their own trees; the top's balances against their views.
+set memory_masters {}
+set clock_skew_limit 30
+set hold_margin 2
+set routed_hold_margin 0
+set route_setup_margin 10
+set route_time_limit 3600
+
 # Picture
 set picture_width 3000
 

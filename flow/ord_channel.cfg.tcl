@@ -60,6 +60,17 @@ set scan_chains 8
 set scan_first_chain 0
 set bands_per_chain 4
 
+# Clock tree and routing
+# The memories hang on the registers' leaves. Hold is repaired with 6 ps in hand, since
+# a partition's hold reads 4 to 6 ps worse in flat timing at the top than alone.
+set memory_masters {fakeram7_64x256 fakeregfile_64x64}
+set memory_clock_buffer BUFx16f_ASAP7_75t_R
+set clock_skew_limit 30
+set hold_margin 6
+set routed_hold_margin 6
+set route_setup_margin 10
+set route_time_limit 3600
+
 # Picture
 set picture_width 1200
 
