@@ -678,10 +678,20 @@ package ord_ref_pkg;
         end
       end
 
-      // Reclaim is possible only once the table has been filled
+      // Reclaim is possible only once the table has been filled, and only by an operation that
+      // was not already allocated elsewhere before this one retired
       dispatched = 0;
       foreach (c.ops[i]) if (c.ops[i].dispatch_cycle < cycle) dispatched++;
-      if (dispatched > TRACKED_OPS && x.retired) status = FORWARD_EITHER;
+      if (dispatched > TRACKED_OPS && x.retired) begin
+        foreach (c.ops[i]) begin
+          operation z;
+          z = c.ops[i];
+          if (z == x || z.dispatch_cycle >= cycle) continue;
+          if (z.launched && z.entry != x.entry) continue;
+          if (z.allocated && z.allocated_cycle < x.retire_cycle) continue;
+          status = FORWARD_EITHER;
+        end
+      end
       return status;
     endfunction
 

@@ -424,6 +424,9 @@ module liard_ord_tb;
     end
 
     if (op_valid && op_ready[op_pc] && !in_reset) begin
+      if (scoreboard.channel[op_pc].ops.size() - scoreboard.allocations(int'(op_pc)) >= OP_QUEUE_DEPTH) begin
+        bench_error($sformatf("pc %0d: operation taken with %0d operations waiting for allocation", op_pc, OP_QUEUE_DEPTH));
+      end
       scoreboard.op_dispatched(int'(op_pc), op_bank, op_row_first, op_row_last, op_col_first, op_col_last, op_descriptor, cycle);
     end
   endtask
@@ -966,6 +969,241 @@ module liard_ord_tb;
     end
   endtask
 
+  // Bank and window sweep. A round fills the range table with 24 operations on distinct banks, the
+  // first held in its engine, and queues 8 more, which wait with their fences in progress. Eight
+  // rounds move the banks through all 64 positions of each pseudo-channel.
+  typedef struct {
+    int row_first;
+    int row_last;
+    int col_first;
+    int col_last;
+  } window_t;
+
+  window_t sweep_window[PCS][TRACKED_OPS];
+  int sweep_near[PCS][TRACKED_OPS];
+  int sweep_queued[PCS][OP_QUEUE_DEPTH];
+
+  // Odd rounds invert the bound bits that the same position had in the round before
+  function automatic window_t sweep_pick(int p, int k, int round);
+    window_t w;
+    if (round % 2 == 1) begin
+      w.row_first = 16'hffff - sweep_window[p][k].row_last;
+      w.row_last = 16'hffff - sweep_window[p][k].row_first;
+      w.col_first = 63 - sweep_window[p][k].col_last;
+      w.col_last = 63 - sweep_window[p][k].col_first;
+    end else begin
+      w.row_first = random_range(1, 16'hfffb);
+      w.row_last = w.row_first + random_range(0, 2);
+      w.col_first = random_range(1, 60);
+      w.col_last = w.col_first + random_range(1, 2);
+    end
+    sweep_window[p][k] = w;
+    return w;
+  endfunction
+
+  function automatic logic [63:0] sweep_near_mask(int base);
+    logic [63:0] mask;
+    mask = '0;
+    for (int k = 0; k < TRACKED_OPS; k++) mask[(base + 8 + k) % BANKS] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic sweep_setup(int p, int base, int round);
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      window_t w;
+      int pick;
+      int mode;
+      w = sweep_pick(p, k, round);
+      pick = random_range(0, 19);
+      mode = pick < 14 ? RESULT_BOTH : (pick < 17 ? RESULT_BEAT0 : RESULT_NONE);
+      sweep_near[p][k] = send_op(p, (base + 8 + k) % BANKS, w.row_first, w.row_last, w.col_first, w.col_last,
+                                 mode, random_range(0, 9) == 0 ? random_range(1, 3) : 0, k == 0, random_range(0, 2));
+    end
+    for (int k = 0; k < OP_QUEUE_DEPTH; k++) begin
+      int row;
+      int column;
+      row = random_range(0, 16'hfff0);
+      column = random_range(0, 60);
+      sweep_queued[p][k] = send_op(p, (base + k) % BANKS, row, row + random_range(0, 3), column, column + random_range(0, 3),
+                                   RESULT_BOTH, 0, 0, 1);
+    end
+    for (int k = 0; k < TRACKED_OPS; k++) wait_launched(p, sweep_near[p][k]);
+    while (scoreboard.channel[p].ops.size() < ops_sent[p]) @(negedge clk);
+    wait_cycles(12);
+  endtask
+
+  task automatic bank_mode_all(int p, logic [63:0] expected);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(16'h0200 + 16'(p * 8), low);
+    reg_read(16'h0204 + 16'(p * 8), high);
+    if ({high, low} != expected) bench_error($sformatf("pc %0d: BANK_MODE reads %h, expected %h", p, {high, low}, expected));
+  endtask
+
+  function automatic void send_either(int p, int bank, int row, int column);
+    if (random32() % 2 == 0) send_read(p, bank, row, column);
+    else void'(send_write(p, bank, row, column));
+  endfunction
+
+  task automatic sweep_round(int p, int round);
+    int base;
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int pool[$];
+    int reclaim[OP_QUEUE_DEPTH];
+
+    base = 8 * (round % 8);
+    begin_case(p, $sformatf("sweep_%0d", round));
+    reg_read(park_address(p), parks_before);
+    sweep_setup(p, base, round);
+    bank_mode_all(p, sweep_near_mask(base));
+
+    // Every bound from just outside, then one corner from inside, which parks
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      operation x;
+      int row_first;
+      int row_last;
+      int col_first;
+      int col_last;
+      x = op_of(p, sweep_near[p][k]);
+      row_first = int'(x.row_first);
+      row_last = int'(x.row_last);
+      col_first = int'(x.col_first);
+      col_last = int'(x.col_last);
+      send_either(p, x.bank, row_first - 1, random_range(col_first, col_last));
+      send_either(p, x.bank, row_last + 1, random_range(col_first, col_last));
+      send_either(p, x.bank, random_range(row_first, row_last), col_first - 1);
+      send_either(p, x.bank, random_range(row_first, row_last), col_last + 1);
+    end
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      operation x;
+      x = op_of(p, sweep_near[p][k]);
+      // A beat-1 READ parked until the retire is left to the review cases
+      if (round % 2 == 0 || (x.result_beat(make_address(x.bank, x.row_last, x.col_last)) == 1 &&
+                             x.writes(make_address(x.bank, x.row_last, x.col_last)))) begin
+        send_read(p, x.bank, x.row_first, x.col_first);
+      end else begin
+        send_read(p, x.bank, x.row_last, x.col_last);
+      end
+    end
+    wait_sent(p);
+    wait_matched(p);
+    wait_cycles(4);
+
+    // Waiters released with no DRAM credit left in some rounds
+    if (round % 3 == 1) begin
+      dram_hold[p] = 1;
+      for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, (base + 40) % BANKS, i, 0);
+      while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+      release_engine(p);
+      wait_cycles(30);
+      dram_hold[p] = 0;
+    end else begin
+      release_engine(p);
+    end
+    for (int k = 0; k < TRACKED_OPS; k++) wait_retired(p, sweep_near[p][k]);
+    for (int k = 0; k < OP_QUEUE_DEPTH; k++) wait_retired(p, sweep_queued[p][k]);
+    wait_outstanding(p);
+
+    // Forwards from both beats of every entry
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      operation x;
+      x = op_of(p, sweep_near[p][k]);
+      send_read(p, x.bank, x.row_first, x.col_first);
+      send_read(p, x.bank, x.row_first, x.col_first + 1);
+    end
+    wait_outstanding(p);
+
+    // With no entry free, each new operation takes the entry that retired first
+    foreach (scoreboard.channel[p].ops[i]) begin
+      operation x;
+      x = scoreboard.channel[p].ops[i];
+      if (x.launched && x.retired && !x.gone) pool.push_back(i);
+    end
+    pool.sort() with (scoreboard.channel[p].ops[item].retire_cycle);
+    for (int k = 0; k < OP_QUEUE_DEPTH; k++) begin
+      int row;
+      row = random_range(0, 16'hfff0);
+      reclaim[k] = send_op(p, (base + 32 + k) % BANKS, row, row, 0, 1, RESULT_BOTH, 0, 0, 1);
+    end
+    for (int k = 0; k < OP_QUEUE_DEPTH; k++) begin
+      wait_launched(p, reclaim[k]);
+      if (pool.size() == TRACKED_OPS && op_of(p, reclaim[k]).entry != scoreboard.channel[p].ops[pool[k]].entry) begin
+        bench_error($sformatf("pc %0d: new operation took entry %0d, the oldest DONE entry is %0d", p,
+                              op_of(p, reclaim[k]).entry, scoreboard.channel[p].ops[pool[k]].entry));
+      end
+    end
+    if (pool.size() != TRACKED_OPS) bench_error($sformatf("pc %0d: %0d DONE entries before the reclaims, expected a full table", p, pool.size()));
+
+    // A WRITE just inside a bound closes the entry, one just outside leaves it forwarding
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      operation x;
+      int row;
+      int column;
+      x = op_of(p, sweep_near[p][k]);
+      if (x.gone) continue;
+      row = random_range(int'(x.row_first), int'(x.row_last));
+      column = random_range(int'(x.col_first), int'(x.col_last));
+      case (random_range(0, 7))
+        0: row = int'(x.row_first) - 1;
+        1: row = int'(x.row_first);
+        2: row = int'(x.row_last);
+        3: row = int'(x.row_last) + 1;
+        4: column = int'(x.col_first) - 1;
+        5: column = int'(x.col_first);
+        6: column = int'(x.col_last);
+        default: column = int'(x.col_last) + 1;
+      endcase
+      void'(send_write(p, x.bank, row, column));
+      send_read(p, x.bank, x.row_first, x.col_first);
+    end
+    for (int k = 0; k < OP_QUEUE_DEPTH; k++) wait_retired(p, reclaim[k]);
+    wait_outstanding(p);
+
+    // Exactly the inside probes parked
+    reg_read(park_address(p), parks_after);
+    if (parks_after - parks_before != 32'(TRACKED_OPS)) begin
+      bench_error($sformatf("pc %0d: %0d commands parked in the sweep, expected %0d", p, parks_after - parks_before, TRACKED_OPS));
+    end
+    bank_mode_all(p, '0);
+    end_case(p);
+  endtask
+
+  task automatic sweep_all(int first, int rounds);
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          for (int r = first; r < first + rounds; r++) sweep_round(pc, r);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  // Operations live on a third of the banks of every pseudo-channel when the core reset lands
+  task automatic sweep_reset(int round);
+    int base;
+    base = (24 * round + 56) % BANKS;
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          sweep_setup(pc, base, 2 * round);
+          bank_mode_all(pc, sweep_near_mask(base));
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+    core_reset();
+    wait_ready();
+    for (int p = 0; p < PCS; p++) bank_mode_all(p, '0);
+  endtask
+
   // Tests
   // Sustained independent traffic, then forwards and retire-to-issue timing
   task automatic test_workload();
@@ -1058,6 +1296,10 @@ module liard_ord_tb;
       join_none
     end
     while (running > 0) @(negedge clk);
+
+    // Every bank, entry and window bound
+    wait_all_quiet();
+    sweep_all(0, 8);
   endtask
 
   task automatic workload_forwards(int p);
@@ -1185,6 +1427,28 @@ module liard_ord_tb;
     release_engine(p);
     wait_retired(p, z);
     wait_outstanding(p);
+
+    // Forwards from one result bank while the engine writes the same bank of another entry
+    begin_case(p, "result_bank_write_buffer");
+    x = send_op(p, 8, 40, 40, 2, 3, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, x);
+    for (int offset = 0; offset < 12; offset++) begin
+      int beat;
+      beat = offset % 2;
+      y = send_op(p, 9, offset, offset, 0, 1, RESULT_BOTH, 0, 1, 0);
+      wait_holding(p);
+      for (int i = 0; i < 14; i++) send_read(p, 8, 40, 2 + beat);
+      wait_cycles(offset / 2);
+      engine_release[p] = 1;
+      @(negedge clk);
+      engine_release[p] = 0;
+      wait_retired(p, y);
+      wait_outstanding(p);
+      send_read(p, 9, offset, 0);
+      send_read(p, 9, offset, 1);
+      wait_outstanding(p);
+    end
+    end_case(p);
   endtask
 
   // Bank-mode fences
@@ -1285,6 +1549,28 @@ module liard_ord_tb;
     wait_cycles(20);
     bank_mode_expect(p, bank, 0);
     bank_mode_expect(p, bank + 3, 0);
+    launch_other_bank(p);
+  endtask
+
+  // An operation allocated while READs to another bank park must launch without waiting for them
+  task automatic launch_other_bank(int p);
+    int a;
+    int b;
+    begin_case(p, "launch_other_bank");
+    for (int offset = 0; offset < 6; offset++) begin
+      a = send_op(p, 1, 10, 10, 0, 3, RESULT_BOTH, 0, 1, 1);
+      wait_holding(p);
+      for (int i = 0; i < offset; i++) send_read(p, 1, 10, i % 4);
+      b = send_op(p, 2, 10, 10, 0, 1, RESULT_BOTH, 0, 0, 1);
+      for (int i = offset; i < 12; i++) send_read(p, 1, 10, i % 4);
+      wait_allocated(p, b);
+      wait_cycles(60);
+      if (!op_of(p, b).launched) bench_error($sformatf("pc %0d: LAUNCH waited for READs parked on another bank", p));
+      release_engine(p);
+      wait_retired(p, b);
+      wait_outstanding(p);
+    end
+    end_case(p);
   endtask
 
   // Wait queue, forward queue, operation queue and credits run out
@@ -1628,6 +1914,10 @@ module liard_ord_tb;
     void'(send_write(p, 3, 3, 3));
     send_read(p, 3, 3, 3);
     wait_outstanding(p);
+
+    // Enough reserved opcodes to carry into the second byte of the counter
+    for (int i = 0; i < 260; i++) send_raw(p, 4'(5 + i % 3), i % BANKS, i, i % 64);
+    wait_sent(p);
   endtask
 
   // Second-review cases
@@ -2207,6 +2497,8 @@ module liard_ord_tb;
     bit completed;
     bit slverr;
     int slverrs;
+
+    for (int round = 0; round < 3; round++) sweep_reset(round);
 
     for (int round = 0; round < 3; round++) begin
       for (int p = 0; p < PCS; p++) begin

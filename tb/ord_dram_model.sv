@@ -64,6 +64,7 @@ module ord_dram_model
   logic [SPARE_W-1:0] spare_q;
   logic launch_q;
   entry_t launch_entry_q;
+  int reads_open;
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -87,6 +88,7 @@ module ord_dram_model
   assign launch_col_last = launch_entry_q.wdata[LAUNCH_COL_LAST_LSB +: COL_W];
 
   initial begin
+    reads_open = 0;
     cycle = 0;
     last_due = 0;
     arrival_valid = 0;
@@ -113,6 +115,7 @@ module ord_dram_model
       last_due = 0;
       received <= 0;
       buffered <= 0;
+      reads_open = 0;
       random_state = seed ^ (32'h9e37_79b9 * (PC + 1));
       if (random_state == 0) random_state = 1;
     end else begin
@@ -134,6 +137,10 @@ module ord_dram_model
       if (dram_cmd_valid) begin
         if (buffer.size() >= DRAM_CREDITS) begin
           bench_error($sformatf("pc %0d: DRAM command sent with no credit (%0d buffered)", PC, buffer.size()));
+        end
+        if (command_opcode(dram_cmd) == OPCODE_READ) begin
+          reads_open++;
+          if (reads_open > READ_TAG_DEPTH) bench_error($sformatf("pc %0d: %0d READs outstanding at the DRAM core, more than READ_TAG_DEPTH", PC, reads_open));
         end
         arrival.command = dram_cmd;
         arrival.wdata = '0;
@@ -183,6 +190,7 @@ module ord_dram_model
       if (returns.size() > 0 && returns[0].due <= cycle) begin
         read_t item;
         item = returns.pop_front();
+        reads_open--;
         rdata_valid_q <= 1;
         rdata_q <= item.data;
         spare_q <= item.spare;
