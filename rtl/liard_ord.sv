@@ -83,6 +83,7 @@ module liard_ord
 
   logic [CHANNELS-1:0]                channel_rst_n;
   logic                               unit_rst_n;
+  logic                               port_rst_n;
   logic                               core_ready;
 
   logic [PSEUDO_CHANNELS-1:0]         spine_cmd_valid;
@@ -94,9 +95,8 @@ module liard_ord
   logic [PSEUDO_CHANNELS*SPARE_W-1:0] channel_rdata_spare;
   logic [PSEUDO_CHANNELS*TAG_W-1:0]   channel_rdata_tag;
 
-  logic                               dispatch_valid;
-  logic [$clog2(PSEUDO_CHANNELS)-1:0] dispatch_pc;
-  logic [BANK_W-1:0]                  dispatch_bank;
+  logic [4*PSEUDO_CHANNELS-1:0]       dispatch_pc_hot;
+  logic [BANKS-1:0]                   dispatch_bank_hot;
   logic                               dispatch_fence;
   logic [PSEUDO_CHANNELS-1:0]         channel_op_valid;
   logic                               channel_op_fence;
@@ -138,11 +138,14 @@ module liard_ord
     .rst_n         (rst_n),
     .channel_rst_n (channel_rst_n),
     .unit_rst_n    (unit_rst_n),
+    .port_rst_n    (port_rst_n),
     .core_ready    (core_ready)
   );
 
-  // Port registers take the core reset straight from the pin, so that op_ready, op_allocated,
-  // the host credits and the host strip close in the first cycle of a core reset.
+  // The host strip and op_allocated take the core reset straight from the pin, so that the
+  // host credits and the allocation reports stop in the first cycle of a core reset. The
+  // operation port follows one cycle later from a pin register, which keeps the raw reset's
+  // load small; an operation taken in that cycle is lost with the reset.
 
   // Host spine
   ord_spine u_spine (
@@ -171,7 +174,7 @@ module liard_ord
   // Operation dispatch
   ord_dispatch u_dispatch (
     .clk                   (clk),
-    .port_rst_n            (rst_n),
+    .port_rst_n            (port_rst_n),
     .rst_n                 (unit_rst_n),
     .scan_en               (scan_en),
     .op_valid              (op_valid),
@@ -183,9 +186,8 @@ module liard_ord
     .op_col_first          (op_col_first),
     .op_col_last           (op_col_last),
     .op_descriptor         (op_descriptor),
-    .dispatch_valid        (dispatch_valid),
-    .dispatch_pc           (dispatch_pc),
-    .dispatch_bank         (dispatch_bank),
+    .dispatch_pc_hot       (dispatch_pc_hot),
+    .dispatch_bank_hot     (dispatch_bank_hot),
     .dispatch_fence        (dispatch_fence),
     .channel_op_credit     (channel_op_credit),
     .channel_op_valid      (channel_op_valid),
@@ -203,10 +205,9 @@ module liard_ord
     .clk            (clk),
     .rst_n          (unit_rst_n),
     .scan_en        (scan_en),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_pc    (dispatch_pc),
-    .dispatch_bank  (dispatch_bank),
-    .dispatch_fence (dispatch_fence),
+    .dispatch_pc_onehot   (dispatch_pc_hot),
+    .dispatch_bank_onehot (dispatch_bank_hot),
+    .dispatch_fence       (dispatch_fence),
     .retire_valid   (fence_retire_valid),
     .retire_bank    (fence_retire_bank),
     .drained_valid  (fence_drained_valid),

@@ -23,9 +23,8 @@ module ord_dispatch
   input  logic [DESC_W-1:0]                   op_descriptor,
 
   // Fence sequencer
-  output logic                                dispatch_valid,
-  output logic [$clog2(PSEUDO_CHANNELS)-1:0]  dispatch_pc,
-  output logic [BANK_W-1:0]                   dispatch_bank,
+  output logic [4*PSEUDO_CHANNELS-1:0]        dispatch_pc_hot,
+  output logic [BANKS-1:0]                    dispatch_bank_hot,
   input  logic                                dispatch_fence,
 
   // Partitions, shared but for the one-hot valid
@@ -50,34 +49,33 @@ module ord_dispatch
   logic [WINDOW_W-1:0]        window;
   logic [DESC_W-1:0]          descriptor;
   logic [PSEUDO_CHANNELS-1:0] route;
+  logic                       dispatch_valid;
 
   // Transfer at the pins
-  always_comb begin
-    taken_hot = '0;
-    taken_hot[op_pc] = op_valid & op_ready[op_pc];
+  for (genvar p = 0; p < PSEUDO_CHANNELS; p++) begin : g_taken
+    assign taken_hot[p] = op_valid && (op_pc == PC_W'(p)) && op_ready[p];
   end
 
   assign taken = |taken_hot;
 
-  // Pin registers
-  ord_pulse_register #(
-    .WIDTH (1)
-  ) u_taken (
-    .clk     (clk),
-    .rst_n   (port_rst_n),
-    .scan_en (scan_en),
-    .d       (taken),
-    .q       (dispatch_valid)
-  );
+  // Pin registers. The fields are loaded whenever op_valid is high, so that no
+  // clock gate waits for the ready lookup.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      dispatch_valid <= 1'b0;
+    end else if (taken || dispatch_valid) begin
+      dispatch_valid <= taken;
+    end
+  end
 
   ord_gated_register #(
-    .WIDTH (PC_W + WINDOW_W)
+    .WIDTH (WINDOW_W)
   ) u_window (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (taken),
-    .d       ({op_pc, op_bank, op_row_first, op_row_last, op_col_first, op_col_last}),
-    .q       ({dispatch_pc, window})
+    .enable  (op_valid),
+    .d       ({op_bank, op_row_first, op_row_last, op_col_first, op_col_last}),
+    .q       (window)
   );
 
   ord_gated_register #(
@@ -85,12 +83,40 @@ module ord_dispatch
   ) u_descriptor (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (taken),
+    .enable  (op_valid),
     .d       (op_descriptor),
     .q       (descriptor)
   );
 
-  assign dispatch_bank = window[WINDOW_W-1 -: BANK_W];
+  // Decoded copies for the fence sequencer's bank update, the pseudo-channel
+  // one as a pulse of the transfer
+  logic [BANKS-1:0] bank_hot;
+
+  always_comb begin
+    bank_hot = '0;
+    bank_hot[op_bank] = 1'b1;
+  end
+
+  // Four copies, one for each quarter of the banks, to keep the fan-out low
+  ord_pulse_register #(
+    .WIDTH (4 * PSEUDO_CHANNELS)
+  ) u_taken_hot (
+    .clk     (clk),
+    .rst_n   (port_rst_n),
+    .scan_en (scan_en),
+    .d       ({4{taken_hot}}),
+    .q       (dispatch_pc_hot)
+  );
+
+  ord_gated_register #(
+    .WIDTH (BANKS)
+  ) u_decoded (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (op_valid),
+    .d       (bank_hot),
+    .q       (dispatch_bank_hot)
+  );
 
   // Operation queue credits
   ord_pulse_register #(
@@ -103,37 +129,38 @@ module ord_dispatch
     .q       (credit)
   );
 
-  // The count and op_ready are worked out for both outcomes of the transfer at the pins, so
-  // that the late pin arrival only selects between them.
+  // A transfer at the pins reaches the count one cycle later, from the pin
+  // register. op_ready is worked out for both outcomes of the transfer at
+  // the pins, so that the late pin arrival only selects between them.
   for (genvar p = 0; p < PSEUDO_CHANNELS; p++) begin : g_pc
+    logic                spent;
     logic [CREDIT_W-1:0] count;
-    logic [CREDIT_W-1:0] count_plus;
     logic [CREDIT_W-1:0] count_next;
-    logic                ready_next;
 
-    assign count_plus = count + CREDIT_W'(credit[p]);
-    assign count_next = taken_hot[p] ? count_plus - 1'b1 : count_plus;
-    assign ready_next = taken_hot[p] ? (count_plus > CREDIT_W'(1)) : (count_plus != '0);
+    assign spent = dispatch_pc_hot[p];
+    assign count_next = count + CREDIT_W'(credit[p]) - CREDIT_W'(spent);
 
-    ord_gated_reset_register #(
-      .WIDTH (CREDIT_W + 1)
-    ) u_count (
-      .clk     (clk),
-      .rst_n   (port_rst_n),
-      .scan_en (scan_en),
-      .enable  (credit[p] | taken_hot[p]),
-      .d       ({ready_next, count_next}),
-      .q       ({op_ready[p], count})
-    );
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        count <= '0;
+      end else if (credit[p] || spent) begin
+        count <= count_next;
+      end
+    end
 
-    overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(credit[p] && count == CREDIT_W'(OP_QUEUE_DEPTH)));
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        op_ready[p] <= 1'b0;
+      end else if (credit[p] || spent || taken_hot[p]) begin
+        op_ready[p] <= taken_hot[p] ? (count_next > CREDIT_W'(1)) : (count_next != '0);
+      end
+    end
+
+    overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(credit[p] && !spent && count == CREDIT_W'(OP_QUEUE_DEPTH)));
   end
 
   // Partition registers
-  always_comb begin
-    route = '0;
-    route[dispatch_pc] = dispatch_valid;
-  end
+  assign route = dispatch_pc_hot[PSEUDO_CHANNELS-1:0];
 
   ord_pulse_register #(
     .WIDTH (PSEUDO_CHANNELS)

@@ -13,6 +13,7 @@ module ord_dram_issue
   input  logic              scan_en,
 
   // Pass-through FIFO
+  input  logic              pass_load,
   input  logic              pass_push,
   input  logic [CMD_W-1:0]  pass_cmd,
   input  logic [DATA_W-1:0] pass_wdata,
@@ -75,7 +76,13 @@ module ord_dram_issue
   logic               head_read;
   logic               head_write;
 
-  assign head_cmd = slot_cmd[read_ptr];
+  always_comb begin
+    head_cmd = '0;
+    for (int slot = 0; slot < PASS_DEPTH; slot++) begin
+      head_cmd = head_cmd | ((read_ptr == PTR_W'(slot)) ? slot_cmd[slot] : '0);
+    end
+  end
+
   assign head_read = (head_cmd[CMD_OPCODE_LSB+:4] == OPCODE_READ);
   assign head_write = (head_cmd[CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
   assign pass_full = ((count + 3'(held)) == 3'(PASS_DEPTH));
@@ -91,7 +98,9 @@ module ord_dram_issue
     assign slot_cmd[slot] = cmd_q;
     assign slot_wdata[slot] = wdata_q;
 
-    assign slot_write = pass_push && (write_ptr == PTR_W'(slot));
+    // The slot at the write pointer is loaded whenever a command is in
+    // resolve and the slot is empty, because the pass decision is late
+    assign slot_write = pass_load && (count != 3'(PASS_DEPTH)) && (write_ptr == PTR_W'(slot));
 
     ord_clock_gate u_cmd_gate (
       .clk         (clk),
@@ -127,17 +136,21 @@ module ord_dram_issue
   assign launch_go = !grant_valid && launch_ready && dram_credit_ok;
   assign pass_pop = !grant_valid && !launch_ready && (count != '0) && dram_credit_ok && (!head_read || read_tag_ok);
   assign launch_take = launch_go;
+  // A granted waiter takes a credit before the forward check is known, and a
+  // forward gives it back a cycle later, which only delays the next issue
   assign issue = grant_dram || launch_go || pass_pop;
-  assign credit_taken = issue;
+  assign credit_taken = grant_valid || launch_go || pass_pop;
 
   assign launch_cmd = {OPCODE_LAUNCH, launch_bank, launch_row_first, launch_col_first, TAG_W'(launch_index), 8'h00};
-  assign cmd_next = grant_dram ? grant_cmd : (launch_go ? launch_cmd : head_cmd);
+  // A granted waiter is loaded even when it leaves as a forward, so that the
+  // late forward check only reaches the valid bit
+  assign cmd_next = grant_valid ? grant_cmd : (launch_go ? launch_cmd : head_cmd);
   assign read_issue = dram_cmd_valid && (dram_cmd[CMD_OPCODE_LSB+:4] == OPCODE_READ);
   assign read_tag = dram_cmd[CMD_TAG_LSB+:TAG_W];
 
   always_comb begin
     source_next = DATA_NONE;
-    if (grant_dram && grant_write) begin
+    if (grant_valid && grant_write) begin
       source_next = DATA_WAITER;
     end else if (launch_go) begin
       source_next = DATA_LAUNCH;
@@ -176,18 +189,23 @@ module ord_dram_issue
 
   // DRAM credits
   logic                dram_credit_q;
+  logic                credit_refund;
   logic [CREDIT_W-1:0] credits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dram_credit_q <= 1'b0;
+      credit_refund <= 1'b0;
       credits <= CREDIT_W'(DRAM_CREDITS);
     end else begin
       if (dram_cmd_credit || dram_credit_q) begin
         dram_credit_q <= dram_cmd_credit;
       end
-      if (dram_credit_q != credit_taken) begin
-        credits <= dram_credit_q ? credits + 1'b1 : credits - 1'b1;
+      if (grant_valid || credit_refund) begin
+        credit_refund <= grant_valid && !grant_dram;
+      end
+      if (dram_credit_q || credit_refund || credit_taken) begin
+        credits <= credits + CREDIT_W'(dram_credit_q) + CREDIT_W'(credit_refund) - CREDIT_W'(credit_taken);
       end
     end
   end
@@ -259,10 +277,19 @@ module ord_dram_issue
     launch_wdata[LAUNCH_ENTRY_LSB+:ENTRY_W] = launch_data_index;
   end
 
+  logic [DATA_W-1:0] held_wdata;
+
+  always_comb begin
+    held_wdata = '0;
+    for (int slot = 0; slot < PASS_DEPTH; slot++) begin
+      held_wdata = held_wdata | ((held_ptr == PTR_W'(slot)) ? slot_wdata[slot] : '0);
+    end
+  end
+
   always_comb begin
     case (source)
       DATA_WAITER: wdata_next = grant_wdata;
-      DATA_PASS:   wdata_next = slot_wdata[held_ptr];
+      DATA_PASS:   wdata_next = held_wdata;
       DATA_LAUNCH: wdata_next = launch_wdata;
       default:     wdata_next = '0;
     endcase
@@ -284,7 +311,7 @@ module ord_dram_issue
   // Invariants
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_push |-> !pass_full);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_W'(DRAM_CREDITS));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> dram_credit_ok);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_taken |-> dram_credit_ok);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_dram && launch_go));
 
 endmodule

@@ -12,9 +12,8 @@ module ord_fence_sequencer
   input  logic                               scan_en,
 
   // Dispatch lookup
-  input  logic                               dispatch_valid,
-  input  logic [$clog2(PSEUDO_CHANNELS)-1:0]  dispatch_pc,
-  input  logic [BANK_W-1:0]                  dispatch_bank,
+  input  logic [4*PSEUDO_CHANNELS-1:0]       dispatch_pc_onehot,
+  input  logic [BANKS-1:0]                   dispatch_bank_onehot,
   output logic                               dispatch_fence,
 
   // Partition reports and replies
@@ -35,7 +34,6 @@ module ord_fence_sequencer
   logic [PSEUDO_CHANNELS*BANK_W-1:0] retire_event_bank;
   logic [PSEUDO_CHANNELS-1:0]        drained_event;
   logic [PSEUDO_CHANNELS*BANK_W-1:0] drained_event_bank;
-  logic [PSEUDO_CHANNELS-1:0]        dispatch_pc_hot;
   logic [BANKS-1:0]                  dispatch_bank_hot;
   logic [PSEUDO_CHANNELS*BANKS-1:0]  bank_idle;
 
@@ -77,12 +75,7 @@ module ord_fence_sequencer
   assign release_bank = drained_event_bank;
 
   // Dispatch decode
-  always_comb begin
-    dispatch_pc_hot = '0;
-    dispatch_bank_hot = '0;
-    dispatch_pc_hot[dispatch_pc] = dispatch_valid;
-    dispatch_bank_hot[dispatch_bank] = 1'b1;
-  end
+  assign dispatch_bank_hot = dispatch_bank_onehot;
 
   // Bank state
   for (genvar p = 0; p < PSEUDO_CHANNELS; p++) begin : g_pc
@@ -108,17 +101,23 @@ module ord_fence_sequencer
       logic               step;
       logic               step_down;
 
-      assign increment = dispatch_pc_hot[p] & dispatch_bank_hot[b];
+      assign increment = dispatch_pc_onehot[(b/16)*PSEUDO_CHANNELS+p] & dispatch_bank_hot[b];
       assign decrement = retire_hot[b];
       assign drained = drained_hot[b];
       assign zero = (count == '0);
       assign bank_idle[p*BANKS+b] = zero & !fence;
       assign bank_near[p*BANKS+b] = !zero & !fence;
 
-      // Adds +1, -1 or 0, with one adder
+      // Both neighbours of the count are formed from the register alone, so
+      // that the late dispatch decode only selects
+      logic [COUNT_W-1:0] count_up;
+      logic [COUNT_W-1:0] count_down;
+
+      assign count_up = count + 1'b1;
+      assign count_down = count - 1'b1;
       assign step = increment ^ decrement;
       assign step_down = decrement & !increment;
-      assign count_next = count + {{(COUNT_W-1){step_down}}, step};
+      assign count_next = !step ? count : (step_down ? count_down : count_up);
 
       // A new fence wins over a stray drained report for the same bank
       assign fence_next = (increment & zero & !fence) | (fence & !drained);
@@ -138,7 +137,13 @@ module ord_fence_sequencer
     end
   end
 
-  // Lookup for the dispatch register
-  assign dispatch_fence = bank_idle[{dispatch_pc, dispatch_bank}];
+  // Lookup for the dispatch register, on the decoded bank and pseudo-channel
+  logic [PSEUDO_CHANNELS-1:0] pc_idle;
+
+  for (genvar p = 0; p < PSEUDO_CHANNELS; p++) begin : g_lookup
+    assign pc_idle[p] = |(bank_idle[p*BANKS +: BANKS] & dispatch_bank_hot);
+  end
+
+  assign dispatch_fence = |(pc_idle & dispatch_pc_onehot[PSEUDO_CHANNELS-1:0]);
 
 endmodule

@@ -11,6 +11,7 @@ module ord_forward_queue
   input  logic                    clk,
   input  logic                    rst_n,
 
+  input  logic                    resolve_valid,
   input  logic                    push_resolve,
   input  logic [ENTRY_W-1:0]      resolve_index,
   input  logic                    resolve_beat,
@@ -44,7 +45,6 @@ module ord_forward_queue
   logic [FORWARD_QUEUE_DEPTH-1:0]             token_beat;
   logic [FORWARD_QUEUE_DEPTH-1:0][TAG_W-1:0]  token_tag;
   logic [FORWARD_QUEUE_DEPTH-1:0]             occupied;
-  logic [PTR_W-1:0]                           second_ptr;
   logic                                       head_valid;
 
   // Staged waiter token
@@ -72,7 +72,6 @@ module ord_forward_queue
   assign head_valid = (count != '0);
   assign full = ((count + COUNT_W'(staged_valid)) >= COUNT_W'(FORWARD_QUEUE_DEPTH));
   assign space_two = ((count + COUNT_W'(staged_valid)) <= COUNT_W'(FORWARD_QUEUE_DEPTH - 2));
-  assign second_ptr = write_ptr + PTR_W'(push_resolve);
 
   // Read of the head token
   assign read_index = token_index[read_ptr];
@@ -80,42 +79,53 @@ module ord_forward_queue
   assign read_tag = token_tag[read_ptr];
   assign read = head_valid && port_ok && !bank_blocked[read_beat];
 
+  // Pointer and count without this cycle's forward are formed first, so that
+  // the late forward decision only selects
+  logic [PTR_W-1:0]   write_base;
+  logic [COUNT_W-1:0] count_base;
+
+  assign write_base = write_ptr + PTR_W'(staged_valid);
+  assign count_base = count + COUNT_W'(staged_valid) - COUNT_W'(read);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
     end else begin
-      if (push_resolve || staged_valid) begin
-        write_ptr <= write_ptr + PTR_W'(push_resolve) + PTR_W'(staged_valid);
+      if (resolve_valid || staged_valid) begin
+        write_ptr <= push_resolve ? write_base + 1'b1 : write_base;
       end
       if (read) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      if (push_resolve || staged_valid || read) begin
-        count <= count + COUNT_W'(push_resolve) + COUNT_W'(staged_valid) - COUNT_W'(read);
+      if (resolve_valid || staged_valid || read) begin
+        count <= push_resolve ? count_base + 1'b1 : count_base;
       end
     end
   end
 
   // Tokens
+  // An empty position at the write pointer, or the one after it, is loaded
+  // whenever a token could arrive there. The forward decision only selects
+  // the source.
   for (genvar position = 0; position < FORWARD_QUEUE_DEPTH; position++) begin : g_token
+    logic at_write;
+    logic at_second;
+    logic load;
     logic from_resolve;
-    logic from_waiter;
 
-    assign from_resolve = push_resolve && (write_ptr == PTR_W'(position));
-    assign from_waiter = staged_valid && (second_ptr == PTR_W'(position));
+    assign at_write = (write_ptr == PTR_W'(position));
+    assign at_second = ((write_ptr + 1'b1) == PTR_W'(position));
     assign occupied[position] = (COUNT_W'(PTR_W'(position) - read_ptr) < count);
+    assign load = !occupied[position] && ((at_write && (resolve_valid || staged_valid)) || (at_second && staged_valid));
+    assign from_resolve = push_resolve && at_write;
 
     always_ff @(posedge clk) begin
-      if (from_resolve) begin
-        token_index[position] <= resolve_index;
-        token_beat[position] <= resolve_beat;
-        token_tag[position] <= resolve_tag;
-      end else if (from_waiter) begin
-        token_index[position] <= staged_index;
-        token_beat[position] <= staged_beat;
-        token_tag[position] <= staged_tag;
+      if (load) begin
+        token_index[position] <= from_resolve ? resolve_index : staged_index;
+        token_beat[position] <= from_resolve ? resolve_beat : staged_beat;
+        token_tag[position] <= from_resolve ? resolve_tag : staged_tag;
       end
     end
   end
@@ -139,15 +149,17 @@ module ord_forward_queue
     end
   end
 
-  // Registered superset of the uses, left stale for a cycle after a read
+  // Registered superset of the uses. It is left stale for a cycle after a
+  // read and holds every entry that the command in resolve hits, whether or
+  // not it forwards.
   logic [TRACKED_OPS-1:0] uses_early_next;
 
-  assign uses_early_next = uses | (push_resolve ? resolve_entries : '0);
+  assign uses_early_next = uses | (resolve_valid ? resolve_entries : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       uses_early <= '0;
-    end else if (uses_early_next != uses_early) begin
+    end else if (head_valid || staged_valid || resolve_valid || (uses_early != '0)) begin
       uses_early <= uses_early_next;
     end
   end

@@ -112,8 +112,20 @@ module ord_intake
   logic              head_cmd_clk;
   logic              head_data_clk;
 
-  assign next_cmd = buffer_empty ? host_cmd : slot_cmd[read_ptr];
-  assign next_wdata = buffer_empty ? host_wdata : slot_wdata[read_ptr];
+  logic [CMD_W-1:0]  buffer_cmd;
+  logic [DATA_W-1:0] buffer_wdata;
+
+  always_comb begin
+    buffer_cmd = '0;
+    buffer_wdata = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      buffer_cmd = buffer_cmd | ((read_ptr == PTR_W'(slot)) ? slot_cmd[slot] : '0);
+      buffer_wdata = buffer_wdata | ((read_ptr == PTR_W'(slot)) ? slot_wdata[slot] : '0);
+    end
+  end
+
+  assign next_cmd = buffer_empty ? host_cmd : buffer_cmd;
+  assign next_wdata = buffer_empty ? host_wdata : buffer_wdata;
   assign head_data_load = head_load && (next_cmd[CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
 
   always_ff @(posedge clk) begin

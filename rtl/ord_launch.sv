@@ -24,14 +24,14 @@ module ord_launch
 
   // Older commands
   input  logic [TRACKED_OPS-1:0]  bank_match,
-  input  logic                    park,
+  input  logic [TRACKED_OPS-1:0]  slot_valid,
+  input  logic                    match_valid,
   input  logic [TRACKED_OPS-1:0]  park_slot,
   input  logic [BANK_W-1:0]       park_bank,
-  input  logic                    grant_valid,
-  input  logic [TRACKED_OPS-1:0]  grant,
   input  logic [2:0]              pass_count_next,
   input  logic                    pass_pop,
-  output logic [BANKS-1:0]        held_banks,
+  input  logic [BANK_W-1:0]       query_bank,
+  output logic                    held,
 
   // Fence handshake
   input  logic                    fence_release_valid,
@@ -75,13 +75,14 @@ module ord_launch
   phase_t                             head_phase;
 
   logic                   head_valid;
-  logic [TRACKED_OPS-1:0] leave;
   logic [TRACKED_OPS-1:0] mask_new;
 
+  // A slot mask only counts slots that are still parked. The free slot is
+  // added for the command in resolve, whether or not it parks, and its bit
+  // is cleared again before the slot can take a younger command.
   assign head_valid = (count != '0);
   assign launch_space = (count != COUNT_W'(DEPTH));
-  assign leave = grant_valid ? grant : '0;
-  assign mask_new = (bank_match & ~leave) | ((park && (park_bank == op_bank)) ? park_slot : '0);
+  assign mask_new = bank_match | ((match_valid && (park_bank == op_bank)) ? park_slot : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,8 +133,8 @@ module ord_launch
         if (pass_pop && (position_ahead[position] != '0)) begin
           position_ahead[position] <= position_ahead[position] - 1'b1;
         end
-        if (position_mask[position] != '0) begin
-          position_mask[position] <= position_mask[position] & ~leave;
+        if ((position_mask[position] & park_slot) != '0) begin
+          position_mask[position] <= position_mask[position] & ~park_slot;
         end
       end
     end
@@ -150,7 +151,7 @@ module ord_launch
   assign launch_col_first = position_col_first[head_ptr];
   assign launch_col_last = position_col_last[head_ptr];
   assign head_fence = position_fence[head_ptr];
-  assign drained = (position_ahead[head_ptr] == '0) && (position_mask[head_ptr] == '0);
+  assign drained = (position_ahead[head_ptr] == '0) && ((position_mask[head_ptr] & slot_valid) == '0);
   assign launch_ready = head_valid && (head_fence ? (head_phase == RELEASED) : drained);
 
   // Fence handshake
@@ -203,19 +204,16 @@ module ord_launch
   end
 
   // Banks held at the match stage, from a fencing allocation to its launch
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_banks <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (allocate && op_fence && (op_bank == BANK_W'(bank))) begin
-          held_banks[bank] <= 1'b1;
-        end else if (launch_take && head_fence && (launch_bank == BANK_W'(bank))) begin
-          held_banks[bank] <= 1'b0;
-        end
-      end
-    end
+  logic [DEPTH-1:0] holding;
+
+  for (genvar position = 0; position < DEPTH; position++) begin : g_held
+    logic queued;
+
+    assign queued = (COUNT_W'(PTR_W'(PTR_W'(position) - head_ptr)) < count);
+    assign holding[position] = queued && position_fence[position] && (position_bank[position] == query_bank);
   end
+
+  assign held = |holding;
 
   // Invariants
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> launch_space);

@@ -20,7 +20,6 @@ module ord_match
   // Allocation
   input  logic                                op_valid,
   input  logic                                candidate_valid,
-  input  logic [TRACKED_OPS-1:0]              candidate,
   input  logic                                launch_space,
   output logic                                allocate,
 
@@ -31,7 +30,8 @@ module ord_match
   input  logic [TRACKED_OPS-1:0][COL_W-1:0]   entry_col_first,
   input  logic [TRACKED_OPS-1:0][COL_W-1:0]   entry_col_last,
   input  logic [TRACKED_OPS-1:0]              live,
-  input  logic [BANKS-1:0]                    held_banks,
+  output logic [BANK_W-1:0]                   key_bank,
+  input  logic                                held,
 
   // Match register
   input  logic                                resolve_stall,
@@ -39,6 +39,7 @@ module ord_match
   output logic [CMD_W-1:0]                    match_cmd,
   output logic [DATA_W-1:0]                   match_wdata,
   output logic [TRACKED_OPS-1:0]              match_hit,
+  output logic [TRACKED_OPS-1:0]              match_hit_copy,
   output logic [TRACKED_OPS-1:0]              match_result_0,
   output logic [TRACKED_OPS-1:0]              match_result_1,
 
@@ -46,7 +47,6 @@ module ord_match
 );
 
   logic [3:0]        key_opcode;
-  logic [BANK_W-1:0] key_bank;
   logic [ROW_W-1:0]  key_row;
   logic [COL_W-1:0]  key_col;
   logic [COL_W-1:0]  key_col_previous;
@@ -80,19 +80,21 @@ module ord_match
 
   // Stage control
   logic match_ready;
-  logic candidate_in_use;
+  logic op_wants;
   logic is_command;
-  logic held;
   logic load_command;
   logic load_wdata;
 
   assign match_ready = !match_valid || !resolve_stall;
-  assign candidate_in_use = match_valid && (|(match_hit & candidate));
-  assign allocate = op_valid && candidate_valid && launch_space && match_ready && !candidate_in_use;
+  // An operation is allocated only into an empty match stage, and an
+  // operation that can be allocated keeps new commands out until then. The
+  // decision so comes straight from registers, and no command resolves at
+  // the edge at which the table takes the new entry.
+  assign op_wants = op_valid && candidate_valid && launch_space;
+  assign allocate = op_wants && !match_valid;
 
   assign is_command = (key_opcode == OPCODE_READ) || (key_opcode == OPCODE_WRITE);
-  assign held = held_banks[key_bank];
-  assign head_take = head_valid && match_ready && !allocate && !(is_command && held);
+  assign head_take = head_valid && match_ready && !op_wants && !(is_command && held);
   assign reserved_error = head_take && !is_command;
 
   assign load_command = head_take && is_command;
@@ -106,7 +108,8 @@ module ord_match
     end
   end
 
-  // Match register
+  // Match register. The hit vector is kept twice, so that the copy for the
+  // wait-queue rows does not load the resolve decision.
   logic command_clk;
   logic wdata_clk;
 
@@ -127,6 +130,7 @@ module ord_match
   always_ff @(posedge command_clk) begin
     match_cmd <= head_cmd;
     match_hit <= hit;
+    match_hit_copy <= hit;
     match_result_0 <= hit & result_0;
     match_result_1 <= hit & result_1;
   end

@@ -23,6 +23,7 @@ module ord_op_queue
   output logic              head_valid,
   output logic              head_fence,
   output logic [BANK_W-1:0] head_bank,
+  output logic [BANK_W-1:0] head_bank_copy,
   output logic [ROW_W-1:0]  head_row_first,
   output logic [ROW_W-1:0]  head_row_last,
   output logic [COL_W-1:0]  head_col_first,
@@ -39,6 +40,9 @@ module ord_op_queue
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
   logic [OP_W-1:0]    slot_op [OP_QUEUE_DEPTH];
+  logic [OP_W-1:0]    incoming_op;
+
+  assign incoming_op = {op_fence, op_bank, op_row_first, op_row_last, op_col_first, op_col_last, op_descriptor};
 
   assign head_valid = (count != '0);
 
@@ -77,11 +81,42 @@ module ord_op_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      op_q <= {op_fence, op_bank, op_row_first, op_row_last, op_col_first, op_col_last, op_descriptor};
+      op_q <= incoming_op;
     end
   end
 
-  assign {head_fence, head_bank, head_row_first, head_row_last, head_col_first, head_col_last, head_descriptor} = slot_op[read_ptr];
+  // Head register, loaded with the next head at every edge at which the head
+  // moves or the queue fills from empty, so that the window compares and the
+  // allocation do not wait for the slot multiplexer
+  logic [PTR_W-1:0] next_read_ptr;
+  logic [OP_W-1:0]  next_head;
+  logic [OP_W-1:0]  head_op;
+
+  assign next_read_ptr = read_ptr + PTR_W'(allocate);
+  assign next_head = (op_valid && (write_ptr == next_read_ptr)) ? incoming_op : slot_op[next_read_ptr];
+
+  ord_gated_register #(
+    .WIDTH (OP_W)
+  ) u_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_valid || op_valid),
+    .d       (next_head),
+    .q       (head_op)
+  );
+
+  assign {head_fence, head_bank, head_row_first, head_row_last, head_col_first, head_col_last, head_descriptor} = head_op;
+
+  // A copy of the head bank for the wait queue's bank compares
+  ord_gated_register #(
+    .WIDTH (BANK_W)
+  ) u_head_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_valid || op_valid),
+    .d       (next_head[OP_W-2 -: BANK_W]),
+    .q       (head_bank_copy)
+  );
 
   // Credits and allocation pulse
   logic [COUNT_W-1:0] credits_owed;

@@ -98,6 +98,7 @@ module ord_pseudo_channel
   logic              op_head_valid;
   logic              op_head_fence;
   logic [BANK_W-1:0] op_head_bank;
+  logic [BANK_W-1:0] op_head_bank_copy;
   logic [ROW_W-1:0]  op_head_row_first;
   logic [ROW_W-1:0]  op_head_row_last;
   logic [COL_W-1:0]  op_head_col_first;
@@ -122,6 +123,7 @@ module ord_pseudo_channel
     .head_valid      (op_head_valid),
     .head_fence      (op_head_fence),
     .head_bank       (op_head_bank),
+    .head_bank_copy  (op_head_bank_copy),
     .head_row_first  (op_head_row_first),
     .head_row_last   (op_head_row_last),
     .head_col_first  (op_head_col_first),
@@ -130,9 +132,11 @@ module ord_pseudo_channel
     .allocate        (allocate)
   );
 
+  // Launch head, ready to go
+  logic launch_ready;
+
   // Range table
   logic                               candidate_valid;
-  logic [TRACKED_OPS-1:0]             candidate;
   logic [ENTRY_W-1:0]                 candidate_index;
   logic [TRACKED_OPS-1:0][BANK_W-1:0] entry_bank;
   logic [TRACKED_OPS-1:0][ROW_W-1:0]  entry_row_first;
@@ -142,7 +146,7 @@ module ord_pseudo_channel
   logic [TRACKED_OPS-1:0]             pending;
   logic [TRACKED_OPS-1:0]             active;
   logic [TRACKED_OPS-1:0]             done;
-  logic [TRACKED_OPS-1:0]             closed;
+  logic [TRACKED_OPS-1:0]             live;
   logic [TRACKED_OPS-1:0]             not_forwardable;
   logic [TRACKED_OPS-1:0]             beat_valid_0;
   logic [TRACKED_OPS-1:0]             beat_valid_1;
@@ -167,6 +171,8 @@ module ord_pseudo_channel
     .clk                   (clk),
     .rst_n                 (reset_n),
     .scan_en               (scan_en),
+    .allocate_possible     (op_head_valid),
+    .candidate_enable      (op_valid),
     .allocate              (allocate),
     .op_bank               (op_head_bank),
     .op_row_first          (op_head_row_first),
@@ -174,7 +180,6 @@ module ord_pseudo_channel
     .op_col_first          (op_head_col_first),
     .op_col_last           (op_head_col_last),
     .candidate_valid       (candidate_valid),
-    .candidate             (candidate),
     .candidate_index       (candidate_index),
     .match_valid           (match_valid),
     .match_hit             (match_hit),
@@ -186,13 +191,15 @@ module ord_pseudo_channel
     .pending               (pending),
     .active                (active),
     .done                  (done),
-    .closed                (closed),
+    .live                  (live),
     .not_forwardable       (not_forwardable),
     .beat_valid_0          (beat_valid_0),
     .beat_valid_1          (beat_valid_1),
     .launch                (launch_take),
     .launch_index          (launch_index),
+    .launch_possible       (launch_ready),
     .close                 (resolve_close | issue_close),
+    .close_possible        ((match_valid ? match_hit : '0) | issue_close),
     .waiters               (waiters_early),
     .uses                  (uses_early),
     .result_set            (result_set),
@@ -210,10 +217,13 @@ module ord_pseudo_channel
 
   // Match stage
   logic                   launch_space;
-  logic [BANKS-1:0]       held_banks;
+  logic                   held;
+  logic [BANK_W-1:0]      key_bank;
   logic                   resolve_stall;
   logic [CMD_W-1:0]       match_cmd;
   logic [DATA_W-1:0]      match_wdata;
+  logic [TRACKED_OPS-1:0] match_hit_copy;
+  logic [TRACKED_OPS-1:0] park_entries;
   logic [TRACKED_OPS-1:0] match_result_0;
   logic [TRACKED_OPS-1:0] match_result_1;
   logic                   reserved_error;
@@ -228,7 +238,6 @@ module ord_pseudo_channel
     .head_take       (head_take),
     .op_valid        (op_head_valid),
     .candidate_valid (candidate_valid),
-    .candidate       (candidate),
     .launch_space    (launch_space),
     .allocate        (allocate),
     .entry_bank      (entry_bank),
@@ -236,13 +245,15 @@ module ord_pseudo_channel
     .entry_row_last  (entry_row_last),
     .entry_col_first (entry_col_first),
     .entry_col_last  (entry_col_last),
-    .live            (pending | active | done | closed),
-    .held_banks      (held_banks),
+    .live            (live),
+    .key_bank        (key_bank),
+    .held            (held),
     .resolve_stall   (resolve_stall),
     .match_valid     (match_valid),
     .match_cmd       (match_cmd),
     .match_wdata     (match_wdata),
     .match_hit       (match_hit),
+    .match_hit_copy  (match_hit_copy),
     .match_result_0  (match_result_0),
     .match_result_1  (match_result_1),
     .reserved_error  (reserved_error)
@@ -259,7 +270,6 @@ module ord_pseudo_channel
   logic                   park_forward_candidate;
   logic                   forward;
   logic                   pass;
-  logic [TRACKED_OPS-1:0] hit_entries;
   logic [ENTRY_W-1:0]     hit_index;
   logic                   hit_beat;
   logic                   forward_enable;
@@ -275,7 +285,7 @@ module ord_pseudo_channel
     .pending                (pending),
     .active                 (active),
     .done                   (done),
-    .closed                 (closed),
+    .live                   (live),
     .not_forwardable        (not_forwardable),
     .beat_valid_0           (beat_valid_0),
     .beat_valid_1           (beat_valid_1),
@@ -292,21 +302,22 @@ module ord_pseudo_channel
     .park_forward_candidate (park_forward_candidate),
     .forward                (forward),
     .pass                   (pass),
-    .hit_entries            (hit_entries),
     .hit_index              (hit_index),
     .hit_beat               (hit_beat),
     .close                  (resolve_close)
   );
 
   // Wait queue
+  assign park_entries = match_hit_copy & live;
+
   logic [TRACKED_OPS-1:0] park_slot;
+  logic [TRACKED_OPS-1:0] slot_valid;
   logic                   dram_credit_ok;
   logic                   read_tag_ok;
   logic                   grant_valid;
   logic                   grant_dram;
   logic                   grant_forward;
   logic                   grant_write;
-  logic [TRACKED_OPS-1:0] grant;
   logic [CMD_W-1:0]       grant_cmd;
   logic [ENTRY_W-1:0]     grant_forward_index;
   logic                   grant_forward_beat;
@@ -318,16 +329,20 @@ module ord_pseudo_channel
     .clk                    (clk),
     .rst_n                  (reset_n),
     .scan_en                (scan_en),
+    .match_valid            (match_valid),
+    .match_write            (match_valid && (match_cmd[CMD_OPCODE_LSB+:4] == OPCODE_WRITE)),
+    .match_hit              (match_hit),
     .park                   (park),
     .park_write             (park_write),
     .park_cmd               (match_cmd),
     .park_wdata             (match_wdata),
-    .park_entries           (hit_entries),
+    .park_entries           (park_entries),
     .park_forward_candidate (park_forward_candidate),
     .park_forward_index     (hit_index),
     .park_forward_beat      (hit_beat),
     .slot_free              (slot_free),
     .park_slot              (park_slot),
+    .slot_valid             (slot_valid),
     .write_buffer_full      (write_buffer_full),
     .pending                (pending),
     .active                 (active),
@@ -335,6 +350,9 @@ module ord_pseudo_channel
     .not_forwardable        (not_forwardable),
     .beat_valid_0           (beat_valid_0),
     .beat_valid_1           (beat_valid_1),
+    .result_set             (result_set),
+    .result_index           (result_index),
+    .result_beat            (result_beat),
     .retire_active          (retire_active),
     .forward_enable         (forward_enable),
     .waiters                (waiters),
@@ -346,21 +364,19 @@ module ord_pseudo_channel
     .grant_dram             (grant_dram),
     .grant_forward          (grant_forward),
     .grant_write            (grant_write),
-    .grant                  (grant),
     .grant_cmd              (grant_cmd),
     .grant_forward_index    (grant_forward_index),
     .grant_forward_beat     (grant_forward_beat),
     .grant_wdata            (grant_wdata),
     .closing                (issue_close),
     .waiter_present         (waiter_present),
-    .launch_bank            (op_head_bank),
+    .launch_bank            (op_head_bank_copy),
     .bank_match             (bank_match)
   );
 
   // Launch queue and fences
   logic [2:0]        pass_count_next;
   logic              pass_pop;
-  logic              launch_ready;
   logic [BANK_W-1:0] launch_bank;
   logic [ROW_W-1:0]  launch_row_first;
   logic [ROW_W-1:0]  launch_row_last;
@@ -380,14 +396,14 @@ module ord_pseudo_channel
     .op_col_last         (op_head_col_last),
     .launch_space        (launch_space),
     .bank_match          (bank_match),
-    .park                (park),
+    .slot_valid          (slot_valid),
+    .match_valid         (match_valid),
     .park_slot           (park_slot),
     .park_bank           (match_cmd[CMD_BANK_LSB+:BANK_W]),
-    .grant_valid         (grant_valid),
-    .grant               (grant),
     .pass_count_next     (pass_count_next),
     .pass_pop            (pass_pop),
-    .held_banks          (held_banks),
+    .query_bank          (key_bank),
+    .held                (held),
     .fence_release_valid (fence_release_valid),
     .fence_release_bank  (fence_release_bank),
     .fence_drained_valid (fence_drained_valid),
@@ -423,6 +439,7 @@ module ord_pseudo_channel
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
+    .pass_load        (match_valid),
     .pass_push        (pass),
     .pass_cmd         (match_cmd),
     .pass_wdata       (match_wdata),
@@ -465,6 +482,7 @@ module ord_pseudo_channel
   ord_forward_queue u_forward_queue (
     .clk           (clk),
     .rst_n         (reset_n),
+    .resolve_valid (match_valid),
     .push_resolve  (forward),
     .resolve_index (hit_index),
     .resolve_beat  (hit_beat),
@@ -483,7 +501,7 @@ module ord_pseudo_channel
     .read_beat     (forward_read_beat),
     .read_tag      (forward_read_tag),
     .uses_early    (uses_early),
-    .resolve_entries (hit_entries)
+    .resolve_entries (match_hit)
   );
 
   // Result buffer

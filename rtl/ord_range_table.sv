@@ -13,6 +13,8 @@ module ord_range_table
   input  logic                                scan_en,
 
   // Allocation
+  input  logic                                allocate_possible,
+  input  logic                                candidate_enable,
   input  logic                                allocate,
   input  logic [BANK_W-1:0]                   op_bank,
   input  logic [ROW_W-1:0]                    op_row_first,
@@ -20,7 +22,6 @@ module ord_range_table
   input  logic [COL_W-1:0]                    op_col_first,
   input  logic [COL_W-1:0]                    op_col_last,
   output logic                                candidate_valid,
-  output logic [TRACKED_OPS-1:0]              candidate,
   output logic [ENTRY_W-1:0]                  candidate_index,
 
   // Command in the match register
@@ -38,7 +39,7 @@ module ord_range_table
   output logic [TRACKED_OPS-1:0]              pending,
   output logic [TRACKED_OPS-1:0]              active,
   output logic [TRACKED_OPS-1:0]              done,
-  output logic [TRACKED_OPS-1:0]              closed,
+  output logic [TRACKED_OPS-1:0]              live,
   output logic [TRACKED_OPS-1:0]              not_forwardable,
   output logic [TRACKED_OPS-1:0]              beat_valid_0,
   output logic [TRACKED_OPS-1:0]              beat_valid_1,
@@ -46,7 +47,9 @@ module ord_range_table
   // Transitions
   input  logic                                launch,
   input  logic [ENTRY_W-1:0]                  launch_index,
+  input  logic                                launch_possible,
   input  logic [TRACKED_OPS-1:0]              close,
+  input  logic [TRACKED_OPS-1:0]              close_possible,
   input  logic [TRACKED_OPS-1:0]              waiters,
   input  logic [TRACKED_OPS-1:0]              uses,
   input  logic                                result_set,
@@ -64,24 +67,41 @@ module ord_range_table
   output logic                                retire_tracking_error
 );
 
-  logic [TRACKED_OPS-1:0] live;
+  logic [TRACKED_OPS-1:0] closed;
+  logic [TRACKED_OPS-1:0] candidate;
   logic [TRACKED_OPS-1:0] allocate_vec;
   logic [TRACKED_OPS-1:0] launch_vec;
   logic [TRACKED_OPS-1:0] result_vec;
   logic [TRACKED_OPS-1:0] release_vec;
   logic [TRACKED_OPS-1:0] same_bank;
+  logic [TRACKED_OPS-1:0] retire_incoming;
+  logic [TRACKED_OPS-1:0] match_hit_valid;
+  logic [TRACKED_OPS-1:0] state_enable;
 
-  assign live = pending | active | done | closed;
   assign allocate_vec = allocate ? candidate : '0;
-  assign release_vec = closed & ~waiters & ~uses;
+  // An entry hit by the command in resolve is not freed at this edge, since
+  // the command may park on it
+  assign match_hit_valid = match_valid ? match_hit : '0;
+  assign release_vec = closed & ~waiters & ~uses & ~match_hit_valid;
 
+  // The state enable is a superset of the transitions, built from early
+  // signals, and the transitions themselves only reach the data inputs
   for (genvar entry = 0; entry < TRACKED_OPS; entry++) begin : g_decode
-    assign launch_vec[entry] = launch && (launch_index == ENTRY_W'(entry));
+    logic at_launch;
+
+    assign at_launch = (launch_index == ENTRY_W'(entry));
+    assign launch_vec[entry] = launch && at_launch;
     assign result_vec[entry] = result_set && (result_index == ENTRY_W'(entry));
     assign same_bank[entry] = (entry_bank[entry] == op_bank);
+    assign state_enable[entry] = (allocate_possible && candidate[entry]) || (launch_possible && at_launch) || retire_active[entry] || (done[entry] && close_possible[entry]) || release_vec[entry];
   end
 
-  // Retire pin register
+  // Retire pin register, decoded ahead of it. Entry numbers 24 to 63 decode
+  // to nothing, so their retire is a tracking error.
+  for (genvar entry = 0; entry < TRACKED_OPS; entry++) begin : g_retire_decode
+    assign retire_incoming[entry] = eng_retire_valid && (eng_retire_entry == 6'(entry));
+  end
+
   logic                   retire_valid_q;
   logic [TRACKED_OPS-1:0] retire_vec_q;
   logic [1:0]             retire_status_q;
@@ -93,9 +113,7 @@ module ord_range_table
       retire_vec_q <= '0;
     end else if (eng_retire_valid || retire_valid_q) begin
       retire_valid_q <= eng_retire_valid;
-      for (int entry = 0; entry < TRACKED_OPS; entry++) begin
-        retire_vec_q[entry] <= eng_retire_valid && (eng_retire_entry == 6'(entry));
-      end
+      retire_vec_q <= retire_incoming;
     end
   end
 
@@ -134,16 +152,19 @@ module ord_range_table
     end
   end
 
-  // Entry state
+  // Entry state. Live (not FREE) has a register of its own, because every
+  // window compare and resolve decision waits for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       active <= '0;
       done <= '0;
       closed <= '0;
+      live <= '0;
     end else begin
       for (int entry = 0; entry < TRACKED_OPS; entry++) begin
-        if (allocate_vec[entry] || launch_vec[entry] || retire_active[entry] || (close[entry] && done[entry]) || release_vec[entry]) begin
+        if (state_enable[entry]) begin
+          live[entry] <= allocate_vec[entry] || (live[entry] && !release_vec[entry]);
           pending[entry] <= allocate_vec[entry] || (pending[entry] && !launch_vec[entry]);
           active[entry] <= launch_vec[entry] || (active[entry] && !retire_active[entry]);
           done[entry] <= retire_active[entry] || (done[entry] && !close[entry] && !allocate_vec[entry]);
@@ -227,18 +248,28 @@ module ord_range_table
   end
 
   // Next allocation candidate
-  logic [TRACKED_OPS-1:0] excluded;
+  // Both outcomes of this edge's allocation are prepared and the allocation
+  // only selects between them. After an allocation the next choice leaves
+  // out the entry just taken; a reclaim right after a reclaim waits a cycle.
   logic [TRACKED_OPS-1:0] free_open;
+  logic [TRACKED_OPS-1:0] free_other;
   logic [TRACKED_OPS-1:0] reclaimable;
   logic [TRACKED_OPS-1:0] oldest;
   logic [TRACKED_OPS-1:0] free_first;
+  logic [TRACKED_OPS-1:0] free_second;
   logic                   free_any;
+  logic                   free_other_any;
+  logic                   candidate_free;
+  logic [TRACKED_OPS-1:0] candidate_kept;
+  logic [TRACKED_OPS-1:0] candidate_taken;
+  logic                   candidate_valid_kept;
+  logic                   candidate_valid_taken;
   logic [TRACKED_OPS-1:0] candidate_next;
   logic                   candidate_valid_next;
 
-  assign excluded = allocate_vec | (match_valid ? match_hit : '0);
-  assign free_open = ~live & ~allocate_vec;
-  assign reclaimable = done & ~waiters & ~uses & ~excluded;
+  assign free_open = ~live;
+  assign free_other = free_open & ~candidate;
+  assign reclaimable = done & ~waiters & ~uses & ~match_hit_valid;
 
   for (genvar entry = 0; entry < TRACKED_OPS; entry++) begin : g_oldest
     logic [TRACKED_OPS-1:0] earlier;
@@ -255,16 +286,29 @@ module ord_range_table
     .grant   (free_first)
   );
 
+  ord_first_one u_free_other_pick (
+    .request (free_other),
+    .grant   (free_second)
+  );
+
   assign free_any = |free_open;
+  assign free_other_any = |free_other;
+  assign candidate_free = |(candidate & free_open);
 
-  assign candidate_next = free_any ? free_first : oldest;
-  assign candidate_valid_next = free_any || (|reclaimable);
+  assign candidate_kept = free_any ? free_first : oldest;
+  assign candidate_valid_kept = free_any || (|reclaimable);
+  assign candidate_taken = free_other_any ? free_second : (candidate_free ? oldest : '0);
+  assign candidate_valid_taken = free_other_any || (candidate_free && (|reclaimable));
 
+  assign candidate_next = allocate ? candidate_taken : candidate_kept;
+  assign candidate_valid_next = allocate ? candidate_valid_taken : candidate_valid_kept;
+
+  // Renewed while an operation is on its way or waiting
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate <= '0;
-    end else if ((candidate_next != candidate) || (candidate_valid_next != candidate_valid)) begin
+    end else if (candidate_enable || allocate_possible) begin
       candidate_valid <= candidate_valid_next;
       candidate <= candidate_next;
     end
@@ -278,6 +322,7 @@ module ord_range_table
   // Invariants
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (candidate & (candidate - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> candidate_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) live == (pending | active | done | closed));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pending & active) | (pending & done) | (pending & closed) | (active & done) | (active & closed) | (done & closed)) == '0);
 
 endmodule

@@ -67,16 +67,49 @@ module ord_regfile
   // Event counters, which wrap
   for (genvar p = 0; p < PSEUDO_CHANNELS; p++) begin : g_pc
     for (genvar k = 0; k < KINDS; k++) begin : g_kind
-      ord_gated_reset_register #(
-        .WIDTH (32)
-      ) u_counter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .scan_en (scan_en),
-        .enable  (status[k*PSEUDO_CHANNELS+p]),
-        .d       (counter[p][k] + 32'd1),
-        .q       (counter[p][k])
-      );
+      // Four bytes, each counting when every byte below it is full. The full
+      // flags are registered with their bytes, so no carry ripples.
+      logic       event_now;
+      logic [2:0] byte_full;
+
+      assign event_now = status[k*PSEUDO_CHANNELS+p];
+
+      for (genvar b = 0; b < 4; b++) begin : g_byte
+        logic [7:0] value;
+        logic       step;
+
+        if (b == 0) begin : g_first
+          assign step = event_now;
+        end else begin : g_carry
+          assign step = event_now && (&byte_full[b-1:0]);
+        end
+
+        if (b < 3) begin : g_flagged
+          ord_gated_reset_register #(
+            .WIDTH (9)
+          ) u_byte (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .enable  (step),
+            .d       ({value == 8'hFE, value + 8'd1}),
+            .q       ({byte_full[b], value})
+          );
+        end else begin : g_last
+          ord_gated_reset_register #(
+            .WIDTH (8)
+          ) u_byte (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .enable  (step),
+            .d       (value + 8'd1),
+            .q       (value)
+          );
+        end
+
+        assign counter[p][k][8*b +: 8] = value;
+      end
     end
   end
 
@@ -101,40 +134,67 @@ module ord_regfile
   assign is_bank_mode = (request_address[15:6] == 10'h008);
   assign mapped = is_id | is_control | is_config | is_counter | is_bank_mode;
 
-  assign counter_word = counter[request_address[6:4]][request_address[3:2]];
-  assign bank_word = bank_near[request_address[5:2]*32 +: 32];
+  // The decoded access is registered, and the reply is selected from it in
+  // the following clk cycle, which the AXI4-Lite slave samples at its next
+  // edge. A counter or bank mode read may so include events of that cycle.
+  logic        read_write;
+  logic        read_mapped;
+  logic        read_id;
+  logic        read_control;
+  logic        read_config;
+  logic        read_counter;
+  logic        read_bank_mode;
+  logic [4:0]  read_index;
+  logic        control_data;
+  logic        control_strobe;
+  logic        performed;
+
+  ord_gated_register #(
+    .WIDTH (14)
+  ) u_access (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (access),
+    .d       ({request_write, mapped, is_id, is_control, is_config, is_counter, is_bank_mode, request_address[6:2], request_write_data[0], request_write_strobe[0]}),
+    .q       ({read_write, read_mapped, read_id, read_control, read_config, read_counter, read_bank_mode, read_index, control_data, control_strobe})
+  );
+
+  assign counter_word = counter[read_index[4:2]][read_index[1:0]];
+  assign bank_word = bank_near[read_index[3:0]*32 +: 32];
 
   always_comb begin
     read_value = '0;
-    if (is_id) begin
+    if (read_id) begin
       read_value = ID_VALUE;
     end
-    if (is_control) begin
+    if (read_control) begin
       read_value = {31'd0, forward_enable};
     end
-    if (is_config) begin
+    if (read_config) begin
       read_value = CONFIG_VALUE;
     end
-    if (is_counter) begin
+    if (read_counter) begin
       read_value = counter_word;
     end
-    if (is_bank_mode) begin
+    if (read_bank_mode) begin
       read_value = bank_word;
     end
   end
 
-  // Response, held until the next access
-  ord_gated_register #(
-    .WIDTH (34)
-  ) u_response (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (access),
-    .d       ({mapped ? RESPONSE_OKAY : RESPONSE_DECERR, request_write ? 32'd0 : read_value}),
-    .q       ({response, response_read_data})
-  );
+  assign response = read_mapped ? RESPONSE_OKAY : RESPONSE_DECERR;
+  assign response_read_data = read_write ? 32'd0 : read_value;
 
-  // CONTROL, where only byte 0 holds a field
+  // CONTROL, where only byte 0 holds a field. It is written from the registered access, one
+  // clk cycle after the access edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      performed <= 1'b0;
+    end else if (access || performed) begin
+      performed <= access;
+    end
+  end
+
+
   ord_gated_reset_register #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -142,8 +202,8 @@ module ord_regfile
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (access & request_write & is_control & request_write_strobe[0]),
-    .d       (request_write_data[0]),
+    .enable  (performed & read_write & read_control & control_strobe),
+    .d       (control_data),
     .q       (forward_enable)
   );
 

@@ -9,15 +9,18 @@ module ord_reset_pipe
   input  logic                rst_n,
   output logic [CHANNELS-1:0] channel_rst_n,
   output logic                unit_rst_n,
+  output logic                port_rst_n,
   output logic                core_ready
 );
 
   logic pin_rst_n;
   logic spread_rst_n;
 
-  // These few registers are not gated, because they must sample the reset in every cycle
+  // These few registers are not gated, because they must sample the reset in every cycle. The
+  // operation port has a pin copy of its own.
   always_ff @(posedge clk) begin
     pin_rst_n <= rst_n;
+    port_rst_n <= rst_n;
     spread_rst_n <= pin_rst_n;
     channel_rst_n <= {CHANNELS{spread_rst_n}};
     unit_rst_n <= spread_rst_n;

@@ -18,7 +18,7 @@ module ord_resolve
   input  logic [TRACKED_OPS-1:0]  pending,
   input  logic [TRACKED_OPS-1:0]  active,
   input  logic [TRACKED_OPS-1:0]  done,
-  input  logic [TRACKED_OPS-1:0]  closed,
+  input  logic [TRACKED_OPS-1:0]  live,
   input  logic [TRACKED_OPS-1:0]  not_forwardable,
   input  logic [TRACKED_OPS-1:0]  beat_valid_0,
   input  logic [TRACKED_OPS-1:0]  beat_valid_1,
@@ -39,7 +39,6 @@ module ord_resolve
   output logic                    park_forward_candidate,
   output logic                    forward,
   output logic                    pass,
-  output logic [TRACKED_OPS-1:0]  hit_entries,
   output logic [ENTRY_W-1:0]      hit_index,
   output logic                    hit_beat,
   output logic [TRACKED_OPS-1:0]  close
@@ -48,12 +47,13 @@ module ord_resolve
   localparam int TREE_LEVELS = ENTRY_W;
   localparam int TREE_WIDTH = 1 << TREE_LEVELS;
 
-  logic is_read;
-  logic is_write;
+  logic [TRACKED_OPS-1:0] hit_entries;
+  logic                   is_read;
+  logic                   is_write;
 
   assign is_read = (match_opcode == OPCODE_READ);
   assign is_write = (match_opcode == OPCODE_WRITE);
-  assign hit_entries = match_hit & (pending | active | done | closed);
+  assign hit_entries = match_hit & live;
 
   // More than one live hit
   logic [TREE_LEVELS:0][TREE_WIDTH-1:0] tree_any;

@@ -196,10 +196,22 @@ module ord_return_merge
     .gated_clk   (output_clk)
   );
 
+  logic [DATA_W-1:0] head_beat_data;
+  logic [TAG_W-1:0]  head_beat_tag;
+
+  always_comb begin
+    head_beat_data = '0;
+    head_beat_tag = '0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      head_beat_data = head_beat_data | ((beat_read_ptr == BEAT_PTR_W'(beat)) ? beat_data[beat] : '0);
+      head_beat_tag = head_beat_tag | ((beat_read_ptr == BEAT_PTR_W'(beat)) ? beat_tag[beat] : '0);
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    host_rdata <= pin_valid ? pin_data : beat_data[beat_read_ptr];
+    host_rdata <= pin_valid ? pin_data : head_beat_data;
     host_rdata_spare <= pin_valid ? pin_spare : '0;
-    host_rdata_tag <= pin_valid ? tag_slot[tag_read_ptr[TAG_PTR_W-1:0]] : beat_tag[beat_read_ptr];
+    host_rdata_tag <= pin_valid ? tag_slot[tag_read_ptr[TAG_PTR_W-1:0]] : head_beat_tag;
   end
 
   // Invariants

@@ -16,6 +16,9 @@ module ord_wait_queue
   input  logic                                scan_en,
 
   // Park
+  input  logic                                match_valid,
+  input  logic                                match_write,
+  input  logic [TRACKED_OPS-1:0]              match_hit,
   input  logic                                park,
   input  logic                                park_write,
   input  logic [CMD_W-1:0]                    park_cmd,
@@ -26,6 +29,7 @@ module ord_wait_queue
   input  logic                                park_forward_beat,
   output logic                                slot_free,
   output logic [TRACKED_OPS-1:0]              park_slot,
+  output logic [TRACKED_OPS-1:0]              slot_valid,
   output logic                                write_buffer_full,
 
   // Entry states
@@ -35,6 +39,9 @@ module ord_wait_queue
   input  logic [TRACKED_OPS-1:0]              not_forwardable,
   input  logic [TRACKED_OPS-1:0]              beat_valid_0,
   input  logic [TRACKED_OPS-1:0]              beat_valid_1,
+  input  logic                                result_set,
+  input  logic [ENTRY_W-1:0]                  result_index,
+  input  logic                                result_beat,
   input  logic [TRACKED_OPS-1:0]              retire_active,
   input  logic                                forward_enable,
   output logic [TRACKED_OPS-1:0]              waiters,
@@ -50,7 +57,6 @@ module ord_wait_queue
   output logic                                grant_dram,
   output logic                                grant_forward,
   output logic                                grant_write,
-  output logic [TRACKED_OPS-1:0]              grant,
   output logic [CMD_W-1:0]                    grant_cmd,
   output logic [ENTRY_W-1:0]                  grant_forward_index,
   output logic                                grant_forward_beat,
@@ -65,6 +71,9 @@ module ord_wait_queue
 
   // Slots
   logic [TRACKED_OPS-1:0]                   valid;
+  logic [TRACKED_OPS-1:0]                   valid_order;
+  logic [TRACKED_OPS-1:0]                   valid_wait;
+  logic [TRACKED_OPS-1:0]                   grant;
   logic [TRACKED_OPS-1:0][CMD_W-1:0]        slot_cmd;
   logic [TRACKED_OPS-1:0][TRACKED_OPS-1:0]  depends;
   logic [TRACKED_OPS-1:0][TRACKED_OPS-1:0]  order;
@@ -74,8 +83,10 @@ module ord_wait_queue
   logic [TRACKED_OPS-1:0]                   is_write;
   logic [TRACKED_OPS-1:0]                   park_vec;
   logic [TRACKED_OPS-1:0]                   order_new;
+  logic                                     park_load;
 
   assign park_vec = park ? park_slot : '0;
+  assign park_load = match_valid;
 
   for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_slot
     logic                   slot_clk;
@@ -91,12 +102,15 @@ module ord_wait_queue
     assign forward_index[slot] = index_q;
     assign forward_beat[slot] = beat_q;
     assign is_write[slot] = (slot_cmd[slot][CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
-    assign bank_match[slot] = valid[slot] && (slot_cmd[slot][CMD_BANK_LSB+:BANK_W] == launch_bank);
-    assign order_new[slot] = valid[slot] && (|(depends[slot] & park_entries));
+    assign bank_match[slot] = valid_wait[slot] && (slot_cmd[slot][CMD_BANK_LSB+:BANK_W] == launch_bank);
+    assign order_new[slot] = valid_order[slot] && (|(depends[slot] & park_entries));
 
+    // The free slot that a park would take is loaded whenever a command is
+    // in resolve, because the park decision comes too late for the gate. The
+    // slot is empty, so a load without a park is harmless.
     ord_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (park_vec[slot]),
+      .enable      (park_load && park_slot[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -111,20 +125,26 @@ module ord_wait_queue
       beat_q <= park_forward_beat;
     end
 
+    // Two copies serve the order checks and the waiter columns, to keep the
+    // fan-out of each valid bit low
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[slot] <= 1'b0;
+        valid_order[slot] <= 1'b0;
+        valid_wait[slot] <= 1'b0;
       end else if (park_vec[slot] || grant[slot]) begin
         valid[slot] <= park_vec[slot];
+        valid_order[slot] <= park_vec[slot];
+        valid_wait[slot] <= park_vec[slot];
       end
     end
 
-    // A new slot is younger than every other, so its column is cleared
+    // The column of the free slot is cleared in every row, so a command that
+    // parks there is younger than every other. The row of the free slot
+    // itself is loaded whether or not a command parks.
     always_ff @(posedge clk) begin
-      if (park_vec[slot]) begin
-        order[slot] <= order_new;
-      end else if (|(order[slot] & park_vec)) begin
-        order[slot] <= order[slot] & ~park_vec;
+      if (park_slot[slot] || (|(order[slot] & park_slot))) begin
+        order[slot] <= park_slot[slot] ? order_new : (order[slot] & ~park_slot);
       end
     end
   end
@@ -134,46 +154,50 @@ module ord_wait_queue
   always_comb begin
     waiters = closing;
     for (int slot = 0; slot < TRACKED_OPS; slot++) begin
-      waiters = waiters | (valid[slot] ? depends[slot] : '0);
+      waiters = waiters | (valid_wait[slot] ? depends[slot] : '0);
     end
   end
 
   assign waiter_present = |valid;
+  assign slot_valid = valid;
 
-  // Superset of the next cycle's waiters, left stale for a cycle after a slot
-  // leaves
+  // Superset of the next cycle's waiters. It is left stale for a cycle after
+  // a slot leaves and holds every entry that the command in resolve hits,
+  // whether or not it parks.
   logic [TRACKED_OPS-1:0] waiters_early_next;
 
-  assign waiters_early_next = waiters | (park ? park_entries : '0);
+  assign waiters_early_next = waiters | (match_valid ? match_hit : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiters_early <= '0;
-    end else if (waiters_early_next != waiters_early) begin
+    end else if (waiter_present || match_valid || (waiters_early != '0)) begin
       waiters_early <= waiters_early_next;
     end
   end
 
-  // Forwarding state of each entry, registered because it only gates the
-  // choice between a forward and a DRAM read
+  // Forwarding state of each entry. A result beat at the pin register in this
+  // cycle counts as valid, since it is written before the retire that it
+  // may meet.
   logic [TRACKED_OPS-1:0] forward_base_0;
   logic [TRACKED_OPS-1:0] forward_base_1;
-  logic [TRACKED_OPS-1:0] forward_base_0_next;
-  logic [TRACKED_OPS-1:0] forward_base_1_next;
+  logic [TRACKED_OPS-1:0] result_now_0;
+  logic [TRACKED_OPS-1:0] result_now_1;
 
-  assign forward_base_0_next = ~not_forwardable & beat_valid_0 & {TRACKED_OPS{forward_enable}};
-  assign forward_base_1_next = ~not_forwardable & beat_valid_1 & {TRACKED_OPS{forward_enable}};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_base_0 <= '0;
-      forward_base_1 <= '0;
-    end else if ((forward_base_0_next != forward_base_0) || (forward_base_1_next != forward_base_1)) begin
-      forward_base_0 <= forward_base_0_next;
-      forward_base_1 <= forward_base_1_next;
-    end
+  for (genvar entry = 0; entry < TRACKED_OPS; entry++) begin : g_result
+    assign result_now_0[entry] = result_set && !result_beat && (result_index == ENTRY_W'(entry));
+    assign result_now_1[entry] = result_set && result_beat && (result_index == ENTRY_W'(entry));
   end
 
+  assign forward_base_0 = ~not_forwardable & (beat_valid_0 | result_now_0) & {TRACKED_OPS{forward_enable}};
+  assign forward_base_1 = ~not_forwardable & (beat_valid_1 | result_now_1) & {TRACKED_OPS{forward_enable}};
+
+  // Blocking state of each slot, prepared a cycle ahead: no PENDING or ACTIVE
+  // entry left, or exactly one, and whether the retire now at the pin names
+  // it. The retire cycle then only combines registered bits, so a slot that
+  // the retire frees can still load the DRAM command register at the next
+  // edge. The free slot is prepared with the entries of the command in
+  // resolve, whether or not it parks.
   // Ready and pick. A READ needs room for both a DRAM read and a forward, so
   // that the pick does not wait for the forward check.
   logic [TRACKED_OPS-1:0] blocking;
@@ -188,7 +212,7 @@ module ord_wait_queue
   assign read_room = dram_credit_ok && read_tag_ok && forward_space;
 
   for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_ready
-    assign ready[slot] = valid[slot] && !(|(depends[slot] & blocking)) && !(|(order[slot] & valid));
+    assign ready[slot] = valid[slot] && !(|(depends[slot] & blocking)) && !(|(order[slot] & valid_order));
     assign forward_now[slot] = forward_candidate[slot] && (|(depends[slot] & finished & (forward_beat[slot] ? forward_base_1 : forward_base_0)));
     assign eligible[slot] = ready[slot] && (is_write[slot] ? dram_credit_ok : read_room);
   end
@@ -251,10 +275,12 @@ module ord_wait_queue
 
   assign park_slot_next = park ? free_second : free_first;
 
+  // A free slot stays free until a park takes it, so the choice is only
+  // renewed while a command is in resolve or no slot is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_slot <= '0;
-    end else if (park_slot_next != park_slot) begin
+    end else if (match_valid || !slot_free) begin
       park_slot <= park_slot_next;
     end
   end
@@ -307,9 +333,11 @@ module ord_wait_queue
     assign buffer_slot[beat] = slot_q;
     assign buffer_data[beat] = data_q;
 
+    // Loaded whenever a WRITE is in resolve and the beat is empty, since the
+    // park decision is late
     ord_clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (park_write && (fill_ptr == 1'(beat))),
+      .enable      (match_write && !buffer_valid[beat] && (fill_ptr == 1'(beat))),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
