@@ -34,9 +34,9 @@ figures are estimates. "open" means not yet measured or not yet fixed.
        READ waits for the operation, and the pseudo-channel stops.
      - high, deadlock
      - The match stage is the single order point. An operation is allocated
-       at the match-stage edge, the command then in the match register is
-       older and holds back the reclaim of every entry it hits, and the fence
-       and LAUNCH wait only for commands matched before the allocation.
+       only while the match register is empty, no entry that the command in
+       the match register hits is freed or reclaimed, and the fence and
+       LAUNCH wait only for commands matched before the allocation.
      - fence (``intake_order_fence``, ``intake_order_near``), review_cases
        (``matched_before_allocation``)
      - passes (RTL)
@@ -234,10 +234,11 @@ figures are estimates. "open" means not yet measured or not yet fixed.
        entry, the READ waits for it, and its LAUNCH waits for the READ, which
        is older. The pseudo-channel stops.
      - high, deadlock
-     - An entry is not freed in an edge in which the command at resolve parks
-       on it (interface specification, section Range table and entry states).
+     - An entry that the command in the match register hits is never freed,
+       which covers every park at resolve (interface specification, section
+       Range table and entry states).
      - model; review_cases (``free_park_race`` on pseudo-channels 0, 1 and 6)
-     - the case hangs on the RTL before the fix and passes after it
+     - passes (RTL)
    * - T-1
      - At the first top placement the upper partitions' ``scan_out`` wires,
        about 500 um, missed the functional-mode budget even with a second
@@ -250,10 +251,11 @@ figures are estimates. "open" means not yet measured or not yet fixed.
      - fixed at placement (scan paths +100 ps and better at SS, estimate)
 
 Three lesser points are settled in the interface specification. The intake
-rate is stated without operations, because a LAUNCH takes a DRAM port cycle. A
-command held for a fence blocks its whole pseudo-channel for the fence's round
-trip. Windows of two operations on one bank may overlap, and a READ that hits
-two entries is never forwarded.
+rate is stated without operations, because a LAUNCH takes a DRAM port cycle
+and an allocation takes the match stage for up to two cycles. A command held
+for a fence blocks its whole pseudo-channel for the fence's round trip. Windows
+of two operations on one bank may overlap, and a READ that hits two entries is
+never forwarded.
 
 Later work that changes the architecture is reviewed in the same way, and its
 rows are added here.

@@ -448,26 +448,32 @@ forward token of the entry waits (section Forwards).
        that depends on it issues
    * - CLOSED
      - FREE
-     - its column is empty, it has no forward use, and the command at resolve
-       does not park on it in the same edge
+     - its column is empty, it has no forward use, and the command in the
+       match register does not hit it
 
-At allocation both beat-valid bits clear and the entry becomes forwardable. Every other entry of the same bank that is not FREE
-becomes not forwardable until it is itself allocated again, because a newer
-operation on the bank may change data that its result copy holds. A DONE entry
-stays DONE until a WRITE closes it or an operation reclaims it.
+At allocation both beat-valid bits clear and the entry becomes forwardable.
+Every other entry of the same bank that is not FREE becomes not forwardable
+until it is itself allocated again, because a newer operation on the bank may
+change data that its result copy holds. A DONE entry stays DONE until a WRITE
+closes it or an operation reclaims it.
 
 The entry for the next allocation is chosen one cycle ahead: the lowest FREE
 entry, or if there is none, the DONE entry that retired first among those with
-no waiters and no forward use (a reclaim). An entry that the command in the
-match register hits is never chosen for a reclaim, and no allocation takes
-place while the command in the match register hits the chosen entry. If there
-is no entry, the operation waits in the operation queue, and host commands go
-on.
+no waiters, no forward use and no hit by the command in the match register (a
+reclaim). After a reclaim the next reclaim waits one cycle. If there is no
+entry, the operation waits in the operation queue, and host commands go on.
 
-The rule on the free edge matters for deadlock. A command that parks on a
-CLOSED entry depends on it. If that entry were freed in the same edge and
-allocated again, the command would wait for a younger operation whose LAUNCH
-waits for the command.
+The free and reclaim tests see the waiters and forward uses through registered
+copies. These include every entry that the command in the match register hits,
+whether or not it parks, and they clear one cycle after the last slot or token
+of an entry has left. A free or reclaim can therefore come one cycle later than
+the rules above.
+
+The free rule matters for deadlock. A command that parks on a CLOSED entry
+depends on it. If that entry were freed in the same edge and allocated again,
+the command would wait for a younger operation whose LAUNCH waits for the
+command. A command parks only on entries that it hits, and these are not freed
+while it is in the match register.
 
 Match, resolve and the order point
 ----------------------------------
@@ -477,20 +483,28 @@ the command's row and column lie inside the window's ranges, inclusive. A
 window with first greater than last in either range is empty and is never hit.
 An operation's LAUNCH is still sent.
 
-The match stage is the pseudo-channel's single order point. In each cycle it
-takes either the operation at the head of the operation queue or the command
-at the head of the intake, never both. An operation is allocated its entry at
-the edge at which it leaves the operation queue, and the window is compared
-with every command that enters the match register after that edge. A command
-is older than an operation if its hits were registered at or before the edge
-before the allocation, and younger otherwise. The command that sits in the
-match register during the allocation is therefore older, and it resolves at
-the allocation edge against the table as it was. Resolve decides on the entry
-states of its own cycle and drops a hit on an entry that is FREE by then.
-Because the command in the match register holds back any reclaim of an entry
-that it hits, a hit can never land on a later operation, and no generation
-count is needed. An operation is allocated only while the launch queue
-(section Fences and launches) has room.
+The match stage is the pseudo-channel's single order point. An operation can
+be allocated when it is at the head of the operation queue, an entry has been
+chosen for it and the launch queue (section Fences and launches) has room.
+From then on no host command enters the match register, and the operation is
+allocated its entry, and leaves the operation queue, at the first edge at which
+the match register is empty. Its window is compared with every command that
+enters the match register after that edge. A command is older than an
+operation if it entered the match register before the allocation edge, and
+younger otherwise.
+
+No command resolves at an allocation edge, so between a command's match and
+its resolve the table sees only frees, closes, launches and retires. Resolve
+decides on the entry states of its own cycle and drops a hit on an entry that
+is FREE by then. An entry that the command hits is neither freed nor reclaimed
+while the command is in the match register, so a hit can never land on a later
+operation, and no generation count is needed.
+
+The price is match-stage cycles. When a command is in the match register as
+the operation becomes ready, the register is first left empty for a cycle and
+the allocation takes the next, so the operation costs the host two command
+cycles instead of one. Operations that follow one another are allocated one per
+cycle.
 
 ``op_allocated[p]`` pulses once for each operation, in operation order, in the
 cycle in which its entry becomes visible to the match stage. It is registered
@@ -499,10 +513,10 @@ the host has seen ``op_allocated`` for operation N is younger than N. In the
 other direction, a host that needs a WRITE to be ordered before an operation
 issues the operation after that WRITE's credit has come back.
 
-An operation waiting in the operation queue takes the match stage ahead of host
-commands whenever an entry can be allocated for it. This cannot starve the host
-for long, because every operation holds an entry until it retires and at most
-four wait for their LAUNCH.
+An operation waiting in the operation queue thus takes the match stage ahead of
+host commands whenever it can be allocated. This cannot starve the host for
+long, because every operation holds an entry until it retires and at most four
+wait for their LAUNCH.
 
 Resolve
 -------
@@ -568,13 +582,17 @@ entry leave in the order in which they parked. Of the ready slots, the lowest
 numbered one that can go leaves, at most one per cycle. A WRITE can go with a
 DRAM credit, and a READ needs a DRAM credit, room in the read-tag queue and
 room for two tokens in the forward queue, whichever way it leaves. A ready
-slot that cannot go does not hold back the others.
+slot that cannot go does not hold back the others. A slot takes its DRAM
+credit when it is picked, before the forward check, and a READ that forwards
+returns the credit one cycle later.
 
 When a slot leaves:
 
 * a READ is forwarded if it depends on exactly one entry and the first three
   forward conditions hold for it (younger waiters on the entry do not matter),
-  and otherwise it goes to the DRAM core.
+  and otherwise it goes to the DRAM core. A beat counts as valid here if its
+  result was sampled at ``eng_result_`` no later than the retire that frees
+  the slot.
 * a WRITE goes to the DRAM core with its own data, and every DONE entry that it
   depends on becomes CLOSED before any later forward decision.
 
@@ -611,10 +629,11 @@ forward use while any queued token names it, until the token's result-copy
 read has taken place, so the entry is neither freed nor reclaimed while a
 forward of it is pending. A token reads its result bank in a cycle in which
 no DRAM data holds the return port and the bank has no engine beat waiting in
-its write buffer, and ``status_forward[p]`` pulses for that read. The engine must write its result into the DRAM core
-before it retires, so a forward returns the same data as a READ of the DRAM
-core would. When ``CONTROL.forward_enable`` is 0, every READ that would have
-been forwarded goes to the DRAM core instead.
+its write buffer, and ``status_forward[p]`` pulses for that read. The engine
+must write its result into the DRAM core before it retires, so a forward
+returns the same data as a READ of the DRAM core would. When
+``CONTROL.forward_enable`` is 0, every READ that would have been forwarded goes
+to the DRAM core instead.
 
 Read return
 -----------
@@ -855,14 +874,17 @@ completes.
 
 The slave hands a complete transfer to the core-domain register file at the
 ``axi_clk`` edge after it was taken, the register file performs the access at
-a later ``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` rises at the first
-``axi_clk`` edge after the access and stays high until its handshake. The
-response comes at least two ``axi_clk`` edges after the transfer is taken. The
-testbench should not depend on an exact count, which timing closure may change
-by one. When a complete write and a read are both waiting, the write is
-performed first.
+the next ``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` rises at the
+following ``axi_clk`` edge, one ``clk`` cycle after the access, and stays high
+until its handshake. A read returns the value that the register holds after
+the access edge, so a counter or BANK_MODE read can include events counted at
+that edge. The response comes at least two ``axi_clk`` edges after the
+transfer is taken. The testbench should not depend on an exact count, which
+timing closure may change by one. When a complete write and a read are both
+waiting, the write is performed first.
 
-A CONTROL write reaches the partitions within 4 ``clk`` cycles of the access.
+CONTROL is written one ``clk`` cycle after the access, and the write reaches
+the partitions within 4 ``clk`` cycles of the access.
 Forward decisions in those cycles may use the old or the new value. A counter
 reaches its new value 2 ``clk`` cycles after the partition's status pulse. A
 counter is therefore exact once its pseudo-channel has been quiet (nothing
@@ -889,8 +911,8 @@ Where requests meet
      - Independent. No order between them.
    * - a command and an operation's allocation
      - The match stage decides (section Match, resolve and the order point).
-       The command in the match register during the allocation is older. An
-       entry that it hits is not reclaimed before it resolves.
+       The match register is empty at the allocation edge. Commands that
+       entered it before are older, and later ones younger.
    * - a command to a bank with a fencing entry
      - Held in the intake if younger than the entry. Older commands count
        towards the drain.
@@ -911,10 +933,11 @@ Where requests meet
        core behind the WRITE. A forward decided before the close returns the
        result copy, which the WRITE does not change.
    * - a command and the free of an entry that it hit
-     - A hit on an entry freed before resolve is dropped. It could only have
-       led to a pass, because a CLOSED entry with no waiters neither parks nor
-       forwards a command. An entry on which the command parks at resolve is
-       not freed in that edge.
+     - An entry that the command in the match register hits is not freed
+       while the command is there. A hit on an entry freed at the edge at
+       which the command enters the match register is dropped. It could only
+       have led to a pass, because a CLOSED entry with no waiters neither
+       parks nor forwards a command.
    * - a reclaim and a waiting forward token
      - The entry is not reclaimed while the token waits.
    * - a new operation and a DONE entry of the same bank
@@ -932,7 +955,8 @@ Where requests meet
        two-beat write buffer, and the resolve stage stalls a WRITE that may
        park while the buffer is full. Each WRITE leaves with its own data.
    * - an operation and a host command for the match stage
-     - The operation goes first if an entry can be allocated for it.
+     - The operation goes first if it can be allocated, as soon as the match
+       register is empty.
    * - a waiter, a LAUNCH and a passing command for the DRAM port
      - In that order of priority.
    * - two LAUNCHes
@@ -953,9 +977,11 @@ Both resets are synchronous and active low. Let edge 0 be the first ``clk``
 edge that samples ``rst_n`` low and edge r the first that samples it high
 again.
 
-* The top's port registers (host strip, ``op_`` pins with ``op_ready``, and
-  ``op_allocated``) take ``rst_n`` straight from the pin and are cleared at
-  edges 0 to r - 1.
+* The host strip and ``op_allocated`` take ``rst_n`` straight from the pin
+  and are cleared at edges 0 to r - 1.
+* The operation port (``op_`` pin registers, credit count and ``op_ready``)
+  takes ``rst_n`` through a register of its own and is cleared at edges 1 to
+  r.
 * The top's reset pipeline has three registers, so the rest of the top's logic
   (mid-spine, dispatch, fence sequencer and register file) is cleared at edges
   3 to r + 2.
@@ -1006,8 +1032,8 @@ No port takes a transfer while the logic behind it is in reset.
        successive cycles. The host's first command can be sampled at edge
        r + 8. A command sampled at edge 0 or later is lost.
    * - ``op_``
-     - ``op_ready`` is low after edge 0 until the operation credits arrive,
-       and rises after edge r + 7. An operation taken at edge 0, while
+     - ``op_ready`` is low after edge 1 until the operation credits arrive,
+       and rises after edge r + 7. An operation taken at edge 0 or 1, while
        ``op_ready`` is still high, is lost with the reset.
    * - ``dram_``, ``eng_``
      - A pseudo-channel can still load a command or LAUNCH at edge 4, which

@@ -191,8 +191,8 @@ resolve that parks on the entry in the same edge. The counterexample, in short:
 #. Operation C (bank 0) is allocated in entry 0. The READ now waits on C, which is younger, and C's LAUNCH
    waits for the READ because the READ was older when C was allocated. The pseudo-channel stops.
 
-The rule adopted in the model, which the free rule of the specification must carry, is that an entry is not
-freed in an edge in which the command at resolve parks on it. With that rule the model passes.
+The rule adopted in the model is that an entry is not freed in an edge in which the command at resolve parks on
+it. With that rule the model passes. The RTL carries a broader form of it (see the mapping below).
 
 Writing the models also forced the decisions below, and each belongs in the specification.
 
@@ -236,10 +236,14 @@ RTL's rules.
    * - model
      - RTL
    * - Allocation at resolve, one-bit generation per entry, a hit counts only
-       with an unchanged generation.
-     - Allocation at the match-stage edge, with the entry chosen a cycle
-       ahead. The command in the match register is older, and no entry that
-       it hits is reclaimed before it resolves, so a hit can only meet the
+       with an unchanged generation. A command that enters match in the
+       allocation edge is older.
+     - Allocation only into an empty match register, with the entry chosen
+       a cycle ahead. An operation that can be allocated keeps commands out
+       of the match register until then, so no command enters or resolves
+       at an allocation edge, and under load each operation costs one
+       command slot more than in the model. No entry that the command in the
+       match register hits is freed or reclaimed, so a hit can only meet the
        same operation or a FREE entry, which resolve ignores. No generation
        is kept.
    * - An entry launches when no elder PENDING entry of its bank remains.
@@ -250,15 +254,24 @@ RTL's rules.
      - The uses are decoded from the queued tokens themselves, so they equal
        them by construction.
    * - Ideal wait-queue SRAM.
-     - A two-beat write buffer, with the resolve stall of a WRITE that may
-       park while it is full.
+     - A two-beat write buffer. A WRITE that may park is held at resolve
+       while both beats are full, whether or not the SRAM is being read.
    * - Pass-through command held at resolve while the DRAM port is taken.
      - A three-command pass-through queue between resolve and the DRAM port.
        A LAUNCH waits until the pass-through commands queued ahead of it at
        its allocation have left.
    * - Free test after the same edge's park (the fault found).
-     - Not yet. The RTL frees a CLOSED entry on a registered copy of the
-       waiters, which does not hold the same edge's park.
+     - A CLOSED entry is not freed while the command in the match register
+       hits it, whether or not that command parks. The free and reclaim
+       tests use registered copies of the waiters and forward uses that
+       include those hits and clear a cycle after a slot or token leaves, so
+       a free can come a cycle later than in the model.
+   * - Forward at issue decided on the beat-valid bits of the same edge.
+     - The same. A result beat at the partition's pin register in the cycle
+       of the retire counts as valid for the waiters that the retire frees.
+   * - A forward at issue uses no DRAM credit.
+     - A slot takes a DRAM credit when it is picked, before the forward check,
+       and a forward returns it a cycle later.
 
 Seeded faults
 -------------
@@ -291,37 +304,46 @@ report and a failure.
 Testbench cases
 ---------------
 
-Each counterexample and review state is to become a case of the testbench. The testbench's ``review_cases`` run
-covers the decisions with cases of its own, but the cases below, under these names, have not been written yet.
+Each counterexample and review state is a case of the testbench, in the run named below. All of them pass on
+the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - case
+     - run
      - from
      - stimulus
    * - ``intake_order_fence``
+     - fence
      - R-1, seeded intake order
      - READ in the intake with DRAM credits held by the bench, operation to its bank in host mode
    * - ``intake_order_near``
+     - fence
      - R-1
      - the same with the bank already in near-bank mode
    * - ``matched_before_allocation``
+     - review_cases
      - decision on same-edge order
-     - WRITE that enters match in the edge its bank's operation is allocated, then a READ of the operation's
-       result address
+     - WRITE swept across the allocation edge of its bank's operation, then a READ of the operation's result
+       address
    * - ``reclaim_in_flight``
+     - reclaim
      - R-2, seeded generation fault
      - READ of a DONE window between match and resolve while a new operation reclaims the entry
    * - ``write_read_parked``
+     - review_cases
      - R-2
      - WRITE then READ to one address parked on one operation
    * - ``free_park_race``
+     - review_cases
      - fault found by the pipeline model
      - the six steps above, with the third operation finding no free entry
    * - ``table_full_back_to_back``
+     - review_cases
      - R-5
      - one free entry, operations to one pseudo-channel on consecutive cycles
    * - ``forward_behind_return``
+     - reclaim
      - R-4
      - forward token queued while DRAM read data holds the return port

@@ -202,10 +202,11 @@ Forward queue
 DRAM read data has no back-pressure and takes the return port first. A forward
 therefore waits as a token (entry, beat, tag) and reads the result bank only in
 a cycle in which the return port is free, with a two-beat skid behind the SRAM
-data register for DRAM data that arrives after the read. With the port free, a token spends one cycle in
-the queue and one slot is held back for the registered full flag. 8 tokens
-therefore absorb a run of about six back-to-back DRAM returns while forwards
-arrive at one per cycle, and any longer run at a lower forward rate.
+data register for DRAM data that arrives after the read. With the port free, a
+token spends one cycle in the queue and one slot is held back for the
+registered full flag. 8 tokens therefore absorb a run of about six back-to-back
+DRAM returns while forwards arrive at one per cycle, and any longer run at a
+lower forward rate.
 
 The depth cannot cover every case, because DRAM returns can hold the port for
 as long as reads are outstanding (up to 32). Resolve then stalls for the
@@ -259,12 +260,12 @@ fixed-priority pick, the 48-bit command multiplexer and the wait-queue SRAM
 address, since the slot-to-slot order is registered when a command parks. We
 estimated about 13 cell stages, or about 785 ps at SS in RVT, where one cone
 from the retire's entry index would be about 26 stages and miss at SS even in
-LVT. The first placement met this cycle (design review, R-11). A parked WRITE's data comes from the SRAM read that its grant starts,
-which is why write data on the DRAM port follows its command by exactly one
-cycle. The match stage (the command's bank, row and column fanned out to the
-24 entries of its pseudo-channel, with two 16-bit and two 6-bit magnitude
-compares and a 6-bit equality each) is about 11 stages, about 490 ps at SS in
-RVT.
+LVT. The first placement met this cycle (design review, R-11). A parked WRITE's
+data comes from the SRAM read that its grant starts, which is why write data on
+the DRAM port follows its command by exactly one cycle. The match stage (the
+command's bank, row and column fanned out to the 24 entries of its
+pseudo-channel, with two 16-bit and two 6-bit magnitude compares and a 6-bit
+equality each) is about 11 stages, about 490 ps at SS in RVT.
 
 
 Floorplan
@@ -715,10 +716,11 @@ Resets
 
 Both resets are synchronous, because the kit's scan flops have no asynchronous
 reset. The pipeline depths that the derivation below uses are given in the
-interface specification, section Resets. In short, the top's port registers take
-``rst_n`` straight from the pin, the top's other logic gets it through three
-registers and the pseudo-channels through five, and the DRAM core and engines,
-which share ``rst_n``, see it at the port.
+interface specification, section Resets. In short, the host strip and
+``op_allocated`` take ``rst_n`` straight from the pin, the operation port
+through one register, the top's other logic through three registers and the
+pseudo-channels through five, and the DRAM core and engines, which share
+``rst_n``, see it at the port.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. Let edge 0 be the first
 edge that samples it low.
@@ -767,14 +769,17 @@ Clock gating and idle power
 
 Every register sits behind a clock gate whose enable is its valid or write
 enable, including the data registers of the host strip, the mid-spine and the
-partition pins. Every gate's test enable is ``scan_en``. With clocks running
-and no traffic, only the clock tree up to the gates, the gates' enable logic
-and leakage draw power. The
-specification limits idle standard-cell power to 15% of full load because of
-the thermal budget under the DRAM stack. A match array, range table, wait queue
-or data pipeline that loads every cycle would break the limit, and so would
-leakage from a large SLVT share. Cells are RVT by default, and LVT or SLVT go
-only where slack needs them, with SLVT at most 32% of cells.
+partition pins. Where a load decision comes too late for a gate, the enable is
+a superset taken from registers, for example every cycle in which a command is
+in the resolve stage, and the late decision only selects the data. Such enables
+are quiet without traffic as well. Every gate's test enable is ``scan_en``.
+With clocks running and no traffic, only the clock tree up to the gates, the
+gates' enable logic and leakage draw power. The specification limits idle
+standard-cell power to 15% of full load because of the thermal budget under the
+DRAM stack. A match array, range table, wait queue or data pipeline that loads
+every cycle would break the limit, and so would leakage from a large SLVT
+share. Cells are RVT by default, and LVT or SLVT go only where slack needs
+them, with SLVT at most 32% of cells.
 
 
 Scan
@@ -841,11 +846,15 @@ Targets
 
 The specification's Targets section is the source of the first six rows. The
 intake rate follows from one command per cycle per pseudo-channel in its
-Function section. A LAUNCH takes a DRAM port cycle, which is why the rate is
-stated without operations. The testbench figures come from its workload run on
-the RTL in the simulator at ``TRACKED_OPS`` 24. No netlist has been simulated
-yet. The placed timing figures are from the first placement (see runs/ for the
-run and its commit), with ideal clocks and typical-only SRAM views.
+Function section. It is stated for independent commands without operations,
+because each operation takes host command slots: its LAUNCH takes a DRAM port
+cycle, and under load its allocation takes the match stage for two cycles
+(interface specification, section Match, resolve and the order point). The
+figure therefore still holds. The testbench figures come from its workload run
+on the RTL in the simulator at ``TRACKED_OPS`` 24. No netlist has been
+simulated yet. The placed timing figures are from the first placement (see
+runs/ for the run and its commit), with ideal clocks and typical-only SRAM
+views.
 
 
 Late change
