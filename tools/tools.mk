@@ -20,3 +20,7 @@ EQUIV_RUN = $(EQUIV) --config
 
 # Versions, as README.rst records them
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# Equivalence, and single bench runs with waves
+include tools/equiv.mk
+SIM_WAVES := tools/sim_waves.sh
