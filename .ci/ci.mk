@@ -1,0 +1,76 @@
+# Continuous integration
+
+# The Makefile sets its own names after including this file, so targets and
+# prerequisites here use names of their own.
+CI_PARTITION := ord_channel
+CI_TOP := liard_ord
+CI_LEVELS := $(CI_PARTITION) $(CI_TOP)
+CI_BUILD := build
+CI_OUT := $(CI_BUILD)/ci
+
+SIGNOFF := signoff
+CI_CORES := 4
+CI_CHECKS := lock,design,bench,mutants
+
+# Steps in order. Each runs even when an earlier one failed, except that a level's
+# layout checks wait for its flow, and the top's flow for the partition's.
+CI_STEPS := \
+	$(CI_LEVELS:%=bench-%) sim4 \
+	$(CI_LEVELS:%=flow-%) \
+	$(CI_LEVELS:%=early-%) \
+	$(CI_LEVELS:%=equiv-%) \
+	$(CI_LEVELS:%=check-%)
+
+.PHONY: ci sim4 $(CI_LEVELS:%=bench-%) $(CI_LEVELS:%=flow-%) $(CI_LEVELS:%=early-%) $(CI_LEVELS:%=equiv-%)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/steps.txt
+	@failed=" "; \
+	for step in $(CI_STEPS); do \
+		level=$${step#*-}; \
+		case $$step in \
+			flow-$(CI_TOP)) needed=flow-$(CI_PARTITION) ;; \
+			early-*|equiv-*|check-*) needed=flow-$$level ;; \
+			*) needed= ;; \
+		esac; \
+		echo "== $$step"; \
+		start=$$(date +%s); \
+		if [ -n "$$needed" ] && [ "$${failed#* $$needed }" != "$$failed" ]; then \
+			echo "not run: $$needed failed"; \
+			result=FAIL; \
+		elif $(MAKE) --no-print-directory $$step; then \
+			result=PASS; \
+		else \
+			result=FAIL; \
+		fi; \
+		[ $$result = PASS ] || failed="$$failed$$step "; \
+		printf '%-22s %s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_OUT)/steps.txt; \
+	done; \
+	echo "== summary"; \
+	cat $(CI_OUT)/steps.txt; \
+	passed=$$(grep -c ' PASS ' $(CI_OUT)/steps.txt || true); \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ "$$failed" = " " ]
+
+# Sources, bench and mutants
+$(CI_LEVELS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/signoff/$*
+
+# No control output unknown after reset, from a four-state and a random start
+sim4:
+	python3 scripts/check_x_outputs.py --design designs/$(CI_TOP).json --run test=workload \
+		--simulate $(SIM_WAVES) --start four_state --start random:5 \
+		--scope dut=$(CI_TOP) --scope 'dut.u_channel_*=$(CI_PARTITION)' --out $(CI_OUT)/sim4
+
+# Flow at full size, as far as it goes
+flow-$(CI_PARTITION): place-$(CI_PARTITION) abstract-$(CI_PARTITION)
+flow-$(CI_TOP): place-$(CI_TOP)
+
+# Constraints and taps on the placed layout
+$(CI_LEVELS:%=early-%): early-%: $(CI_BUILD)/%/2_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(CI_BUILD)/$*/2_place.def -j $(CI_CORES) --out $(CI_OUT)/early/$*
+
+# Placed netlist, with scan, against the RTL
+$(CI_LEVELS:%=equiv-%): equiv-%: $(CI_BUILD)/%/2_place.odb
+	$(EQUIV_CHECK) $* $(CI_OUT)/equiv/$* $(EQUIV_THREADS) $(EQUIV_SECONDS) $(EQUIV_HELD) $(EQUIV_REMOVED)
