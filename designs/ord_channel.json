@@ -6,6 +6,7 @@
     "rtl/ord_dram_issue.sv",
     "rtl/ord_first_one.sv",
     "rtl/ord_forward_queue.sv",
+    "rtl/ord_gated_register.sv",
     "rtl/ord_intake.sv",
     "rtl/ord_launch.sv",
     "rtl/ord_match.sv",
@@ -28,7 +29,6 @@
   "bench": {
     "top": "liard_ord_tb",
     "files": [
-      "rtl/ord_gated_register.sv",
       "rtl/ord_gated_reset_register.sv",
       "rtl/ord_axi_slave.sv",
       "rtl/ord_pulse_register.sv",
