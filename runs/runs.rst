@@ -50,3 +50,33 @@ the clock tree, and DRC only after detailed routing.
      - 0 (6.1% of the die above 100%)
      - not routed
      - 155,165 um2 with partitions, 51%
+   * - R03
+     - `second_placement.rst`
+     - ord_channel
+     - global and detailed placement
+     - +53.4
+     - 0.0
+     - -6.6 (ideal clocks, read only)
+     - 8 tracks (11.6% of the die above 100%)
+     - not routed
+     - 24,460 um2 cells and macros, 69%
+   * - R03
+     - `second_placement.rst`
+     - liard_ord
+     - global and detailed placement
+     - +36.6
+     - 0.0
+     - -6.9 (ideal clocks, read only)
+     - 1 track (5.1% of the die above 100%)
+     - not routed
+     - 154,493 um2 with partitions, 51%
+   * - R04
+     - `partition_route.rst`
+     - ord_channel
+     - detailed route, finishing stopped
+     - +21.2 (extracted)
+     - 0.0
+     - +6.2
+     - 0 at global route
+     - 2 router markers
+     - 25,823 um2 cells and macros, 73%
