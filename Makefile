@@ -162,6 +162,12 @@ $(BUILD)/%/2_place.png: $(BUILD)/%/picture.stamp
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/2_place_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/2_place_picture.log; exit 1; }
 
+# Congestion map of the global route
+$(BUILD)/%/4_groute.png: $(BUILD)/%/4_groute.odb flow/picture.tcl
+	@LEVEL=$* STAGE_INPUT=$(BUILD)/$*/4_groute.def CONGESTION=1 PICTURE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
+		> $(BUILD)/$*/4_groute_picture.log 2>&1 || { tail -20 $(BUILD)/$*/4_groute_picture.log; exit 1; }
+
 # Views of the placed partition, one corner a session
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_SS.lib ;
 
@@ -177,7 +183,7 @@ synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
 place-%: $(BUILD)/%/2_place.odb $(BUILD)/%/2_place.png ;
 cts-%: $(BUILD)/%/3_cts.odb ;
-groute-%: $(BUILD)/%/4_groute.odb ;
+groute-%: $(BUILD)/%/4_groute.odb $(BUILD)/%/4_groute.png ;
 route-%: $(BUILD)/%/5_route.odb ;
 final-%: $(BUILD)/%/final.gds $(BUILD)/%/final.png ;
 abstract-$(PARTITION): $(foreach corner,SS TT FF,$(VIEWS)/$(PARTITION)_$(corner).lib) \

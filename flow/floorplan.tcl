@@ -192,14 +192,17 @@ proc on_site {x} {
 
 # Stacks a macro against an edge, downwards in the upper half and upwards in the
 # lower, and returns the edge for the next one
+# Stacked macros keep both halos between them. Abutted, a memory's end pin sat 48 nm
+# from its neighbour's M4 obstruction, which counts as wide metal and needs 72 nm.
 proc stack_macro {instance x edge upper orientation} {
     set height [microns [[$instance getMaster] getHeight]]
+    set gap [expr {2 * $::macro_halo}]
     if {$upper} {
         lassign [place_on_track $instance $x [expr {$edge - $height}] $orientation down] bottom top
-        return $bottom
+        return [expr {$bottom - $gap}]
     }
     lassign [place_on_track $instance $x $edge $orientation up] bottom top
-    return $top
+    return [expr {$top + $gap}]
 }
 
 if {$level eq "ord_channel"} {

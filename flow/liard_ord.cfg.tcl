@@ -88,7 +88,9 @@ set bands_per_chain 4
 
 # Clock tree and routing
 # The partitions keep their own trees; the top's balances against their views.
+# axi_clk is clk divided outside, so its registers must see the core clock's latency.
 set memory_masters {}
+set balanced_clocks {clk axi_clk}
 set clock_skew_limit 30
 set hold_margin 2
 set routed_hold_margin 0

@@ -1,4 +1,5 @@
-# Picture of a placed level, drawn by OpenROAD's viewer from the DEF
+# Picture of a level, drawn by OpenROAD's viewer from the DEF
+# With CONGESTION set, the picture is a congestion map of the global-route stage instead.
 
 set level $::env(LEVEL)
 source flow/$level.cfg.tcl
@@ -11,7 +12,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(STAGE_INPUT)
 
 # Supply straps would hide the cells
-save_image -width $picture_width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Congestion map
+# The viewer's heat map needs routes in this session. The checkpoint's own routes cannot
+# be read here (read_guides fills no heat map), so the same placement is routed again on
+# the level's layers. The stage's own crowded places stay in 4_groute.crowded.rpt.
+if {[info exists ::env(CONGESTION)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -allow_congestion
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::fit
+}
+
+save_image -width $picture_width {*}$options $::env(PICTURE)
