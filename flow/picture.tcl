@@ -25,7 +25,11 @@ if {[info exists ::env(CONGESTION)]} {
     gui::set_heatmap Routing ShowLegend 1
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible false
-    gui::fit
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        expr {double($value) / $dbu}
+    }]
 }
 
 save_image -width $picture_width {*}$options $::env(PICTURE)
