@@ -80,3 +80,23 @@ the clock tree, and DRC only after detailed routing.
      - 0 at global route
      - 2 router markers
      - 25,823 um2 cells and macros, 73%
+   * - R05
+     - `partition_clean_route.rst`
+     - ord_channel
+     - finishing, final GDS, views
+     - +34.1 (extracted)
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 25,905 um2 cells and macros, 73%
+   * - R06
+     - `top_route_attempt.rst`
+     - liard_ord
+     - detailed route stopped in round 5
+     - -297.2 (global route)
+     - -28,572
+     - -9.0
+     - 0 (5.7% of the die above 100%)
+     - 20,282 markers when stopped
+     - 159,774 um2 with partitions
