@@ -13,9 +13,9 @@ operations per pseudo-channel and 32 SRAM macros.
 ![Top level after placement](runs/liard_ord_place.png)
 
 **The design is not signed off.** Both levels are synthesized and placed at full
-size with placed timing met at the slow corner; the partition is also taken through
-clock tree and detailed routing. The top's clock tree and routing, the GDS of both
-levels and the whole sign-off run are still to come.
+size with placed timing met at the slow corner. The partition is routed with no
+router marker and has its GDS and views. The top has its clock tree but does not
+route yet (20,282 markers when stopped), and no whole sign-off run has been made.
 
 ## Targets
 
@@ -25,9 +25,9 @@ SRAM views, so all layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | partition +21 ps routed and extracted, top +37 ps placed; no flat run yet | R04, R03 |
-| hold, flat, SS and FF | no negative slack | partition +6 ps routed; top not yet; no flat run yet | R04 |
-| SLVT share of cells | at most 32% | partition 4.2% (routed), top 7.7% (placed), from the flow's reports | R04, R03 |
+| setup, flat across both levels, extracted | no negative slack | partition +34 ps routed and extracted; top +37 ps placed, -297 ps at global route; no flat run yet | R05, R03, R06 |
+| hold, flat, SS and FF | no negative slack | partition +6 ps routed; top -9 ps at global route; no flat run yet | R05, R06 |
+| SLVT share of cells | at most 32% | partition 3.7% (routed), top 7.7% (placed), from the flow's reports | R05, R03 |
 | static IR drop | 1.0% partition, 2.0% top | not yet | |
 | idle standard-cell power | at most 15% of full load | not yet | |
 | forwarded read latency | at most 12 cycles | 9 cycles (testbench on RTL) | bench `workload` |
@@ -41,18 +41,20 @@ Closed: the specification and interface (`doc/`), the protocol models
 (`make model`), the RTL of both levels, the self-checking testbench (twelve runs
 passing on the RTL), constraints by mode at both levels with no timing exception
 beyond the functional mode's `scan_en` case analysis, the layout flow through
-placement at both levels with placed timing met, the partition's clock tree and
-detailed routing with timing met, equivalence of both placed netlists with the RTL,
-the four-state check of the control outputs, and the floorplan and scan check.
+placement at both levels with placed timing met, the partition's clock tree, routing and
+finishing with timing met and no router marker, equivalence of both placed
+netlists with the RTL, the mutant bars at both levels, the four-state check of the
+control outputs, and the floorplan and scan check.
 
-Open, each listed in `signoff/pending` with its figure: mutants at both levels
-(the testbench still misses some), two router spacing markers at the partition's
-result memories, the top's clock tree and routing, GDS and the whole sign-off run,
-flat timing, the SLVT, idle-power and scan-shift scripts, coverage, and the late
-change.
+Open, each listed in `signoff/pending` with its figure: the top's routing (the
+spine's foot crowds beside the lower partitions' pin edges), the partition's
+`scan_en` buffer tree, input port buffers and one shift-mode hold miss, GDS of the
+top and the whole sign-off run at both levels, flat timing, the SLVT, idle-power
+and scan-shift scripts, coverage, and the late change. A few surviving mutants
+remain at each level although both bars are met.
 
-The figures in this README come from commit f9b2f49 (RTL) with the flow of the
-commit that adds this README.
+The figures in this README come from commit 29e3314 (RTL of f9b2f49); the
+mutant figures from runs on that commit.
 
 ## Building
 
