@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a level's placed netlist with its RTL
-# check.sh LEVEL FOLDER THREADS SECONDS HELD_INPUTS REMOVED_OUTPUTS, lists with commas
+# check.sh LEVEL FOLDER THREADS SECONDS HELD_INPUTS REMOVED_OUTPUTS [BOX_PINS], lists with commas
 set -euo pipefail
 
 level=$1
@@ -9,6 +9,7 @@ threads=$3
 seconds=$4
 IFS=, read -r -a held <<< "$5"
 IFS=, read -r -a removed <<< "$6"
+IFS=, read -r -a box_pins <<< "${7:-}"
 design=designs/$level.json
 netlist=build/$level/2_place.v
 
@@ -56,6 +57,16 @@ gatesyn ref --top $level "${library_options[@]}" "${box_options[@]}" "${remove_o
 
 # Netlist copy without them, and the synthesis hints
 python3 tools/equiv/drop_ports.py $netlist $work/in/net.v "${removed[@]}"
+
+# Scan inputs of boxes (MODULE.PIN) are tied low in both copies. At the top the flow
+# registers each partition chain's input in a port flop, so the pin differs from the
+# RTL's; with scan_en held low the partition's own proof shows that nothing reads it.
+for box_pin in "${box_pins[@]}"; do
+    python3 tools/equiv/tie_box_pins.py $work/in/ref.v $work/ref_tied.v $work/in/net.v $work/net_tied.v \
+        "${box_pin%%.*}" "${box_pin#*.}"
+    mv $work/ref_tied.v $work/in/ref.v
+    mv $work/net_tied.v $work/in/net.v
+done
 cp -rl build/$level/synth_stages $work/in/stages 2>/dev/null || cp -r build/$level/synth_stages $work/in/stages
 cp -rl build/$level/synth_hints $work/in/hints 2>/dev/null || cp -r build/$level/synth_hints $work/in/hints
 
