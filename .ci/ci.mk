@@ -73,4 +73,4 @@ $(CI_LEVELS:%=early-%): early-%: $(CI_BUILD)/%/2_place.odb
 
 # Placed netlist, with scan, against the RTL
 $(CI_LEVELS:%=equiv-%): equiv-%: $(CI_BUILD)/%/2_place.odb
-	$(EQUIV_CHECK) $* $(CI_OUT)/equiv/$* $(EQUIV_THREADS) $(EQUIV_SECONDS) $(EQUIV_HELD) $(EQUIV_REMOVED)
+	$(EQUIV_CHECK) $* $(CI_OUT)/equiv/$* $(EQUIV_THREADS) $(EQUIV_SECONDS) $(EQUIV_HELD) $(EQUIV_REMOVED) $(EQUIV_BOX_PINS_$*)
