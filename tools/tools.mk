@@ -10,7 +10,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Layout: OpenROAD scripts, run in batch
 PNR := laypnr
-PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_HOOK := tools/layout_hook.tcl
+PNR_RUN = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation and equivalence
 SIM := poppy
@@ -20,6 +21,10 @@ EQUIV_RUN = $(EQUIV) --config
 
 # Versions, as README.rst records them
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# Gate-level runs for the scan shift test and for power
+SCAN_SIM := tools/scan_sim.sh
+POWER_SIM := tools/power_sim.sh
 
 # Equivalence, and single bench runs with waves
 include tools/equiv.mk

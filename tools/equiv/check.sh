@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of a level's placed netlist with its RTL
+# Equivalence of a level's last netlist (the finished one unless EQUIV_NETLIST names another) with its RTL
 # check.sh LEVEL FOLDER THREADS SECONDS HELD_INPUTS REMOVED_OUTPUTS [BOX_PINS], lists with commas
 set -euo pipefail
 
@@ -11,7 +11,7 @@ IFS=, read -r -a held <<< "$5"
 IFS=, read -r -a removed <<< "$6"
 IFS=, read -r -a box_pins <<< "${7:-}"
 design=designs/$level.json
-netlist=build/$level/2_place.v
+netlist=${EQUIV_NETLIST:-build/$level/final.v}
 
 for input in $design $netlist build/$level/synth_stages build/$level/synth_hints; do
     if [ ! -e $input ]; then
