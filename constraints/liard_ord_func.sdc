@@ -65,8 +65,21 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
 # Scan ports
 # Every chain starts and ends in a scan flop beside these ports, so they need no exception.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# The layout gives each clock chains of its own, the core clock's first, so the last
+# chain is the AXI4-Lite domain's and its two ports count from axi_clk.
+set axi_scan_ports [get_ports {scan_in[39] scan_out[39]}]
+set scan_inputs [get_ports scan_en]
+set scan_outputs {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    if {[lsearch -exact $axi_scan_ports $port] >= 0} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        lappend scan_inputs $port
+    } else {
+        lappend scan_outputs $port
+    }
+}
 set_input_delay {*}$clk_outside -max 450 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max 450 $scan_outputs
@@ -79,3 +92,7 @@ set_input_delay {*}$axi_outside -max 900 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 900 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_input_delay {*}$axi_outside -max 450 [get_ports {scan_in[39]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$axi_outside -max 450 [get_ports {scan_out[39]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[39]}]

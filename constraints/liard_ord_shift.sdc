@@ -31,8 +31,14 @@ set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # Ports on clk, scan included
+# The last chain is the AXI4-Lite domain's (see the functional constraints), so its
+# ports go with the AXI4-Lite ports.
 set clk_inputs [get_ports -filter "direction == input" {host_* op_* dram_* eng_* rst_n scan_en scan_in*}]
 set clk_outputs [get_ports -filter "direction == output" {host_* op_* dram_* scan_out*}]
+set axi_scan_inputs [get_ports {scan_in[39]}]
+set axi_scan_outputs [get_ports {scan_out[39]}]
+set clk_inputs [lsearch -all -inline -not -exact $clk_inputs $axi_scan_inputs]
+set clk_outputs [lsearch -all -inline -not -exact $clk_outputs $axi_scan_outputs]
 set_input_delay {*}$clk_outside -max 4000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_outputs
@@ -45,3 +51,7 @@ set_input_delay {*}$axi_outside -max 4000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 4000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_input_delay {*}$axi_outside -max 4000 $axi_scan_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_scan_inputs
+set_output_delay {*}$axi_outside -max 4000 $axi_scan_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs
