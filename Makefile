@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 include model/model.mk
+include scripts/checks_scan.mk
+include scripts/checks_flat.mk
+include scripts/checks_power.mk
 -include .ci/ci.mk
 
 .DEFAULT_GOAL := all
@@ -25,7 +28,7 @@ RTL := rtl/ord_pkg.sv $(filter-out rtl/ord_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Inputs of each stage, by level
 level_settings = flow/$(1).cfg.tcl flow/kit.tcl
 sdc = constraints/$(1)_func.sdc
-layout_common = flow/open.tcl $(call level_settings,$(1)) $(call sdc,$(1))
+layout_common = flow/open.tcl $(LAYOUT_HOOK) $(call level_settings,$(1)) $(call sdc,$(1))
 partition_views = $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION)_SS.lib)
 partition_lef = $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION).lef)
 
@@ -178,6 +181,33 @@ $(VIEWS)/$(PARTITION).gds: $(BUILD)/$(PARTITION)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Views of the routed top for chip integration, one corner a session
+TOP_VIEWS := $(BUILD)/$(TOP)/views
+$(BUILD)/$(TOP)/views.stamp: $(BUILD)/$(TOP)/final.odb flow/abstract.tcl $(call layout_common,$(TOP)) \
+	$(call routed_views,$(TOP)) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.stamp
+	$(call layout,$(TOP),abstract.tcl,$(BUILD)/$(TOP)/final.odb,abstract_$*,CORNER=$*)
+
+# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, SPEF, and the
+# constraints of both modes
+HANDOFF_CORNERS := SS TT FF
+define handoff_rule
+handoff-$(1): $(BUILD)/$(1)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+	@mkdir -p $(BUILD)/$(1)/handoff
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+		$(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(call sdc,$(1)) constraints/$(1)_shift.sdc $(BUILD)/$(1)/handoff/
+	@ls -l $(BUILD)/$(1)/handoff
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_rule,$(level))))
+
 # Targets by level
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
@@ -197,6 +227,26 @@ check-$(TOP): check-$(PARTITION)
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Sign-off: both levels rebuilt to GDS, the partition judged first, then the top, then
+# the project's own checks. The sign-off command records the figures in runs/signoff.csv.
+SIGNOFF := signoff
+SIGNOFF_JOBS := 8
+signoff:
+	$(MAKE) handoff-$(PARTITION)
+	$(MAKE) handoff-$(TOP)
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) own-checks
+
+# The project's own checks, each run whatever the others give
+own-checks:
+	@failed=""; \
+	for check in flat-timing slvt-$(PARTITION) slvt-$(TOP) idle-power scan-shift check-$(TOP); do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+.PHONY: signoff own-checks
 
 # Both levels through placement
 all: place-ord_channel abstract-ord_channel place-liard_ord

@@ -1,11 +1,12 @@
-# Views of the partition for the top: LEF, and Liberty for one corner a session
-# They come from the routed partition where it exists, else from the placed one. The
-# constraints are read without their driving cells (see flow/kit.tcl).
+# Views of a level: LEF, and Liberty for one corner a session
+# The partition's come from its routed layout where it exists, else from the placed one,
+# and the top's from its finished layout. The constraints are read without driving cells
+# or derates (see flow/kit.tcl).
 
 set timing_model_views 1
 source flow/open.tcl
 
-if {[string match *5_route.odb $::env(STAGE_INPUT)]} {
+if {[regexp {(5_route|final)\.odb$} $::env(STAGE_INPUT)]} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } else {

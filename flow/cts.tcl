@@ -41,7 +41,7 @@ puts "memory clock pins taken off the tree: [expr {[llength $memory_pins] / 2}]"
 
 # Tree
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_skew_limit -apply_ndr none
+clock_tree_synthesis -max_skew $clock_skew_limit -apply_ndr none -buf_list $clock_buffers
 report_cts -out_file $build/3_cts.tree.rpt
 
 proc is_buffer {master} {
@@ -194,9 +194,12 @@ if {[info exists balanced_clocks]} {
         # A first batch for half the gap gives the delay of a stage; the rest stays short
         # of the latest clock, since a buffer once in the chain is not taken out.
         set count [expr {max(1, int(($latest - $latency) / (2 * $stage_delay)))}]
+        # The padding takes the trees' own flavour, or the clocks would part again at
+        # the fast corner (regular-Vt buffers sped up there twice as much as the tree).
+        set balance_cell [lindex $clock_buffers 0]
         while {$latest - $latency > $stage_delay / 2 + 0.5} {
             for {set index 0} {$index < $count} {incr index} {
-                set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] ${clock}_balance_$stages]
+                set buffer [odb::dbInst_create $block [$db findMaster $balance_cell] ${clock}_balance_$stages]
                 set net [odb::dbNet_create $block ${clock}_balance_net_$stages]
                 $net setSigType CLOCK
                 foreach iterm [$port_net getITerms] {
@@ -251,7 +254,7 @@ if {[info exists balanced_clocks]} {
 }
 
 # Port budgets against the built tree
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Setup at the slow corner, hold at the fast one

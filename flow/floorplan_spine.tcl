@@ -97,12 +97,20 @@ for {set pseudo_channel 0} {$pseudo_channel < 8} {incr pseudo_channel} {
         set y [expr {$strip_y + $half - $across}]
     }
 
-    # Mid-spine stage, sized for half density, kept off the partitions
+    # Mid-spine stage, sized for half density, in a lane of its own
+    # Each half of the spine has four lanes, one a pseudo-channel of its side: the lower
+    # partition's two beside it and the upper partition's two towards the middle. The
+    # route up from the strip then spreads over the whole spine, where stages beside the
+    # partitions crowded every wire against their pin edges.
     lassign [stage_cells [format $mid_spine_prefix $pseudo_channel]] cells area
-    set width 30.0
+    set lane_width [expr {($spine_width / 2 - 2 * $region_halo) / 4}]
+    set width [expr {$lane_width - $region_halo}]
     set height [expr {max(10.0, 2.0 * $area / $width)}]
     if {$y > $strip_y} {
-        set x [expr {$side eq "left" ? $spine_x0 + $region_halo + $width / 2 : $spine_x1 - $region_halo - $width / 2}]
+        set row [lindex [dict get $partition_slots $channel] 1]
+        set lane [expr {($row eq "lower" ? 0 : 2) + $pseudo_channel % 2}]
+        set offset [expr {$region_halo + ($lane + 0.5) * $lane_width}]
+        set x [expr {$side eq "left" ? $spine_x0 + $offset : $spine_x1 - $offset}]
     }
     set x0 [expr {min(max($x - $width / 2, $core_x0), $core_x1 - $width)}]
     set y0 [expr {max($y - $height / 2, $core_y0)}]

@@ -46,9 +46,13 @@ if {[info exists timing_corners] && [llength $timing_corners] > 1} {
     set liberty_files {}
 }
 
-# Constraints for timing views, without driving cells
+# Constraints for timing views, without driving cells or derates
 # write_timing_model counts a port's driving cell into every arc of the view, so the top
-# would read the driver twice. The views are written from a copy without those lines.
+# would read the driver twice. The same holds for the derates, which the top's constraints
+# put on the partition's arcs again; with them in the view, its clock tree paths also
+# spread to the early and late extremes, and the top's tree, which balances against the
+# latest, clocked its registers after the partitions' own. The views are written from a
+# copy without those lines.
 if {[info exists timing_model_views] && $timing_model_views && [info exists build]} {
     set channel [open $sdc_file]
     set lines [split [read $channel] \n]
@@ -57,7 +61,7 @@ if {[info exists timing_model_views] && $timing_model_views && [info exists buil
     set sdc_file $build/views/[file rootname [file tail $sdc_file]]_undriven.sdc
     set channel [open $sdc_file w]
     foreach line $lines {
-        if {![regexp {^\s*set_driving_cell\M} $line]} {
+        if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
             puts $channel $line
         }
     }
@@ -98,6 +102,15 @@ set layout_dont_use {
 # so the gate is clocked later and its enable gets more of the cycle. Hold repair gets
 # the delay cells.
 set tree_cells {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* HB*}
+
+# Clock tree buffers
+# Low-Vt buffers shorten the trees' insertion delay. Ports count from the mean register
+# arrival, and the 5% derates on early and late clock paths cost every port path, and
+# every path between branches of the tree, a tenth of the latency they do not share.
+set clock_buffers {
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
 
 # Primary flavour cells
 set primary_tag [dict get $vt_tags [lindex $vt_flavours 0]]

@@ -22,7 +22,21 @@ if {![string match *.odb $::env(STAGE_INPUT)]} {
     link_design $top_module
 }
 
-read_sdc $sdc_file
+# Constraints
+# The layout times the shift paths with the functional ones: scan_en is left free, so
+# that its tree is buffered for slew and the chains and enables get hold repair. Its
+# latest arrival is taken at the clock's mean, which leaves the tree a whole 900 ps
+# cycle where shift gives it 5.4 ns; at the budget of a functional port, setup repair
+# spent itself on the 26,000 enable pins. The timing views keep the case analysis.
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    if {![info exists ::timing_model_views] || !$::timing_model_views} {
+        set scan_enable [get_ports scan_en]
+        unset_case_analysis $scan_enable
+        set_input_delay {*}[at_mean_arrival clk] -max 0 $scan_enable
+    }
+}
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 
@@ -30,3 +44,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set db [ord::get_db]
+
+# Settings of the layout tool's own, where the make include names a hook
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+}

@@ -7,13 +7,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow $place_keep_resize
 
+# Port buffers, ahead of the chains, whose ends take buffers of their own
+buffer_ports -inputs -outputs
+
 source flow/scan_stitch.tcl
 
 # Repair and legalisation
-# scan_en is held low by case analysis in the functional constraints, so its net is
-# buffered only when repair is told to take such ports too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # Setup repair at the slow corner; hold waits for the clock tree
