@@ -17,11 +17,14 @@ CI_CHECKS := lock,design,bench,mutants
 CI_STEPS := \
 	$(CI_LEVELS:%=bench-%) sim4 \
 	$(CI_LEVELS:%=flow-%) \
+	$(CI_LEVELS:%=slack-%) \
 	$(CI_LEVELS:%=early-%) \
 	$(CI_LEVELS:%=equiv-%) \
-	$(CI_LEVELS:%=check-%)
+	$(CI_LEVELS:%=check-%) \
+	$(CI_LEVELS:%=scan-%) \
+	own-faults
 
-.PHONY: ci sim4 $(CI_LEVELS:%=bench-%) $(CI_LEVELS:%=flow-%) $(CI_LEVELS:%=early-%) $(CI_LEVELS:%=equiv-%)
+.PHONY: ci sim4 own-faults $(foreach step,bench flow slack early equiv scan,$(CI_LEVELS:%=$(step)-%))
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -31,7 +34,8 @@ ci:
 		level=$${step#*-}; \
 		case $$step in \
 			flow-$(CI_TOP)) needed=flow-$(CI_PARTITION) ;; \
-			early-*|equiv-*|check-*) needed=flow-$$level ;; \
+			early-*|equiv-*|check-*|slack-*) needed=flow-$$level ;; \
+			scan-*) needed=check-$$level ;; \
 			*) needed= ;; \
 		esac; \
 		echo "== $$step"; \
@@ -63,14 +67,35 @@ sim4:
 		--simulate $(SIM_WAVES) --start four_state --start random:5 \
 		--scope dut=$(CI_TOP) --scope 'dut.u_channel_*=$(CI_PARTITION)' --out $(CI_OUT)/sim4
 
-# Flow at full size, as far as it goes
-flow-$(CI_PARTITION): place-$(CI_PARTITION) abstract-$(CI_PARTITION)
-flow-$(CI_TOP): place-$(CI_TOP)
+# Flow at full size, through detailed routing and the finishing checks (fill, router
+# DRC, wiring, supplies), without the GDS merge
+flow-$(CI_PARTITION): $(CI_BUILD)/$(CI_PARTITION)/final.odb abstract-$(CI_PARTITION)
+flow-$(CI_TOP): $(CI_BUILD)/$(CI_TOP)/final.odb
+
+# Negative slack of the finished layout fails unless signoff/pending lists it
+$(CI_LEVELS:%=slack-%): slack-%:
+	python3 scripts/check_flow_slack.py --level $* --report $(CI_BUILD)/$*/final.timing.rpt --pending signoff/pending
 
 # Constraints and taps on the placed layout
 $(CI_LEVELS:%=early-%): early-%: $(CI_BUILD)/%/2_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(CI_BUILD)/$*/2_place.def -j $(CI_CORES) --out $(CI_OUT)/early/$*
 
-# Placed netlist, with scan, against the RTL
-$(CI_LEVELS:%=equiv-%): equiv-%: $(CI_BUILD)/%/2_place.odb
+# Finished netlist, with scan, against the RTL
+$(CI_LEVELS:%=equiv-%): equiv-%: $(CI_BUILD)/%/final.odb
 	$(EQUIV_CHECK) $* $(CI_OUT)/equiv/$* $(EQUIV_THREADS) $(EQUIV_SECONDS) $(EQUIV_HELD) $(EQUIV_REMOVED) $(EQUIV_BOX_PINS_$*)
+
+# Scan shift through every chain, after the floorplan check has written the chain lengths
+$(CI_LEVELS:%=scan-%): scan-%:
+	$(MAKE) --no-print-directory scan-shift-$* SCAN_SHIFT_DIR=$(CI_OUT)
+
+# The project's own checks fail on bad inputs
+own-faults:
+	$(MAKE) --no-print-directory scan-shift-fault SCAN_SHIFT_DIR=$(CI_OUT)
+	$(MAKE) --no-print-directory slvt-fault idle-power-fault
+	@for case in negative truncated; do \
+		if python3 scripts/check_flow_slack.py --level $(CI_PARTITION) --pending signoff/pending \
+			--report tests/cases/flow_slack_$$case.rpt; then \
+			echo "the slack check passed a $$case report"; exit 1; \
+		fi; \
+	done
+	@echo "slack check: both bad reports fail"
