@@ -39,9 +39,12 @@ pdn_inputs = $(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl $(call layout_common,$(1
 scan_inputs = $(BUILD)/$(1)/1_pdn.odb flow/scan_swap.tcl $(call layout_common,$(1)) $(call partition_views,$(1))
 place_inputs = $(BUILD)/$(1)/1_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(call layout_common,$(1)) \
 	$(call partition_views,$(1))
-routed_views = $(if $(filter $(TOP),$(1)),$(foreach corner,SS FF,$(VIEWS)/$(PARTITION)_$(corner).lib))
-cts_inputs = $(BUILD)/$(1)/2_place.odb flow/cts.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
-groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/global_route.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+routed_views = $(if $(filter $(TOP),$(1)),$(foreach corner,SS FF,$(VIEWS)/$(PARTITION)_$(corner).lib) \
+	$(VIEWS)/$(PARTITION)_SS.latency)
+cts_inputs = $(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock_balance.tcl $(call layout_common,$(1)) \
+	$(call routed_views,$(1))
+groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(call layout_common,$(1)) \
+	$(call routed_views,$(1))
 route_inputs = $(BUILD)/$(1)/4_groute.odb flow/detail_route.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
 final_inputs = $(BUILD)/$(1)/5_route.odb flow/finish.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
 gds_inputs = $(BUILD)/$(1)/final.def flow/gds_merge.py $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION).gds)
@@ -172,7 +175,7 @@ $(BUILD)/%/4_groute.png: $(BUILD)/%/4_groute.odb flow/picture.tcl
 		> $(BUILD)/$*/4_groute_picture.log 2>&1 || { tail -20 $(BUILD)/$*/4_groute_picture.log; exit 1; }
 
 # Views of the placed partition, one corner a session
-$(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_SS.lib ;
+$(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_SS.latency: $(VIEWS)/$(PARTITION)_SS.lib ;
 
 $(VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/abstract.stamp
 	$(call layout,$(PARTITION),abstract.tcl,$(BUILD)/$(PARTITION)/$(abstract_source).odb,abstract_$*,CORNER=$*)

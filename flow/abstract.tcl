@@ -13,6 +13,13 @@ if {[regexp {(5_route|final)\.odb$} $::env(STAGE_INPUT)]} {
     estimate_parasitics -placement
 }
 file mkdir $build/views
+
+# Mean register latency behind the clock pin, which the top's clock balance reads
+set ::clock_tree_built 1
+set channel [open $build/views/${top_module}_$corner.latency w]
+puts $channel [format %.2f [mean_clock_arrival clk]]
+close $channel
+
 write_timing_model -library_name ${top_module}_$corner $build/views/${top_module}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$top_module.lef

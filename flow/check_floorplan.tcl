@@ -38,7 +38,7 @@ proc port_widths {} {
 }
 
 proc is_buffer {instance} {
-    return [regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$instance getMaster] getName]]
 }
 
 # Sinks of a net, looking through buffers and inverters

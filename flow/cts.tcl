@@ -170,87 +170,11 @@ foreach net $trunk_nets {
 }
 puts "trunk nets with the double rule: [llength $trunk_nets], ungated leaves: [llength $open_leaves]"
 
-# Synchronous clocks level with the latest
-# The clocks in balanced_clocks have their edges aligned at the ports, but the tree
-# builder balances each on its own. At the top the core clock waits for the partitions'
-# insertion delay, so the others get a chain of buffers after their port until their
-# registers' mean latency at the slow corner meets the latest clock's.
+# Other clocks and the partitions level with the core clock's registers
 set ::clock_tree_built 1
 if {[info exists balanced_clocks]} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set latencies [dict create]
-    foreach clock $balanced_clocks {
-        dict set latencies $clock [mean_clock_arrival $clock SS]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-    foreach clock $balanced_clocks {
-        set source [lindex [get_property [get_clocks $clock] sources] 0]
-        set port_net [[$block findBTerm [get_full_name $source]] getNet]
-        set latency [dict get $latencies $clock]
-        set stages 0
-        set stage_delay 18.0
-        set location [[$block findBTerm [get_full_name $source]] getBBox]
-        # A first batch for half the gap gives the delay of a stage; the rest stays short
-        # of the latest clock, since a buffer once in the chain is not taken out.
-        set count [expr {max(1, int(($latest - $latency) / (2 * $stage_delay)))}]
-        # The padding takes the trees' own flavour, or the clocks would part again at
-        # the fast corner (regular-Vt buffers sped up there twice as much as the tree).
-        set balance_cell [lindex $clock_buffers 0]
-        while {$latest - $latency > $stage_delay / 2 + 0.5} {
-            for {set index 0} {$index < $count} {incr index} {
-                set buffer [odb::dbInst_create $block [$db findMaster $balance_cell] ${clock}_balance_$stages]
-                set net [odb::dbNet_create $block ${clock}_balance_net_$stages]
-                $net setSigType CLOCK
-                foreach iterm [$port_net getITerms] {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                foreach iterm [$buffer getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm connect $port_net
-                    } elseif {[$iterm isOutputSignal]} {
-                        $iterm connect $net
-                    }
-                }
-                $buffer setLocation [$location xMin] [$location yMin]
-                $buffer setPlacementStatus PLACED
-                incr stages
-            }
-            detailed_placement
-            estimate_parasitics -placement
-            set before $latency
-            set latency [mean_clock_arrival $clock SS]
-            puts [format "%s: %d buffers after the port, mean register latency %.1f ps" $clock $stages $latency]
-            if {$latency - $before < $count || $stages > 200} {
-                error "$clock: the buffers after the port add too little latency"
-            }
-            set stage_delay [expr {($latency - [dict get $latencies $clock]) / $stages}]
-            set count [expr {max(1, int(($latest - $latency) / $stage_delay))}]
-        }
-
-        # The chain is trunk, and takes the trunks' rule
-        set net $port_net
-        while {$net ne "NULL"} {
-            set next NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [string match ${clock}_balance* [[$iterm getInst] getName]]} {
-                    foreach output [[$iterm getInst] getITerms] {
-                        if {[$output isOutputSignal]} {
-                            set next [$output getNet]
-                        }
-                    }
-                }
-            }
-            if {$next ne "NULL"} {
-                assign_ndr -ndr clock_double -net [$next getName]
-            }
-            set net $next
-        }
-        puts [format "%s: mean register latency %.1f ps, latest clock %.1f ps, %d buffers after the port" \
-            $clock $latency $latest $stages]
-    }
-    detailed_placement
+    set balance_stage tree
+    source flow/clock_balance.tcl
 }
 
 # Port budgets against the built tree

@@ -20,9 +20,13 @@ if {[catch {global_route -congestion_report_file $report.congestion_regions.rpt 
     global_route -allow_congestion -congestion_report_file $report.congestion_regions.rpt -verbose
 }
 
-# Repair on routed estimates
+# Repair on routed estimates, after the clocks and partitions are levelled again on them
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists balanced_clocks]} {
+    set balance_stage route
+    source flow/clock_balance.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

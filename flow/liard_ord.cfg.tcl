@@ -9,6 +9,7 @@ set vt_flavours {RVT LVT SLVT}
 set macro_masters {ord_channel}
 set block_views(ord_channel) build/ord_channel/views/ord_channel_%s.lib
 set block_lefs(ord_channel) build/ord_channel/views/ord_channel.lef
+set block_latency(ord_channel) build/ord_channel/views/ord_channel_%s.latency
 set sdc_file constraints/liard_ord_func.sdc
 
 # Outline
