@@ -10,6 +10,7 @@ module ord_launch
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Allocation
   input  logic                    allocate,
@@ -105,6 +106,18 @@ module ord_launch
   end
 
   // Positions
+  // The counts of commands ahead share a gate, since each position's enable
+  // is too narrow for an inferred gate. Only a queued position has a count
+  // above zero, and the gate opens in reset to load the reset value.
+  logic ahead_clk;
+
+  ord_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (allocate || head_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
   for (genvar position = 0; position < DEPTH; position++) begin : g_position
     logic load;
 
@@ -122,20 +135,23 @@ module ord_launch
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ahead_clk) begin
       if (!rst_n) begin
         position_ahead[position] <= '0;
-        position_mask[position] <= '0;
       end else if (load) begin
         position_ahead[position] <= pass_count_next;
+      end else if (pass_pop && (position_ahead[position] != '0)) begin
+        position_ahead[position] <= position_ahead[position] - 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        position_mask[position] <= '0;
+      end else if (load) begin
         position_mask[position] <= mask_new;
-      end else begin
-        if (pass_pop && (position_ahead[position] != '0)) begin
-          position_ahead[position] <= position_ahead[position] - 1'b1;
-        end
-        if ((position_mask[position] & park_slot) != '0) begin
-          position_mask[position] <= position_mask[position] & ~park_slot;
-        end
+      end else if ((position_mask[position] & park_slot) != '0) begin
+        position_mask[position] <= position_mask[position] & ~park_slot;
       end
     end
   end

@@ -386,6 +386,7 @@ module ord_pseudo_channel
   ord_launch u_launch (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .allocate            (allocate),
     .allocate_index      (candidate_index),
     .op_fence            (op_head_fence),

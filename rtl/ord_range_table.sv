@@ -175,7 +175,18 @@ module ord_range_table
   end
 
   // Result beats and forwarding
-  always_ff @(posedge clk) begin
+  // One gate serves the three groups, since each bit's own enable is too
+  // narrow for an inferred gate. It opens in reset to load the reset value.
+  logic beat_clk;
+
+  ord_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (allocate || result_set || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       beat_valid_0 <= '0;
       beat_valid_1 <= '0;
@@ -227,16 +238,30 @@ module ord_range_table
   end
 
   // Retire order, one bit per pair of entries. Only pairs that have both
-  // retired are ever compared, so the bits need no reset.
+  // retired are ever compared, so the bits need no reset. A pair's own enable
+  // is a single bit and gets no gate, so each row has a gate that opens on a
+  // retire. A gate a row, rather than one for the matrix, keeps each gate's
+  // flops close together.
   logic [TRACKED_OPS-1:0][TRACKED_OPS-1:0] retired_before;
 
-  for (genvar first = 0; first < TRACKED_OPS; first++) begin : g_order_row
-    assign retired_before[first][first] = 1'b0;
+  for (genvar entry = 0; entry < TRACKED_OPS; entry++) begin : g_order_self
+    assign retired_before[entry][entry] = 1'b0;
+  end
+
+  for (genvar first = 0; first < TRACKED_OPS - 1; first++) begin : g_order_row
+    logic order_clk;
+
+    ord_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (retire_ok),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
 
     for (genvar second = first + 1; second < TRACKED_OPS; second++) begin : g_order_pair
       logic first_earlier;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge order_clk) begin
         if (retire_active[first] || retire_active[second]) begin
           first_earlier <= retire_active[second];
         end

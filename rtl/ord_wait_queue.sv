@@ -84,9 +84,20 @@ module ord_wait_queue
   logic [TRACKED_OPS-1:0]                   park_vec;
   logic [TRACKED_OPS-1:0]                   order_new;
   logic                                     park_load;
+  logic                                     valid_clk;
 
   assign park_vec = park ? park_slot : '0;
   assign park_load = match_valid;
+
+  // The valid bits of all slots share a gate, since each slot's enable is
+  // too narrow for an inferred gate. A park needs a command in resolve and
+  // a grant a full slot, and the gate opens in reset to load the reset value.
+  ord_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (park_load || waiter_present || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
 
   for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_slot
     logic                   slot_clk;
@@ -127,7 +138,7 @@ module ord_wait_queue
 
     // Two copies serve the order checks and the waiter columns, to keep the
     // fan-out of each valid bit low
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clk) begin
       if (!rst_n) begin
         valid[slot] <= 1'b0;
         valid_order[slot] <= 1'b0;
@@ -141,9 +152,11 @@ module ord_wait_queue
 
     // The column of the free slot is cleared in every row, so a command that
     // parks there is younger than every other. The row of the free slot
-    // itself is loaded whether or not a command parks.
+    // itself is loaded whether or not a command parks. Both only happen while
+    // a command is in resolve, since the free slot's bits are masked by its
+    // valid bit until a park.
     always_ff @(posedge clk) begin
-      if (park_slot[slot] || (|(order[slot] & park_slot))) begin
+      if (park_load && (park_slot[slot] || (|(order[slot] & park_slot)))) begin
         order[slot] <= park_slot[slot] ? order_new : (order[slot] & ~park_slot);
       end
     end
