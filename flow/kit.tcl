@@ -100,8 +100,11 @@ set layout_dont_use {
 # Cells freed once the tree is built
 # Larger clock gates let the tree drive a gate's registers from fewer levels behind it,
 # so the gate is clocked later and its enable gets more of the cycle. Hold repair gets
-# the delay cells.
-set tree_cells {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* HB*}
+# the delay cells unless the level's settings bar them.
+set tree_cells {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+if {![info exists hold_delay_cells] || $hold_delay_cells} {
+    lappend tree_cells HB*
+}
 
 # Clock tree buffers
 # Low-Vt buffers shorten the trees' insertion delay. Ports count from the mean register

@@ -94,6 +94,18 @@ set memory_masters {}
 set balanced_clocks {clk axi_clk}
 set clock_skew_limit 30
 set hold_margin 2
+# Hold repair at the top takes buffers, not the delay cells: a delay cell gives a third of
+# its slow-corner delay at FF, so the host inputs' hold buffers took 230 ps of their
+# 450 ps setup window at SS.
+set hold_delay_cells 0
+
+# At FF the flat reading puts the partitions' registers, and with them the mean that the
+# port budgets count from, up to 27 ps ahead of the top's, so the inputs on clk get
+# hold repair for 16 ps more than the budget's 0 ps. More margin costs the same inputs
+# setup at SS in the flat reading (20 ps left them 11 ps short).
+set input_hold_margin 16
+set input_hold_ports {host_* op_* dram_* eng_* rst_n scan_in*}
+set input_hold_skip {scan_in[39]}
 set routed_hold_margin 0
 set route_setup_margin 10
 set route_time_limit 3600

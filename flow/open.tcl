@@ -34,6 +34,19 @@ proc read_constraints {} {
         set scan_enable [get_ports scan_en]
         unset_case_analysis $scan_enable
         set_input_delay {*}[at_mean_arrival clk] -max 0 $scan_enable
+
+        # Flat timing reads every input against the mean of all registers, the
+        # partitions' included, which at FF lies ahead of a level's own; the layout
+        # asks the level's inputs for input_hold_margin more hold than their budget.
+        if {[info exists ::input_hold_margin]} {
+            set ports {}
+            foreach port [get_ports -filter "direction == input" $::input_hold_ports] {
+                if {[get_full_name $port] ni $::input_hold_skip} {
+                    lappend ports $port
+                }
+            }
+            set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::input_hold_margin}] $ports
+        }
     }
 }
 read_constraints
