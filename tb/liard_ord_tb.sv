@@ -492,6 +492,18 @@ module liard_ord_tb;
     case_name[p] = "";
   endtask
 
+  // A timed case holds the operation port, so that its operations are not queued behind others
+  int op_port_owner = -1;
+
+  task automatic claim_op_port(int p);
+    while (op_port_owner >= 0 || op_queue.size() > 0) @(negedge clk);
+    op_port_owner = p;
+  endtask
+
+  task automatic release_op_port();
+    op_port_owner = -1;
+  endtask
+
   // Stimulus helpers
   function automatic int take_tag(int p);
     for (int i = 0; i < 256; i++) begin
@@ -613,6 +625,10 @@ module liard_ord_tb;
 
   task automatic wait_outstanding(int p);
     while (host_queue[p].size() > 0 || scoreboard.outstanding(p) > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_outstanding_except(int p, int count);
+    while (host_queue[p].size() > 0 || scoreboard.outstanding(p) > count) @(negedge clk);
   endtask
 
   task automatic wait_matched(int p);
@@ -1090,13 +1106,18 @@ module liard_ord_tb;
     wait_matched(p);
     wait_cycles(4);
 
-    // Waiters released with no DRAM credit left in some rounds
+    // Waiters released with no DRAM credit left in some rounds. The credits stay out until every
+    // operation has retired, so that each of the 24 slots is ready and must still wait.
     if (round % 3 == 1) begin
+      int received;
       dram_hold[p] = 1;
       for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, (base + 40) % BANKS, i, 0);
       while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+      received = dram_received[p];
       release_engine(p);
-      wait_cycles(30);
+      for (int k = 0; k < TRACKED_OPS; k++) wait_retired(p, sweep_near[p][k]);
+      wait_cycles(10);
+      if (dram_received[p] != received) bench_error($sformatf("pc %0d: %0d commands left with no DRAM credit", p, dram_received[p] - received));
       dram_hold[p] = 0;
     end else begin
       release_engine(p);
@@ -1449,6 +1470,89 @@ module liard_ord_tb;
       wait_outstanding(p);
     end
     end_case(p);
+
+    write_buffer_same_slot(p);
+    double_forward(p);
+  endtask
+
+  // Older WRITEs of one operation leave one per cycle after its retire, so the wait-queue write
+  // buffer does not drain. Meanwhile a WRITE parks in slot 0 and leaves from the buffer, and a second
+  // WRITE parks in slot 0 again and leaves while both buffer beats hold that slot. The DRAM core must
+  // get the second WRITE's data. The parity of the older WRITEs moves the first into either beat.
+  task automatic write_buffer_same_slot(int p);
+    begin_case(p, "write_buffer_same_slot");
+    for (int round = 0; round < 8; round++) begin
+      int first;
+      int older;
+      int third;
+      int fourth;
+      int row;
+      int count;
+      int delay;
+
+      row = 50 + 4 * round;
+      count = 19 + round % 2;
+      delay = 2 + round / 2;
+      first = send_op(p, 43, row, row, 0, 1, RESULT_BOTH, 0, 1, 0);
+      older = send_op(p, 44, row, row, 0, 31, RESULT_NONE, 0, 1, 0);
+      third = send_op(p, 45, row, row, 0, 3, RESULT_NONE, 0, 0, 2);
+      fourth = send_op(p, 46, row, row, 0, 3, RESULT_NONE, 0, 0, 2);
+      wait_launched(p, fourth);
+      wait_holding(p);
+
+      // Slot 0 waits for the first operation, slots 1 to count for the older WRITEs' operation
+      send_read(p, 43, row, 1);
+      for (int i = 0; i < count; i++) void'(send_write(p, 44, row, i));
+      wait_sent(p);
+      wait_matched(p);
+      wait_cycles(6);
+      release_engine(p);
+      wait_holding(p);
+      wait_cycles(6);
+
+      // The third and fourth operations retire a few cycles apart while the older WRITEs leave. The
+      // free slot is only chosen again while a command is in resolve, so a READ to another bank goes
+      // just ahead of each WRITE to move the choice to slot 0.
+      engine_release[p] = 1;
+      @(negedge clk);
+      engine_release[p] = 0;
+      wait_cycles(delay);
+      send_read(p, 42, row, 0);
+      void'(send_write(p, 45, row, 2));
+      wait_cycles(6);
+      send_read(p, 42, row + 1, 0);
+      void'(send_write(p, 46, row, 2));
+      wait_retired(p, fourth);
+      wait_outstanding(p);
+    end
+    end_case(p);
+  endtask
+
+  // Waiters forward while the resolve stage forwards a stream of READs, so two tokens reach the
+  // forward queue in many cycles, with its write pointer at every position in turn
+  task automatic double_forward(int p);
+    begin_case(p, "double_forward");
+    for (int round = 0; round < 8; round++) begin
+      int source;
+      int held;
+
+      source = send_op(p, 47, round, round, 0, 1, RESULT_BOTH, 0, 0, 1);
+      held = send_op(p, 48, round, round, 0, 1, RESULT_BOTH, 0, 1, 0);
+      wait_retired(p, source);
+      wait_holding(p);
+      for (int i = 0; i < 10; i++) send_read(p, 48, round, i % 2);
+      for (int i = 0; i < round; i++) send_read(p, 47, round, i % 2);
+      wait_sent(p);
+      wait_outstanding_except(p, 10);
+      for (int i = 0; i < 20; i++) send_read(p, 47, round, i % 2);
+      wait_cycles(3);
+      engine_release[p] = 1;
+      @(negedge clk);
+      engine_release[p] = 0;
+      wait_retired(p, held);
+      wait_outstanding(p);
+    end
+    end_case(p);
   endtask
 
   // Bank-mode fences
@@ -1550,6 +1654,70 @@ module liard_ord_tb;
     bank_mode_expect(p, bank, 0);
     bank_mode_expect(p, bank + 3, 0);
     launch_other_bank(p);
+    launch_positions(p);
+  endtask
+
+  // Filler operations until the next operation sent takes the given launch-queue position. Operations
+  // take the positions in turn from the last reset.
+  task automatic launch_pad(int p, int position);
+    int filler;
+    filler = -1;
+    while (ops_sent[p] % 4 != (position + 4) % 4) filler = send_op(p, 59, 500 + ops_sent[p], 500 + ops_sent[p], 0, 0, RESULT_NONE, 0, 0, 0);
+    if (filler >= 0) wait_launched(p, filler);
+  endtask
+
+  // At each launch-queue position: an operation left PENDING with no DRAM credit must launch once a
+  // credit is back, although younger commands have parked on it, and an operation must wait for
+  // the older commands to its bank that are parked on another operation
+  task automatic launch_positions(int p);
+    begin_case(p, "launch_positions");
+    for (int position = 0; position < 4; position++) begin
+      int keeper;
+      int pending;
+      int holder;
+      int waiting;
+      int row;
+
+      // The held operation keeps bank 56 in near-bank mode, so the next one has no fence
+      row = 100 * position;
+      keeper = send_op(p, 56, row + 50, row + 50, 0, 1, RESULT_BOTH, 0, 1, 1);
+      wait_holding(p);
+      launch_pad(p, position);
+      dram_hold[p] = 1;
+      for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, 57, row + i, 0);
+      while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+      pending = send_op(p, 56, row, row, 0, 15, RESULT_BOTH, 0, 0, 1);
+      wait_allocated(p, pending);
+      for (int i = 0; i < 10; i++) begin
+        if (i % 3 == 0) void'(send_write(p, 56, row, 2 + i));
+        else send_read(p, 56, row, 2 + i);
+      end
+      wait_sent(p);
+      wait_cycles(10);
+      if (op_of(p, pending).launched) bench_error($sformatf("pc %0d: LAUNCH left with no DRAM credit", p));
+      dram_hold[p] = 0;
+      wait_launched(p, pending);
+      release_engine(p);
+      wait_retired(p, pending);
+      wait_outstanding(p);
+
+      // The waiting operation follows the holder into the next position
+      launch_pad(p, position - 1);
+      holder = send_op(p, 58, row, row, 0, 7, RESULT_BOTH, 0, 1, 1);
+      wait_holding(p);
+      for (int i = 0; i < 4; i++) send_read(p, 58, row, 2 + i);
+      wait_sent(p);
+      wait_matched(p);
+      wait_cycles(4);
+      waiting = send_op(p, 58, row + 5, row + 5, 0, 1, RESULT_BOTH, 0, 0, 1);
+      wait_allocated(p, waiting);
+      wait_cycles(40);
+      if (op_of(p, waiting).launched) bench_error($sformatf("pc %0d: LAUNCH at position %0d left before older commands to its bank", p, position));
+      release_engine(p);
+      wait_retired(p, waiting);
+      wait_outstanding(p);
+    end
+    end_case(p);
   endtask
 
   // An operation allocated while READs to another bank park must launch without waiting for them
@@ -1585,6 +1753,122 @@ module liard_ord_tb;
       random_stress(6);
       random_stress(7);
     join
+
+    // Every slot of every wait queue
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          for (int round = 0; round < 6; round++) slot_round(pc, round);
+          for (int count = 7; count < TRACKED_OPS; count += 8) order_reuse(pc, count, count / 8);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+  endtask
+
+  // Each slot holds a waiter of its own entry, parked in slot order. The waiters become ready with no
+  // DRAM credit left and must wait for one. The WRITEs among them then close their own entries and
+  // no other, so that exactly the entries with a parked READ forward afterwards. A round makes the
+  // slots whose number has bit (round / 2) set WRITEs, and odd rounds invert that choice and pass a
+  // command to another bank between the parks.
+  task automatic slot_round(int p, int round);
+    int ops[TRACKED_OPS];
+    int base;
+    int other;
+    int row;
+    int received;
+    bit is_write;
+
+    begin_case(p, $sformatf("slot_round_%0d", round));
+    base = (24 * round) % BANKS;
+    other = (base + 32) % BANKS;
+    row = 1000 + 16 * round;
+    for (int k = 0; k < TRACKED_OPS; k++) ops[k] = send_op(p, (base + k) % BANKS, row, row + 1, 0, 3, RESULT_BOTH, 0, k == 0, 1);
+    for (int k = 0; k < TRACKED_OPS; k++) wait_launched(p, ops[k]);
+
+    // Waiters at addresses other than the results, after a READ to another bank that renews the
+    // choice of free slot
+    send_read(p, other, 2100, 0);
+    for (int k = 0; k < TRACKED_OPS; k++) begin
+      is_write = (((k >> (round / 2)) & 1) == 1) != (round % 2 == 1);
+      if (is_write) void'(send_write(p, (base + k) % BANKS, row + 1, 3));
+      else send_read(p, (base + k) % BANKS, row + 1, 2);
+      if (round % 2 == 1) send_read(p, other, random_range(0, 999), 0);
+    end
+    wait_sent(p);
+    wait_matched(p);
+    wait_cycles(4);
+
+    // Released with no DRAM credit
+    dram_hold[p] = 1;
+    for (int i = 0; i < DRAM_CREDITS; i++) send_read(p, other, 2000 + i, 1);
+    while (dram_buffered[p] < DRAM_CREDITS) @(negedge clk);
+    received = dram_received[p];
+    release_engine(p);
+    for (int k = 0; k < TRACKED_OPS; k++) wait_retired(p, ops[k]);
+    wait_cycles(10);
+    if (dram_received[p] != received) bench_error($sformatf("pc %0d: %0d waiters left with no DRAM credit", p, dram_received[p] - received));
+    dram_hold[p] = 0;
+    wait_outstanding(p);
+
+    // Results of the closed entries come from the DRAM core, the others are forwarded
+    for (int k = 0; k < TRACKED_OPS; k++) send_read(p, (base + k) % BANKS, row, k % 2);
+    wait_outstanding(p);
+    end_case(p);
+  endtask
+
+  // Slot count ends up holding the oldest waiter of an operation X, with younger waiters of X in
+  // slots 0 to count - 1, which also depend on a held operation Z. When the oldest leaves, its slot is
+  // the only free one and a new waiter of X and Z parks there. Every order bit that pointed at the
+  // slot must have been cleared, or the new waiter and the older ones wait for each other.
+  task automatic order_reuse(int p, int count, int round);
+    int y;
+    int x;
+    int z;
+    int row;
+
+    begin_case(p, $sformatf("order_reuse_%0d", count));
+    row = 3000 + 8 * round;
+    y = send_op(p, 60, row, row, 0, 23, RESULT_BOTH, 0, 1, 1);
+    x = send_op(p, 61, row, row + 1, 0, 23, RESULT_BOTH, 0, 1, 1);
+    z = send_op(p, 61, row + 1, row + 1, 0, 23, RESULT_BOTH, 0, 1, 1);
+    wait_launched(p, z);
+    wait_holding(p);
+
+    // Slots 0 to count - 1 wait for Y, slot count for X alone. Each group of waiters follows a READ
+    // to another bank, which renews the choice of free slot.
+    send_read(p, 62, row, 1);
+    for (int i = 0; i < count; i++) send_read(p, 60, row, i);
+    send_read(p, 61, row, 5);
+    wait_sent(p);
+    wait_matched(p);
+    wait_cycles(4);
+    release_engine(p);
+    wait_holding(p);
+    wait_cycles(count + 10);
+
+    // Younger waiters of X and Z take slots 0 to count - 1
+    send_read(p, 62, row, 2);
+    for (int i = 0; i < count; i++) send_read(p, 61, row + 1, i);
+    wait_sent(p);
+    wait_matched(p);
+    wait_cycles(4);
+
+    // X retires and its oldest waiter leaves, then a new one takes its slot
+    release_engine(p);
+    wait_holding(p);
+    wait_cycles(10);
+    send_read(p, 62, row, 0);
+    send_read(p, 61, row + 1, count);
+    wait_sent(p);
+    wait_cycles(8);
+    release_engine(p);
+    wait_retired(p, z);
+    wait_outstanding(p);
+    end_case(p);
   endtask
 
   task automatic exhaust_wait_queue(int p);
@@ -1692,6 +1976,21 @@ module liard_ord_tb;
 
     // Alone on the operation port, so that the new operation lands while the tokens wait
     forward_reclaim_channel(3);
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      if (pc == 3) continue;
+      running++;
+      fork
+        begin
+          forward_reclaim_tokens(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
+
+    // One pseudo-channel at a time, so that each operation reaches the match stage when planned
+    for (int p = 0; p < PCS; p++) reclaim_park_race(p);
   endtask
 
   task automatic reclaim_channel(int p);
@@ -1755,9 +2054,7 @@ module liard_ord_tb;
   // reclaim would take, has tokens queued while a new operation is allocated and writes its result.
   task automatic forward_reclaim_channel(int p);
     int first[TRACKED_OPS];
-    int index;
     int n;
-    int victim;
     int latency_first;
     longint worst;
 
@@ -1780,28 +2077,9 @@ module liard_ord_tb;
     if (worst <= 9) bench_error($sformatf("pc %0d: forward took %0d cycles, so it never waited behind a DRAM return", p, worst));
     end_case(p);
 
-    // The oldest DONE entry with two tokens queued must not be reclaimed
+    // The oldest DONE entry with four tokens queued must not be reclaimed
     begin_case(p, "forward_reclaim");
-    // The operation is sent as the first of these READs is sampled, so that it is allocated just
-    // after the first tokens are queued and before the DRAM returns let them through
-    victim = first[0];
-    index = scoreboard.channel[p].commands.size() + 30;
-    for (int i = 0; i < 30; i++) send_read(p, 21, 40 + i, 0);
-    for (int i = 0; i < 4; i++) send_read(p, 40, 200, i % 2);
-    while (scoreboard.channel[p].commands.size() < index + 1) @(negedge clk);
-    n = send_op(p, 30, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 0);
-    wait_allocated(p, n);
-    if (!scoreboard.channel[p].commands[index].returned || !scoreboard.channel[p].commands[index + 3].returned) begin
-      wait_launched(p, n);
-      if (op_of(p, n).entry == op_of(p, victim).entry) begin
-        bench_error($sformatf("pc %0d: entry %0d reclaimed while its forward tokens waited", p, op_of(p, n).entry));
-      end
-    end else begin
-      bench_error($sformatf("pc %0d: forward_reclaim tokens returned before the allocation, the case did not race", p));
-    end
-    wait_retired(p, n);
-    wait_outstanding(p);
-    set_dram(p, 6, 6, 0);
+    forward_reclaim(p, 4, 30);
     end_case(p);
 
     // A READ of the entry that the next reclaim takes, with the new operation on the same window
@@ -1824,6 +2102,94 @@ module liard_ord_tb;
         wait_cycles(offset);
         send_read(p, oldest.bank, oldest.row_first, oldest.col_first);
       end
+      wait_retired(p, n);
+      wait_outstanding(p);
+    end
+    end_case(p);
+  endtask
+
+  // The DONE entry that retired first, or with skip, the one after
+  function automatic operation oldest_done(int p, int skip = 0);
+    operation done[$];
+    foreach (scoreboard.channel[p].ops[i]) begin
+      if (scoreboard.channel[p].ops[i].retired && !scoreboard.channel[p].ops[i].gone) done.push_back(scoreboard.channel[p].ops[i]);
+    end
+    done.sort() with (item.retire_cycle);
+    return skip < done.size() ? done[skip] : null;
+  endfunction
+
+  // Tokens of the oldest DONE entry wait behind a train of DRAM returns while a new operation is
+  // allocated, so the entry must not be reclaimed. The operation is sent once the last of these
+  // READs is sampled, so that it is allocated after they have left the match register and long
+  // before the returns free the port.
+  task automatic forward_reclaim(int p, int tokens, int bank);
+    operation victim;
+    int index;
+    int n;
+    bit waiting;
+    claim_op_port(p);
+    victim = oldest_done(p);
+    set_dram(p, 25, 25, 0);
+    index = scoreboard.channel[p].commands.size() + 30;
+    for (int i = 0; i < 30; i++) send_read(p, 21, 40 + i, 0);
+    for (int i = 0; i < tokens; i++) send_read(p, victim.bank, victim.row_first, victim.col_first + i % 2);
+    while (scoreboard.channel[p].commands.size() < index + tokens) @(negedge clk);
+    wait_cycles(3);
+    n = send_op(p, bank, ops_sent[p], ops_sent[p], 0, 1, RESULT_BOTH, 0, 0, 0);
+    wait_allocated(p, n);
+    release_op_port();
+    waiting = 0;
+    for (int i = 0; i < tokens; i++) if (!scoreboard.channel[p].commands[index + i].returned) waiting = 1;
+    if (waiting) begin
+      wait_launched(p, n);
+      if (op_of(p, n).entry == victim.entry) begin
+        bench_error($sformatf("pc %0d: entry %0d reclaimed while %0d forward tokens of it waited", p, victim.entry, tokens));
+      end
+    end else begin
+      bench_error($sformatf("pc %0d: %0d forward tokens returned before the allocation, the case did not race", p, tokens));
+    end
+    wait_retired(p, n);
+    wait_outstanding(p);
+    set_dram(p, 6, 6, 0);
+  endtask
+
+  // One to three tokens, which a return port taken by DRAM data must hold back as well
+  task automatic forward_reclaim_tokens(int p);
+    int first[TRACKED_OPS];
+    for (int i = 0; i < TRACKED_OPS; i++) first[i] = send_op(p, 40 + i, 400 + 2 * i, 400 + 2 * i, 0, 1, RESULT_BOTH, 0, 0, 1);
+    wait_retired(p, first[TRACKED_OPS - 1]);
+    wait_cycles(10);
+    begin_case(p, "forward_reclaim_tokens");
+    for (int tokens = 1; tokens <= 3; tokens++) forward_reclaim(p, tokens, 31);
+    end_case(p);
+  endtask
+
+  // A READ hits the DONE entry that the next reclaim would take and a held operation on the same
+  // window, so it parks on both. Were that entry reclaimed while the READ is in the match register,
+  // the READ would wait on the new operation, whose LAUNCH waits for the READ.
+  task automatic reclaim_park_race(int p);
+    begin_case(p, "reclaim_park_race");
+    for (int offset = -4; offset <= 2; offset++) begin
+      operation next;
+      int q;
+      int n;
+
+      // The held operation takes the entry that retired first
+      next = oldest_done(p, 1);
+      q = send_op(p, next.bank, next.row_first, next.row_last, next.col_first, next.col_last, RESULT_NONE, 0, 1, 1);
+      wait_holding(p);
+      if (offset < 0) begin
+        send_read(p, next.bank, next.row_last, next.col_last);
+        wait_cycles(-offset);
+        n = send_op(p, next.bank, next.row_first, next.row_last, next.col_first, next.col_last, RESULT_BOTH, 0, 0, 1);
+      end else begin
+        n = send_op(p, next.bank, next.row_first, next.row_last, next.col_first, next.col_last, RESULT_BOTH, 0, 0, 1);
+        wait_cycles(offset);
+        send_read(p, next.bank, next.row_last, next.col_last);
+      end
+      wait_allocated(p, n);
+      wait_cycles(20);
+      release_engine(p);
       wait_retired(p, n);
       wait_outstanding(p);
     end
@@ -1918,6 +2284,61 @@ module liard_ord_tb;
     // Enough reserved opcodes to carry into the second byte of the counter
     for (int i = 0; i < 260; i++) send_raw(p, 4'(5 + i % 3), i % BANKS, i, i % 64);
     wait_sent(p);
+    tracking_burst(p);
+  endtask
+
+  // Results and retires for entries that are not ACTIVE in every cycle of a burst, and reserved
+  // opcodes inside it. One pulse goes out per cycle, and when more than eight errors wait the excess
+  // is not counted. By the burst's end more than eight have waited, so eight pulses follow the burst's
+  // last cycle and the counter grows by exactly the burst's length plus seven. The reserved opcodes
+  // start and end well inside the burst, so their pipeline does not change that number.
+  task automatic tracking_burst(int p);
+    localparam int BURST = 44;
+    localparam int RESERVED = 24;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int expected_before;
+    int index;
+    int added;
+    int grown;
+    longint burst_end;
+
+    begin_case(p, "tracking_burst");
+    wait_outstanding(p);
+    while (engine_busy[p]) @(negedge clk);
+    wait_cycles(20);
+    reg_read(park_address(p) + 8, count_before);
+    expected_before = scoreboard.channel[p].tracking_expected;
+    index = scoreboard.channel[p].commands.size();
+    inject_result[p] = 1;
+    inject_retire[p] = 1;
+    for (int i = 0; i < BURST; i++) begin
+      inject_entry[p] = 6'(TRACKED_OPS + i % (64 - TRACKED_OPS));
+      inject_beat[p] = 1'(i);
+      inject_status[p] = 2'(1 + i % 3);
+      if (i == 6) for (int k = 0; k < RESERVED; k++) send_raw(p, 4'(9 + k % 7), k, k, k);
+      @(negedge clk);
+    end
+    inject_result[p] = 0;
+    inject_retire[p] = 0;
+    burst_end = cycle;
+    wait_sent(p);
+    wait_cycles(30);
+    if (scoreboard.channel[p].commands[index + RESERVED - 1].sample_cycle + 6 > burst_end) begin
+      bench_error($sformatf("pc %0d: reserved opcodes of the tracking burst reached the port too late", p));
+    end
+    reg_read(park_address(p) + 8, count_after);
+    added = scoreboard.channel[p].tracking_expected - expected_before;
+    grown = int'(count_after - count_before);
+    if (added != 2 * BURST + RESERVED) bench_error($sformatf("pc %0d: %0d tracking errors seen at the ports, %0d sent", p, added, 2 * BURST + RESERVED));
+    if (grown != BURST + 7) begin
+      bench_error($sformatf("pc %0d: TRACKING_ERROR_COUNT grew by %0d in a %0d-cycle burst of %0d errors, expected %0d",
+                            p, grown, BURST, added, BURST + 7));
+    end
+
+    // The counter model takes what was dropped
+    scoreboard.channel[p].tracking_expected += grown - added;
+    end_case(p);
   endtask
 
   // Second-review cases
@@ -1943,6 +2364,22 @@ module liard_ord_tb;
       free_park_race(1);
       free_park_race(6);
     join
+
+    // The full table on every pseudo-channel, from empty tables again
+    wait_all_quiet();
+    core_reset();
+    wait_ready();
+    for (int p = 0; p < PCS; p++) begin
+      automatic int pc = p;
+      running++;
+      fork
+        begin
+          table_full_back_to_back(pc);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) @(negedge clk);
   endtask
 
   task automatic review_channel(int p);
@@ -2278,6 +2715,7 @@ module liard_ord_tb;
     begin_case(p, "table_full_back_to_back");
     for (int i = 0; i < TRACKED_OPS - 1; i++) void'(send_op(p, 33 + i % 3, 4 * i, 4 * i, 0, 1, RESULT_BOTH, 0, i == 0, 0));
     while (scoreboard.allocations(p) < TRACKED_OPS - 1) @(negedge clk);
+    claim_op_port(p);
     for (int i = 0; i < 3; i++) last = send_op(p, 36, 8 * i, 8 * i, 0, 1, RESULT_BOTH, 0, 0, 0);
     send_read(p, 36, 0, 0);
     send_read(p, 36, 8, 1);
@@ -2286,6 +2724,7 @@ module liard_ord_tb;
     if (scoreboard.allocations(p) != TRACKED_OPS) begin
       bench_error($sformatf("pc %0d: %0d operations allocated with %0d live and one entry left", p, scoreboard.allocations(p), TRACKED_OPS - 1));
     end
+    release_op_port();
     release_engine(p);
     wait_retired(p, last);
     wait_outstanding(p);
@@ -2545,6 +2984,71 @@ module liard_ord_tb;
       wait_ready();
     end
     if (slverrs == 0) bench_error("no AXI transfer was cut off by a core reset");
+    reg_expect(16'h0004, 32'h1, 32'h1);
+
+    // Half a write taken before a core reset, the other half after it
+    axi_half_cut(1);
+    axi_half_cut(0);
+  endtask
+
+  // The slave takes the write address (or data) alone, then a core reset comes. It takes the other
+  // half once the core is out of reset and answers SLVERR without performing the write, which would
+  // clear CONTROL.forward_enable.
+  task automatic axi_half_cut(bit address_first);
+    bit ready;
+    bit valid;
+    int waited;
+    logic [1:0] response;
+
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    axi_bready = 1;
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hf;
+    for (int half = 0; half < 2; half++) begin
+      bit address_half;
+      address_half = (half == 0) == address_first;
+      if (half == 1) begin
+        core_reset();
+        wait_ready();
+        axi_step();
+      end
+      if (address_half) axi_awvalid = 1;
+      else axi_wvalid = 1;
+      ready = address_half ? axi_awready : axi_wready;
+      waited = 0;
+      forever begin
+        axi_step();
+        if (ready) break;
+        ready = address_half ? axi_awready : axi_wready;
+        waited++;
+        if (waited > AXI_TIMEOUT) begin
+          if (address_half) bench_error("AXI address half of a cut write never taken");
+          else bench_error("AXI data half of a cut write never taken");
+          break;
+        end
+      end
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+    end
+
+    // Response
+    valid = axi_bvalid;
+    response = axi_bresp;
+    waited = 0;
+    while (!valid && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      valid = axi_bvalid;
+      response = axi_bresp;
+      waited++;
+    end
+    axi_step();
+    axi_bready = 0;
+    axi_busy = 0;
+    if (!valid) bench_error("AXI write cut in halves by a core reset got no response");
+    else if (response != RESP_SLVERR) bench_error($sformatf("AXI write cut in halves by a core reset answered %0d", response));
     reg_expect(16'h0004, 32'h1, 32'h1);
   endtask
 
