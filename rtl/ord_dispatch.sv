@@ -10,6 +10,9 @@ module ord_dispatch
   input  logic                                port_rst_n,
   input  logic                                rst_n,
   input  logic                                scan_en,
+  // The subsystem's rst_n port, read only by the assertions: from a random start the
+  // pipelined resets hold any value until the port's low level has reached them
+  input  logic                                subsystem_rst_n,
 
   // Operation port
   input  logic                                op_valid,
@@ -156,7 +159,7 @@ module ord_dispatch
       end
     end
 
-    overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(credit[p] && !spent && count == CREDIT_W'(OP_QUEUE_DEPTH)));
+    overflow : assert property (@(posedge clk) disable iff (subsystem_rst_n !== 1'b1 || port_rst_n !== 1'b1) !(credit[p] && !spent && count == CREDIT_W'(OP_QUEUE_DEPTH)));
   end
 
   // Partition registers

@@ -10,6 +10,9 @@ module ord_fence_sequencer
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
+  // The subsystem's rst_n port, read only by the assertions: from a random start the
+  // pipelined resets hold any value until the port's low level has reached them
+  input  logic                               subsystem_rst_n,
 
   // Dispatch lookup
   input  logic [4*PSEUDO_CHANNELS-1:0]       dispatch_pc_onehot,
@@ -133,7 +136,7 @@ module ord_fence_sequencer
         .q       ({fence, count})
       );
 
-      underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(decrement && !increment && zero));
+      underflow : assert property (@(posedge clk) disable iff (subsystem_rst_n !== 1'b1 || rst_n !== 1'b1) !(decrement && !increment && zero));
     end
   end
 
