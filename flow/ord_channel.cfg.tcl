@@ -51,6 +51,16 @@ set macro_connections {
     {fakeram7_64x256 fakeregfile_64x64} M4 M5 {}
 }
 
+# The core's M5 straps, 6.48 um apart, crossed the 8.36 um register file once or twice,
+# and sign-off read 2.1% of static drop at it against the partition's 1.0%. Over the
+# memories M5 straps stand four times as close.
+set macro_straps {
+    M5 {width 0.120 spacing 0.096 pitch 1.62 offset 0.81}
+}
+set macro_strap_connections {
+    M5 M6
+}
+
 # Placement
 # Setup repair aims 20 ps past the period here, for the clock tree and routes to come.
 set setup_margin 20

@@ -35,6 +35,18 @@ foreach {cells lower upper cut_pitch} $macro_connections {
     } else {
         add_pdn_connect -grid macros_$lower -layers [list $lower $upper] -cut_pitch $cut_pitch
     }
+
+    # Denser straps over the macros, joined to the core's straps above
+    if {[info exists macro_straps]} {
+        foreach {layer strap} $macro_straps {
+            add_pdn_stripe -grid macros_$lower -layer $layer -width [dict get $strap width] \
+                -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+                -offset [dict get $strap offset]
+        }
+        foreach {strap_lower strap_upper} $macro_strap_connections {
+            add_pdn_connect -grid macros_$lower -layers [list $strap_lower $strap_upper]
+        }
+    }
 }
 
 pdngen
