@@ -139,7 +139,23 @@ module ord_match
     match_wdata <= head_wdata;
   end
 
+  // Assertions start once the local reset has been low for eight cycles in a row.
+  // From a random start the reset pipeline holds any pattern for its first cycles,
+  // and the state means nothing before a reset. Nothing else reads these registers.
+  logic [2:0] reset_low_cycles = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_low_cycles <= '0;
+    end else if (reset_low_cycles != 3'd7) begin
+      reset_low_cycles <= reset_low_cycles + 3'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && head_take));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(allocate && head_take));
 
 endmodule
