@@ -92,12 +92,29 @@ Clock and supply
 ================
 
 ``clk`` enters each partition at a single pin at the middle of its spine-side
-edge. The top's clock tree runs up the spine to these four pins and is
-balanced against the insertion delay that each partition's Liberty view gives,
-so that the top's port registers and the partition's pin registers see the
-same mean clock arrival. The partition has no ``axi_clk`` pin.
+edge. The top's clock tree runs up the spine to these four pins, and the
+partition's registers must see the same mean clock arrival as the top's, since
+both levels' port budgets count from that mean. The tree builder balances the
+top's registers against the latest sink in the partition's view, which left them
+about 100 ps behind the partitions' registers once routed, so the flow levels the
+two itself. The partition writes its mean register latency behind the clock pin
+(``ord_channel_SS.latency``, 256 ps at SS) beside its views, and the top pads each
+partition's clock pin with low-Vt buffers until the pin's arrival plus that
+latency meets the top's mean register latency at SS. ``axi_clk``, which is
+``clk`` divided outside, is padded after its port the same way. Both are done at
+the tree stage and again at global route, where the routes give better delays.
+After routing the levels agree within 5 ps at SS. At FF the pads speed up more
+than the top's wire-heavy tree and the partitions' registers come 13 to 27 ps
+early, which the top's input paths cover with 16 ps of extra hold margin in the
+layout. The partition has no ``axi_clk`` pin.
+
+The views are written one corner a session, from a copy of the constraints
+without driving cells and without derates, because the top applies both again.
 
 The partition's supply pins are its M6 straps. The top's grid on M7 to M9 runs
 over the partitions and joins these straps with vias from M7, and it is fed
-from the bump positions on M9. The top's share of the static IR drop (2.0%)
-ends at these pins, and the partition's (1.0%) starts there.
+from the bump positions on M9. Sign-off models each bump as a 16 um pad over an
+M9 strap of its net, every 50 um for each supply with VSS's bumps half a pitch from
+VDD's, and feeds the strap at points 2 um apart under the pad
+(``scripts/bump_sources.py`` writes them into the top's sign-off configuration).
+The top's share of the static IR drop (2.0%) ends at these pins, and the partition's (1.0%) starts there.

@@ -100,3 +100,53 @@ the clock tree, and DRC only after detailed routing.
      - 0 (5.7% of the die above 100%)
      - 20,282 markers when stopped
      - 159,774 um2 with partitions
+   * - R07
+     - `partition_signoff_fixes.rst`
+     - ord_channel
+     - finishing, GDS, views
+     - +38.1 (extracted)
+     - 0.0
+     - +6.1
+     - 0 (13.6% of the die above 100%)
+     - 0 (12 rings, reported)
+     - 25,774 um2 cells and macros, 73%
+   * - R08
+     - `top_routed.rst`
+     - liard_ord
+     - detailed route
+     - +0.8 (extracted)
+     - 0.0
+     - -19.6, then +0.4
+     - 0 (1.0% of the die above 100%)
+     - 0
+     - 156,456 um2 with partitions, 52%
+   * - R09
+     - `clock_balance.rst`
+     - liard_ord
+     - finishing, GDS; flat timing
+     - +3.3 (top), +13.3 (flat SS)
+     - 0.0
+     - +2.3 (top), -18.8 (flat FF)
+     - 0 (1.1% of the die above 100%)
+     - 0 (7 rings, reported)
+     - 156,456 um2 with partitions, 52%
+   * - R10
+     - `partition_whole_signoff.rst`
+     - ord_channel
+     - whole sign-off run on R07's layout
+     - +50.3 (sign-off, worst corner)
+     - 0.0
+     - +3.1 (sign-off)
+     - n/a
+     - 0 router markers; DRC deck on 76 of 378 windows
+     - 89,418 placed cells
+   * - R11
+     - `flat_and_idle_closed.rst`
+     - both
+     - finishing, GDS; flat timing, idle power
+     - +33.0 (partition), +21.0 (top), +10.8 (flat SS)
+     - 0.0
+     - +6.2, +7.7, +4.7 (flat FF)
+     - 0 (12.5% and 1.0% of the dies above 100%)
+     - 0, 0
+     - 25,756 and 157,850 um2, 73% and 52%

@@ -10,51 +10,54 @@ holds the host spine, operation dispatch, bank-mode fences and the AXI4-Lite
 registers. It is built in ASAP7 at 900 ps (SS, 0.63 V, 100 C), with 24 tracked
 operations per pseudo-channel and 32 SRAM macros.
 
-![Top level after placement](runs/liard_ord_place.png)
+![Top level, routed](runs/liard_ord_routed.png)
 
-**The design is not signed off.** Both levels are synthesized and placed at full
-size with placed timing met at the slow corner. The partition is routed with no
-router marker and has its GDS and views. The top has its clock tree but does not
-route yet (20,282 markers when stopped), and no whole sign-off run has been made.
+**The design is not signed off.** Both levels are routed with no router violation,
+finished and merged to GDS, timing is met at each level and flat across both, and
+the project's own checks pass. The partition has had one whole sign-off run, which
+failed on a stale pending list, static IR drop and an assertion from a random start
+(all three since mended, see `runs/partition_whole_signoff.rst`); the top's first
+whole run is under way and its result is not in this commit.
 
 ## Targets
 
-Figures come from the runs named in the last column (records in `runs/`). Figures
-before extraction use estimated wires, and every figure rests on the typical-only
-SRAM views, so all layout figures are estimates.
+Figures come from the runs named in the last column (records in `runs/`). Every
+figure rests on the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | partition +34 ps routed and extracted; top +37 ps placed, -297 ps at global route; no flat run yet | R05, R03, R06 |
-| hold, flat, SS and FF | no negative slack | partition +6 ps routed; top -9 ps at global route; no flat run yet | R05, R06 |
-| SLVT share of cells | at most 32% | partition 3.7% (routed), top 7.7% (placed), from the flow's reports | R05, R03 |
-| static IR drop | 1.0% partition, 2.0% top | not yet | |
-| idle standard-cell power | at most 15% of full load | not yet | |
-| forwarded read latency | at most 12 cycles | 9 cycles (testbench on RTL) | bench `workload` |
-| intake rate, independent commands | 100 per 100 cycles | 100 (testbench on RTL) | bench `workload` |
-| retire to waiter issue | next cycle | 1 cycle (testbench on RTL) | bench `workload` |
-| partition cells | about 68,000 | 69,292 synthesized | R01, rebuilt at f9b2f49 |
+| setup, flat across both levels, extracted | no negative slack | flat +10.8 ps (SS, func), +4,606 ps (shift); partition +33.0 ps, top +21.0 ps at their own level | R11 |
+| hold, flat, SS and FF | no negative slack | flat +4.7 ps (FF), +16.3 ps (SS); partition +6.2 ps, top +7.7 ps | R11 |
+| SLVT share of cells | at most 32% | 2.6% of the whole die's cells (partition 2.3%) | R11 |
+| static IR drop | 1.0% partition, 2.0% top | partition 2.11% before the grid change (R10); after it, and at the top, not yet read | R10 |
+| idle standard-cell power | at most 15% of full load | 14.5% for the whole die at TT (partition alone 19.4%) | R11 |
+| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R10 |
+| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload` |
+| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R10 |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | `--only coverage`, tb of beffa8b |
+| partition cells | about 68,000 | 69,403 synthesized, 89,418 placed | R10, R11 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the protocol models
-(`make model`), the RTL of both levels, the self-checking testbench (twelve runs
-passing on the RTL), constraints by mode at both levels with no timing exception
-beyond the functional mode's `scan_en` case analysis, the layout flow through
-placement at both levels with placed timing met, the partition's clock tree, routing and
-finishing with timing met and no router marker, equivalence of both placed
-netlists with the RTL, the mutant bars at both levels, the four-state check of the
-control outputs, and the floorplan and scan check.
+(`make model`), the RTL of both levels, the self-checking testbench (twelve runs,
+100% line and branch coverage, mutant bars met at both levels), constraints by mode
+at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
+clock trees balanced across the levels, routed with no router violation), views and
+hand-off targets (`make handoff-LEVEL`), equivalence of both finished netlists with
+the RTL, and the project's own checks: flat timing (`make flat-timing`), SLVT share,
+idle power, scan shift through all 48 chains, the four-state check and the
+floorplan and scan check.
 
-Open, each listed in `signoff/pending` with its figure: the top's routing (the
-spine's foot crowds beside the lower partitions' pin edges), the partition's
-`scan_en` buffer tree, input port buffers and one shift-mode hold miss, GDS of the
-top and the whole sign-off run at both levels, flat timing, the SLVT, idle-power
-and scan-shift scripts, coverage, and the late change. A few surviving mutants
-remain at each level although both bars are met.
+Open: a whole sign-off run that passes at each level, with the partition's static IR
+drop judged again after its grid change and the top's with its bump feed points,
+and `runs/signoff.csv`, which the first recorded whole run writes. The list in
+`signoff/pending` holds the rows that are open. RTL freeze is not yet declared, and
+the late change (poison on forwarded reads) is not started.
 
-The figures in this README come from commit 29e3314 (RTL of f9b2f49); the
-mutant figures from runs on that commit.
+The figures in this README come from the layouts built at commit 3382f5a; the later
+commits change only assertions (which synthesis drops, so the netlists are the same),
+the sign-off configuration and the records.
 
 ## Building
 
@@ -63,9 +66,18 @@ layout, simulation and equivalence), OpenROAD, Verilator, KLayout, the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the machine's `signoff`
 command, which is the project's sign-off.
 
-    make                       # both levels through placement
-    make final-ord_channel     # the partition through routing and finishing
+    make final-ord_channel     # the partition to GDS (about 5 minutes on 8 threads)
+    make final-liard_ord       # the top to GDS, after the partition (about 6 minutes more)
+    make handoff-LEVEL         # GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+    make own-checks            # flat timing, SLVT, idle power, scan shift, floorplan
+    make signoff               # both levels rebuilt, sign-off, then the own checks
     make model                 # protocol models, outside CI
-    .ci/run                    # what CI runs (about an hour)
+    .ci/run                    # what CI runs
+
+CI runs the bench, mutants, four-state check, the flow to the finished database at
+both levels, slack against the pending list, early sign-off, equivalence, the
+floorplan and scan check and the scan shift. From the steps' times on this machine it
+takes about 50 minutes, over the 30 minutes aimed at; the bench and mutant runs take
+about half of it.
 
 `build/` holds every generated file and is never committed.
