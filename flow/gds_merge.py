@@ -8,6 +8,35 @@ import sys
 import klayout.db as db
 
 
+def block_masters(lef_files):
+    """Names of the LEF macros of class BLOCK."""
+    names = set()
+    for lef in lef_files:
+        macro = None
+        with open(lef) as file:
+            for line in file:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                    names.add(macro)
+    return names
+
+
+def block_points(def_file, masters):
+    """(master, x, y) in um of each placed instance of the masters, from the DEF."""
+    points = []
+    units = None
+    with open(def_file) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            found = re.match(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if found and found.group(2) in masters:
+                points.append((found.group(2), int(found.group(3)) / units, int(found.group(4)) / units))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
@@ -52,6 +81,29 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
+
+    # Hardened blocks placed mirrored came in at their DEF point, mirrored about it,
+    # because their LEF cell had no extent when the DEF was read. Each block instance
+    # moves so that its box starts at its DEF point, as DEF places every orientation.
+    blocks = block_masters(args.lef)
+    points = block_points(args.def_file, blocks)
+    for instance in list(top.each_inst()):
+        name = instance.cell.name
+        if name not in blocks:
+            continue
+        box = instance.dbbox()
+        origin = instance.dcplx_trans.disp
+        candidates = [(x, y) for master, x, y in points if master == name]
+        if not candidates or box.empty():
+            print(f"block {name} has no DEF point or no extent", file=sys.stderr)
+            return 1
+        x, y = min(candidates, key=lambda point: min(
+            abs(point[0] - origin.x) + abs(point[1] - origin.y),
+            abs(point[0] - box.left) + abs(point[1] - box.bottom)))
+        shift = db.DVector(x - box.left, y - box.bottom)
+        if shift.length() > 0.0005:
+            instance.dcplx_trans = db.DCplxTrans(shift) * instance.dcplx_trans
+            print(f"block {name} at {x:.3f} {y:.3f}: moved by {shift.x:.3f} {shift.y:.3f} to its DEF box")
 
     # Every used cell must now have a layout
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
