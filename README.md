@@ -14,7 +14,7 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** Both levels are routed with no router violation,
 finished and merged to GDS, timing is met at each level and flat across both, and
-the project's own checks pass. The partition has had one whole sign-off run, which
+the project's own checks pass. The RTL is frozen. The partition has had one whole sign-off run, which
 failed on a stale pending list, static IR drop and an assertion from a random start
 (all three since mended, see `runs/partition_whole_signoff.rst`); the top's first
 whole run is under way and its result is not in this commit.
@@ -52,12 +52,26 @@ floorplan and scan check.
 Open: a whole sign-off run that passes at each level, with the partition's static IR
 drop judged again after its grid change and the top's with its bump feed points,
 and `runs/signoff.csv`, which the first recorded whole run writes. The list in
-`signoff/pending` holds the rows that are open. RTL freeze is not yet declared, and
-the late change (poison on forwarded reads) is not started.
+`signoff/pending` holds the rows that are open. The late change (poison on
+forwarded reads) is not started.
 
 The figures in this README come from the layouts built at commit 3382f5a; the later
 commits change only assertions (which synthesis drops, so the netlists are the same),
 the sign-off configuration and the records.
+
+## RTL freeze
+
+The RTL is frozen from commit ec050c5. Its last changes came from the idle-power check
+(clock gates on the partition's narrow register groups) and from sign-off's gate-level
+runs (assertions that wait for the reset), and neither moved the outlines:
+
+| level | die (um) | core (um) |
+|---|---|---|
+| `ord_channel` | 133.920 x 267.840 | 132.840 x 265.680 |
+| `liard_ord` | 484.650 x 635.850 | 480.330 x 631.530 |
+
+From here on an RTL change needs a reason from a report, a review or a failing test,
+and CI measures coverage on every landing.
 
 ## Building
 
