@@ -10,7 +10,7 @@ CI_OUT := $(CI_BUILD)/ci
 
 SIGNOFF := signoff
 CI_CORES := 4
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. Each runs even when an earlier one failed, except that a level's
 # layout checks wait for its flow, and the top's flow for the partition's.
