@@ -29,7 +29,7 @@ figure rests on the typical-only SRAM views, so layout figures are estimates.
 | setup, flat across both levels, extracted | no negative slack | flat +10.8 ps (SS, func), +4,606 ps (shift); partition +33.0 ps, top +21.0 ps at their own level | R11 |
 | hold, flat, SS and FF | no negative slack | flat +4.7 ps (FF), +16.3 ps (SS); partition +6.2 ps, top +7.7 ps | R11 |
 | SLVT share of cells | at most 32% | 2.6% of the whole die's cells (partition 2.3%) | R11 |
-| static IR drop | 1.0% partition, 2.0% top | partition 2.11% before the grid change (R10); after it, and at the top, not yet read | R10 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top not yet read | `--only ir` on 3382f5a, R10 |
 | idle standard-cell power | at most 15% of full load | 14.5% for the whole die at TT (partition alone 19.4%) | R11 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R10 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload` |
@@ -88,7 +88,7 @@ command, which is the project's sign-off.
     make model                 # protocol models, outside CI
     .ci/run                    # what CI runs
 
-CI runs the bench, mutants, four-state check, the flow to the finished database at
+CI runs the bench, coverage, mutants, the four-state check, the flow to the finished database at
 both levels, slack against the pending list, early sign-off, equivalence, the
 floorplan and scan check and the scan shift. From the steps' times on this machine it
 takes about 50 minutes, over the 30 minutes aimed at; the bench and mutant runs take
