@@ -114,7 +114,7 @@ without driving cells and without derates, because the top applies both again.
 The partition's supply pins are its M6 straps. The top's grid on M7 to M9 runs
 over the partitions and joins these straps with vias from M7, and it is fed
 from the bump positions on M9. Sign-off models each bump as a 16 um pad over an
-M9 strap of its net, every 50 um for each supply with VSS's bumps half a pitch from
-VDD's, and feeds the strap at points 2 um apart under the pad
+M9 strap of its net, every 50 um for each supply in the same rows, with VSS's bumps
+half a pitch along the row from VDD's, and feeds the strap at points 2 um apart under the pad
 (``scripts/bump_sources.py`` writes them into the top's sign-off configuration).
 The top's share of the static IR drop (2.0%) ends at these pins, and the partition's (1.0%) starts there.

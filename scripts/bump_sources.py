@@ -1,7 +1,7 @@
 """Supply feed points of the top's grid, as bump pads on its M9 straps.
 
-Each supply has a bump every PITCH um in x and y, VSS's grid offset by half a pitch
-from VDD's. A bump is a square pad of PAD um over the nearest strap of its net, and feeds
+Each supply has a bump every PITCH um in x and y, in the same rows, VSS's half a pitch
+along the row from VDD's, so that both reach the die's edges alike. A bump is a square pad of PAD um over the nearest strap of its net, and feeds
 that strap at points STEP um apart along the pad. Writes the [power] sources lines of the
 top's sign-off configuration.
 """
@@ -60,11 +60,10 @@ def main():
     print(f"# Bump pads on the {args.layer} straps: scripts/bump_sources.py --def {args.def_path}"
           f" --pitch {args.pitch:g} --pad {args.pad:g}")
     for index, name in enumerate(("VDD", "VSS")):
-        offset = args.pitch / 2 * (1 + index)
         points = []
-        y = offset
+        y = args.pitch / 2
         while y < height:
-            x = offset
+            x = args.pitch / 2 * (1 + index)
             while x < width:
                 strap = min(by_net[name], key=lambda position: abs(position - x))
                 if abs(strap - x) <= args.pitch / 2:
