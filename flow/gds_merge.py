@@ -89,7 +89,7 @@ def main():
     points = block_points(args.def_file, blocks)
     for instance in list(top.each_inst()):
         name = instance.cell.name
-        if name not in blocks:
+        if name not in blocks or name not in in_gds:
             continue
         box = instance.dbbox()
         origin = instance.dcplx_trans.disp

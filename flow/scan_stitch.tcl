@@ -152,7 +152,10 @@ proc chain_tail {chain input clock} {
     set output [port_net $port]
     free_output $output
     if {$::port_flops} {
-        port_flop scan_tail_flop_$chain $input $output $clock [beside_pin $port]
+        # The port keeps a buffer of its own, as every port does
+        set flop_output [odb::dbNet_create $::block scan_tail_$chain]
+        port_flop scan_tail_flop_$chain $input $flop_output $clock [beside_pin $port]
+        new_buffer scan_out_buffer_$chain $flop_output $output [beside_pin $port]
     } else {
         new_buffer scan_out_buffer_$chain $input $output [beside_pin $port]
     }
