@@ -150,3 +150,13 @@ the clock tree, and DRC only after detailed routing.
      - 0 (12.5% and 1.0% of the dies above 100%)
      - 0, 0
      - 25,756 and 157,850 um2, 73% and 52%
+   * - R12
+     - `top_whole_signoff.rst`
+     - liard_ord
+     - whole sign-off run on R11's layout, audits not ended
+     - slack passes by the views (36 of 36)
+     - 0.0
+     - passes by the views
+     - n/a
+     - LVS and DRC failed on the GDS merge (mended)
+     - 157,850 um2 with partitions

@@ -14,10 +14,13 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** Both levels are routed with no router violation,
 finished and merged to GDS, timing is met at each level and flat across both, and
-the project's own checks pass. The RTL is frozen. The partition has had one whole sign-off run, which
-failed on a stale pending list, static IR drop and an assertion from a random start
-(all three since mended, see `runs/partition_whole_signoff.rst`); the top's first
-whole run is under way and its result is not in this commit.
+the project's own checks pass. The RTL is frozen. Each level has had a whole sign-off
+run: the partition's failed on a stale pending list, static IR drop and an assertion
+from a random start (all three since mended, `runs/partition_whole_signoff.rst`); the
+top's passed bench, coverage, gate-level runs, mutants, placement, grid, power and
+slack, failed LVS and DRC on a GDS merge fault, VSS drop and one port buffer (all
+mended, not yet judged again), and had not finished its exception audits when this
+README was written (`runs/top_whole_signoff.rst`).
 
 ## Targets
 
@@ -29,7 +32,7 @@ figure rests on the typical-only SRAM views, so layout figures are estimates.
 | setup, flat across both levels, extracted | no negative slack | flat +10.8 ps (SS, func), +4,606 ps (shift); partition +33.0 ps, top +21.0 ps at their own level | R11 |
 | hold, flat, SS and FF | no negative slack | flat +4.7 ps (FF), +16.3 ps (SS); partition +6.2 ps, top +7.7 ps | R11 |
 | SLVT share of cells | at most 32% | 2.6% of the whole die's cells (partition 2.3%) | R11 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top not yet read | `--only ir` on 3382f5a, R10 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top VDD within 2.0%, VSS 2.19% with the first bump rows, not yet read with the mended rows | `--only ir` on 3382f5a, R10, R12 |
 | idle standard-cell power | at most 15% of full load | 14.5% for the whole die at TT (partition alone 19.4%) | R11 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R10 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload` |
@@ -49,15 +52,18 @@ the RTL, and the project's own checks: flat timing (`make flat-timing`), SLVT sh
 idle power, scan shift through all 48 chains, the four-state check and the
 floorplan and scan check.
 
-Open: a whole sign-off run that passes at each level, with the partition's static IR
-drop judged again after its grid change and the top's with its bump feed points,
-and `runs/signoff.csv`, which the first recorded whole run writes. The list in
-`signoff/pending` holds the rows that are open. The late change (poison on
+Open: a whole sign-off run that passes at each level. At the top, LVS, DRC and the
+VSS drop are to be judged again on the mended GDS merge and bump rows, the scan port
+buffer on a rebuilt layout, and equivalence, the RTL comparison, routing and the
+timing audits when a whole run ends; at the partition, a whole run with `--record`.
+`signoff/pending` lists each open row with its figure. The late change (poison on
 forwarded reads) is not started.
 
-The figures in this README come from the layouts built at commit 3382f5a; the later
-commits change only assertions (which synthesis drops, so the netlists are the same),
-the sign-off configuration and the records.
+The figures in this README come from the layouts built at commit 3382f5a, which the
+top's whole run judged. The later commits change assertions (which synthesis drops),
+the sign-off configuration, the GDS merge and, at 2a2cf28, the buffer after the top's
+scan port flops; a trial build of 2a2cf28 routes clean with setup +16.8 ps and hold
++2.5 ps at the top and flat timing of +9.6 ps setup and +2.5 ps hold at the worst.
 
 ## RTL freeze
 
