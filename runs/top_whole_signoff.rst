@@ -51,6 +51,7 @@ Causes and fixes
   +16.8 ps and hold +2.5 ps, and flat timing passes (+9.6 ps setup, +2.5 ps hold at the
   worst).
 
-LVS, DRC and static drop are being run again on the mended GDS and bumps
-(``--only lvs,drc,ir``); equivalence, the RTL comparison, routing and the timing groups
+On the mended GDS, ``signoff run signoff/liard_ord.toml --only lvs,drc,ir`` passed LVS
+(7 of 7 items, 27 minutes); its DRC and static drop had not ended when this record was
+written. Equivalence, the RTL comparison, routing and the timing groups
 that follow the audits (clocks, SDC, constrained, exceptions) are not judged yet.

@@ -19,7 +19,7 @@ run: the partition's failed on a stale pending list, static IR drop and an asser
 from a random start (all three since mended, `runs/partition_whole_signoff.rst`); the
 top's passed bench, coverage, gate-level runs, mutants, placement, grid, power and
 slack, failed LVS and DRC on a GDS merge fault, VSS drop and one port buffer (all
-mended, not yet judged again), and had not finished its exception audits when this
+mended; LVS passes on the mended GDS, the rest is not yet judged again), and had not finished its exception audits when this
 README was written (`runs/top_whole_signoff.rst`).
 
 ## Targets
@@ -52,7 +52,7 @@ the RTL, and the project's own checks: flat timing (`make flat-timing`), SLVT sh
 idle power, scan shift through all 48 chains, the four-state check and the
 floorplan and scan check.
 
-Open: a whole sign-off run that passes at each level. At the top, LVS, DRC and the
+Open: a whole sign-off run that passes at each level. At the top, DRC and the
 VSS drop are to be judged again on the mended GDS merge and bump rows, the scan port
 buffer on a rebuilt layout, and equivalence, the RTL comparison, routing and the
 timing audits when a whole run ends; at the partition, a whole run with `--record`.
