@@ -52,6 +52,6 @@ Causes and fixes
   worst).
 
 On the mended GDS, ``signoff run signoff/liard_ord.toml --only lvs,drc,ir`` passed LVS
-(7 of 7 items, 27 minutes); its DRC and static drop had not ended when this record was
-written. Equivalence, the RTL comparison, routing and the timing groups
+(7 of 7 items, 27 minutes) and static drop with the mended bump rows (VDD 1.63%, VSS
+1.53%, against 2.0%, 64 minutes); its DRC had not ended when this record was written. Equivalence, the RTL comparison, routing and the timing groups
 that follow the audits (clocks, SDC, constrained, exceptions) are not judged yet.

@@ -19,7 +19,8 @@ run: the partition's failed on a stale pending list, static IR drop and an asser
 from a random start (all three since mended, `runs/partition_whole_signoff.rst`); the
 top's passed bench, coverage, gate-level runs, mutants, placement, grid, power and
 slack, failed LVS and DRC on a GDS merge fault, VSS drop and one port buffer (all
-mended; LVS passes on the mended GDS, the rest is not yet judged again), and had not finished its exception audits when this
+mended; LVS and static drop pass on the mended GDS and bumps, DRC and the buffer are
+not yet judged again), and had not finished its exception audits when this
 README was written (`runs/top_whole_signoff.rst`).
 
 ## Targets
@@ -32,7 +33,7 @@ figure rests on the typical-only SRAM views, so layout figures are estimates.
 | setup, flat across both levels, extracted | no negative slack | flat +10.8 ps (SS, func), +4,606 ps (shift); partition +33.0 ps, top +21.0 ps at their own level | R11 |
 | hold, flat, SS and FF | no negative slack | flat +4.7 ps (FF), +16.3 ps (SS); partition +6.2 ps, top +7.7 ps | R11 |
 | SLVT share of cells | at most 32% | 2.6% of the whole die's cells (partition 2.3%) | R11 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top VDD within 2.0%, VSS 2.19% with the first bump rows, not yet read with the mended rows | `--only ir` on 3382f5a, R10, R12 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top 1.63% (VDD) and 1.53% (VSS) with the mended bump rows (VSS 2.19% before) | `--only ir` on 3382f5a, R10, R12 |
 | idle standard-cell power | at most 15% of full load | 14.5% for the whole die at TT (partition alone 19.4%) | R11 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R10 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload` |
@@ -52,8 +53,8 @@ the RTL, and the project's own checks: flat timing (`make flat-timing`), SLVT sh
 idle power, scan shift through all 48 chains, the four-state check and the
 floorplan and scan check.
 
-Open: a whole sign-off run that passes at each level. At the top, DRC and the
-VSS drop are to be judged again on the mended GDS merge and bump rows, the scan port
+Open: a whole sign-off run that passes at each level. At the top, DRC is to be judged
+again on the mended GDS merge, the scan port
 buffer on a rebuilt layout, and equivalence, the RTL comparison, routing and the
 timing audits when a whole run ends; at the partition, a whole run with `--record`.
 `signoff/pending` lists each open row with its figure. The late change (poison on
