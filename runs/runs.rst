@@ -160,3 +160,13 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - LVS and DRC failed on the GDS merge (mended)
      - 157,850 um2 with partitions
+   * - R13
+     - `partition_signoff_pass.rst`
+     - ord_channel
+     - whole sign-off run with --record, SIGNOFF PASS
+     - +39.8 (sign-off, worst corner)
+     - 0.0
+     - +2.6 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 88,646 placed cells, 73.0%
