@@ -12,10 +12,12 @@ SIGNOFF := signoff
 CI_CORES := 4
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-# Steps in order. Each runs even when an earlier one failed, except that a level's
-# layout checks wait for its flow, and the top's flow for the partition's.
-CI_STEPS := \
-	$(CI_LEVELS:%=bench-%) sim4 \
+# Two lists of steps run side by side: the sources, bench and mutants on CI_CORES, and
+# the layout flow with the checks that read it. Each step runs even when an earlier one
+# failed, except that a level's layout checks wait for its flow, and the top's flow for
+# the partition's.
+CI_SIDE_STEPS := $(CI_LEVELS:%=bench-%) sim4
+CI_MAIN_STEPS := \
 	$(CI_LEVELS:%=flow-%) \
 	$(CI_LEVELS:%=slack-%) \
 	$(CI_LEVELS:%=early-%) \
@@ -23,14 +25,30 @@ CI_STEPS := \
 	$(CI_LEVELS:%=check-%) \
 	$(CI_LEVELS:%=scan-%) \
 	own-faults
+CI_STEPS := $(CI_SIDE_STEPS) $(CI_MAIN_STEPS)
 
-.PHONY: ci sim4 own-faults $(foreach step,bench flow slack early equiv scan,$(CI_LEVELS:%=$(step)-%))
+.PHONY: ci ci-steps sim4 own-faults $(foreach step,bench flow slack early equiv scan,$(CI_LEVELS:%=$(step)-%))
 
 ci:
 	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/steps.txt
+	@rm -f $(CI_OUT)/steps.txt $(CI_OUT)/side.txt $(CI_OUT)/main.txt
+	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_SIDE_STEPS)" CI_TIMES=$(CI_OUT)/side.txt \
+		> $(CI_OUT)/side.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_MAIN_STEPS)" CI_TIMES=$(CI_OUT)/main.txt; \
+	wait $$side; \
+	echo "== bench, coverage and mutants (run beside the flow)"; \
+	cat $(CI_OUT)/side.log; \
+	cat $(CI_OUT)/side.txt $(CI_OUT)/main.txt > $(CI_OUT)/steps.txt; \
+	echo "== summary"; \
+	cat $(CI_OUT)/steps.txt; \
+	passed=$$(grep -c ' PASS ' $(CI_OUT)/steps.txt || true); \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ "$$passed" -eq $(words $(CI_STEPS)) ]
+
+# One list of steps, in order, with each step's result and time in CI_TIMES
+ci-steps:
 	@failed=" "; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LIST); do \
 		level=$${step#*-}; \
 		case $$step in \
 			flow-$(CI_TOP)) needed=flow-$(CI_PARTITION) ;; \
@@ -49,13 +67,8 @@ ci:
 			result=FAIL; \
 		fi; \
 		[ $$result = PASS ] || failed="$$failed$$step "; \
-		printf '%-22s %s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_OUT)/steps.txt; \
-	done; \
-	echo "== summary"; \
-	cat $(CI_OUT)/steps.txt; \
-	passed=$$(grep -c ' PASS ' $(CI_OUT)/steps.txt || true); \
-	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
-	[ "$$failed" = " " ]
+		printf '%-22s %s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_TIMES); \
+	done
 
 # Sources, bench and mutants
 $(CI_LEVELS:%=bench-%): bench-%:
