@@ -37,7 +37,8 @@ floorplan_inputs = $(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/floorplan_top.t
 	$(call partition_views,$(1)) $(call partition_lef,$(1))
 pdn_inputs = $(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl $(call layout_common,$(1)) $(call partition_views,$(1))
 scan_inputs = $(BUILD)/$(1)/1_pdn.odb flow/scan_swap.tcl $(call layout_common,$(1)) $(call partition_views,$(1))
-place_inputs = $(BUILD)/$(1)/1_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(call layout_common,$(1)) \
+place_inputs = $(BUILD)/$(1)/1_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/spare_cells.tcl \
+	$(call layout_common,$(1)) \
 	$(call partition_views,$(1))
 routed_views = $(if $(filter $(TOP),$(1)),$(foreach corner,SS FF,$(VIEWS)/$(PARTITION)_$(corner).lib) \
 	$(VIEWS)/$(PARTITION)_SS.latency)
@@ -161,6 +162,12 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
 	@LEVEL=$* STAGE_INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }
+
+# The spare gates marked on the finished layout
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/picture.tcl
+	@LEVEL=$* STAGE_INPUT=$< PICTURE=$@ HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/spares_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/spares_picture.log; exit 1; }
 
 # Picture, by OpenROAD's viewer since the layout tool draws none
 $(BUILD)/%/2_place.png: $(BUILD)/%/picture.stamp

@@ -869,9 +869,13 @@ spare bits.
 The change needs one flop per entry that holds whether the entry's operation
 failed (set at retire, cleared at allocation), a 24-to-1 select by the
 forwarded entry in each pseudo-channel, and the spare-bit multiplexer in the
-return merge. That is about 48 flops and 120 gates per partition (estimate),
-and we spread twice that as spare cells through the range-table and return
-areas, with some free area beside them. Outline, pins and macro placement stay
-frozen. The ECO is a script on the signed-off database, its RTL change is a
+return merge. That is about 48 flops and 120 gates per partition (estimate).
+We place twice the gates as spare cells, 240 in 20 clusters of twelve (two each
+of AO21, AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside
+the cells of each pseudo-channel's range table and five beside its return merge.
+Each cluster has its own tie cell holding every input low, and the clusters are
+fixed once legalized. The flops are new cells, placed in the free area around
+the clusters when the change is made (the partition's rows are 73% full).
+Outline, pins and macro placement stay frozen. The ECO is a script on the signed-off database, its RTL change is a
 patch that the build applies to a copy, and it has its own sign-off
 configuration with the same limits.

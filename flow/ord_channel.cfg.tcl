@@ -69,6 +69,7 @@ set place_density 0.68
 set scan_chains 8
 set scan_first_chain 0
 set bands_per_chain 4
+set spare_cells 1
 
 # Clock tree and routing
 # The memories hang on the registers' leaves. Hold is repaired with 6 ps in hand, since

@@ -32,4 +32,16 @@ if {[info exists ::env(CONGESTION)]} {
     }]
 }
 
+# Cells to mark, such as the spare gates, with the other cells dimmed
+# The viewer draws an image only for an area that it is given.
+if {[info exists ::env(HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        expr {double($value) / $dbu}
+    }]
+}
+
 save_image -width $picture_width {*}$options $::env(PICTURE)

@@ -12,6 +12,11 @@ buffer_ports -inputs -outputs
 
 source flow/scan_stitch.tcl
 
+# Spare gates, where the level's settings ask for them
+if {[info exists spare_cells] && $spare_cells} {
+    source flow/spare_cells.tcl
+}
+
 # Repair and legalisation
 estimate_parasitics -placement
 repair_design
@@ -21,6 +26,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+if {[info exists spare_instances]} {
+    foreach instance $spare_instances {
+        $instance setPlacementStatus FIRM
+    }
+}
 check_placement -verbose
 global_connect
 

@@ -170,3 +170,13 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations (deck on 76 of 378 windows)
      - 88,646 placed cells, 73.0%
+   * - R14
+     - `partition_spare_cells.rst`
+     - ord_channel
+     - spare gates added; finished and GDS, no whole sign-off run yet
+     - +37.5
+     - 0.0
+     - +6.2
+     - n/a
+     - 0 router violations
+     - 25,728 um2, 73%
