@@ -180,3 +180,13 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 router violations
      - 25,728 um2, 73%
+   * - R15
+     - `top_signoff_partition_power.rst`
+     - liard_ord
+     - whole sign-off run with --record on R13's partition; IR fails, audits not ended
+     - slack passes by the views (36 of 36)
+     - 0.0
+     - passes by the views
+     - n/a
+     - DRC and LVS pass
+     - top of R11's layout

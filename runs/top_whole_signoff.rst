@@ -55,3 +55,10 @@ On the mended GDS, ``signoff run signoff/liard_ord.toml --only lvs,drc,ir`` pass
 (7 of 7 items, 27 minutes) and static drop with the mended bump rows (VDD 1.63%, VSS
 1.53%, against 2.0%, 64 minutes); its DRC had not ended when this record was written. Equivalence, the RTL comparison, routing and the timing groups
 that follow the audits (clocks, SDC, constrained, exceptions) are not judged yet.
+
+Later finding: the static drop of 1.63% (VDD) and 1.53% (VSS) on the mended bumps
+counted the partitions at no power, since no partition run had recorded one yet. With
+the partition's signed-off 76.0 mW in each copy the top reads 3.59% and 3.37%
+(``top_signoff_partition_power.rst``). This run's main process was also ended by the
+kernel for want of memory at 05:21, while a second sign-off run went beside it, which
+is why its later checks never reported.

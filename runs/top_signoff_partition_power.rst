@@ -1,0 +1,49 @@
+Top: whole sign-off run after the partition's pass
+==================================================
+
+``signoff run signoff/liard_ord.toml -j 6 --record`` on the top as built at commit
+c3754a8, with the sign-off configuration of 22f4bd6 (the partitions' scan_in pins held
+at 0 for the comparisons) and the partition's whole run of
+``partition_signoff_pass.rst`` behind it. It started at 08:29, alone on the machine:
+the first whole run of the top (``top_whole_signoff.rst``) had its main process ended
+by the kernel for want of memory, beside a second sign-off run, and this run's main
+process held 20 to 35 GB.
+
+Every check that had failed before now passes: LVS and DRC on the mended GDS merge,
+the port buffers, equivalence and the RTL comparison, and routing, which had never
+ended before. Static IR drop fails.
+
+::
+
+   PASS  drc          3 of 3 items passed, 4844 s
+   FAIL  ir           0 of 2 items passed, 6064 s
+        fail drop/VDD: 3.5941 % (at most 2), 25.2 mV at u_channel_2 (399.33, 498.456)
+        fail drop/VSS: 3.3711 % (at most 2), 23.6 mV at u_channel_3 (85.29, 501.24)
+   PASS  electrical   13 of 13 items passed, 6604 s
+   PASS  slack        36 of 36 items passed, 6605 s
+
+Static drop
+-----------
+
+The partition's whole run recorded its power, 76.0 mW with the memories, and the top's
+run now draws that from each partition copy. In the earlier ``--only ir`` run, which
+read 1.63% (VDD) and 1.53% (VSS), the partitions drew nothing, because no run of theirs
+had recorded a power yet; that figure left the partitions out and is withdrawn. The
+drop file has one point for each partition, at its centre on M1, and the four worst
+points are those four, 23 to 25 mV down. The top's own cells are at most 12.2 mV
+down (1.74%, at a clock buffer in the host strip, 132.2 by 12.7 um), inside the 2.0%
+share. So the partitions' current, 108 mA each at one point, through the abstract's
+supply pins and the top's M7 to M9 straps, sets the figure. Whether a finer grid over
+the partitions and more vias onto their M6 pins bring it under 2.0%, or whether the
+single point overstates what the partition's spread pins carry, is not yet known; the
+next layout round starts there.
+
+Not judged when this record was written
+---------------------------------------
+
+The run's exception audits go one after the other: func at SS ran from 10:20 to
+11:29, and shift at SS started at 11:30 and was still running, so clocks, SDC,
+constrained, exceptions, levels and the record had no verdict yet. Every other check
+has passed: lock, size, structure, design, bench, coverage, equivalence, RTL
+comparison, gate-level runs, crossings, mutants, placement, LVS, power, DRC (on the
+deck's sampled windows), grid, macros, parasitics, electrical, slack and corners.

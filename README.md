@@ -12,34 +12,36 @@ operations per pseudo-channel and 32 SRAM macros.
 
 ![Top level, routed](runs/liard_ord_routed.png)
 
-**The design is not signed off.** Both levels are routed with no router violation,
-finished and merged to GDS, timing is met at each level and flat across both, and
-the project's own checks pass. The RTL is frozen. Each level has had a whole sign-off
-run: the partition's failed on a stale pending list, static IR drop and an assertion
-from a random start (all three since mended, `runs/partition_whole_signoff.rst`); the
-top's passed bench, coverage, gate-level runs, mutants, placement, grid, power and
-slack, failed LVS and DRC on a GDS merge fault, VSS drop and one port buffer (all
-mended; LVS and static drop pass on the mended GDS and bumps, DRC and the buffer are
-not yet judged again), and had not finished its exception audits when this
-README was written (`runs/top_whole_signoff.rst`).
+**The design is not signed off.** The partition passes a whole sign-off run
+(SIGNOFF PASS, `runs/partition_signoff_pass.rst`) on its layout of commit c3754a8. The
+top's whole run on the same layouts passes every check but static IR drop, which
+reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
+draws its signed-off 76.0 mW (`runs/top_signoff_partition_power.rst`). Commit d9b6f54
+then added the spare gates that the late change needs to the partition's placement,
+so the partition at the head of the tree has been built, routed and partly checked
+but not yet judged by a whole run.
 
 ## Targets
 
-Figures come from the runs named in the last column (records in `runs/`). Every
-figure rests on the typical-only SRAM views, so layout figures are estimates.
+Figures come from the runs named in the last column (records in `runs/`), on the
+layouts of commit c3754a8 unless the row says otherwise. Every figure rests on the
+typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat +10.8 ps (SS, func), +4,606 ps (shift); partition +33.0 ps, top +21.0 ps at their own level | R11 |
-| hold, flat, SS and FF | no negative slack | flat +4.7 ps (FF), +16.3 ps (SS); partition +6.2 ps, top +7.7 ps | R11 |
-| SLVT share of cells | at most 32% | 2.6% of the whole die's cells (partition 2.3%) | R11 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.97% with denser straps over the memories (2.11% before); top 1.63% (VDD) and 1.53% (VSS) with the mended bump rows (VSS 2.19% before) | `--only ir` on 3382f5a, R10, R12 |
-| idle standard-cell power | at most 15% of full load | 14.5% for the whole die at TT (partition alone 19.4%) | R11 |
-| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R10 |
-| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload` |
-| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R10 |
-| coverage of lines and branches | 90% | 100% and 100% at both levels | `--only coverage`, tb of beffa8b |
-| partition cells | about 68,000 | 69,403 synthesized, 89,418 placed | R10, R11 |
+| setup, flat across both levels, extracted | no negative slack | flat +9.6 ps (SS, func), +4,615 ps (shift); sign-off at each level: partition +39.8 ps, top passes 36 of 36 items by the partition's views | `make flat-timing`, R13, top run |
+| hold, flat, SS and FF | no negative slack | flat +2.5 ps (FF), +3.9 ps (SS); sign-off partition +2.6 ps (FF) | `make flat-timing`, R13 |
+| SLVT share of cells | at most 32% | 2.8% of the whole die's cells (partition 2.3%) | `make own-checks` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.97%; top **3.59% (VDD), 3.37% (VSS), failing**, at the partitions' lumped loads (the top's own cells 1.74%) | R13, top run |
+| idle standard-cell power | at most 15% of full load | 14.3% for the whole die at TT (partition alone 19.4%) | `make own-checks` |
+| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R13 |
+| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R13 |
+| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R13 |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | R13, top run |
+| partition cells | about 68,000 | 69,395 synthesized, 88,646 placed | R13 |
+
+"Top run" is the record `runs/top_signoff_partition_power.rst`; `make own-checks`
+and `make flat-timing` ran on the build of c3754a8 before the spare gates.
 
 ## Closed and open
 
@@ -48,23 +50,24 @@ Closed: the specification and interface (`doc/`), the protocol models
 100% line and branch coverage, mutant bars met at both levels), constraints by mode
 at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
 clock trees balanced across the levels, routed with no router violation), views and
-hand-off targets (`make handoff-LEVEL`), equivalence of both finished netlists with
-the RTL, and the project's own checks: flat timing (`make flat-timing`), SLVT share,
-idle power, scan shift through all 48 chains, the four-state check and the
-floorplan and scan check.
+hand-off targets (`make handoff-LEVEL`), the partition's whole sign-off run on the
+layout of c3754a8, and the project's own checks: flat timing, SLVT share, idle power,
+scan shift through all 48 chains, the four-state check and the floorplan and scan check.
 
-Open: a whole sign-off run that passes at each level. At the top, DRC is to be judged
-again on the mended GDS merge, the scan port
-buffer on a rebuilt layout, and equivalence, the RTL comparison, routing and the
-timing audits when a whole run ends; at the partition, a whole run with `--record`.
-`signoff/pending` lists each open row with its figure. The late change (poison on
-forwarded reads) is not started.
+Open, with each failing row in `signoff/pending`:
 
-The figures in this README come from the layouts built at commit 3382f5a, which the
-top's whole run judged. The later commits change assertions (which synthesis drops),
-the sign-off configuration, the GDS merge and, at 2a2cf28, the buffer after the top's
-scan port flops; a trial build of 2a2cf28 routes clean with setup +16.8 ps and hold
-+2.5 ps at the top and flat timing of +9.6 ps setup and +2.5 ps hold at the worst.
+- The top's static drop, 3.59% and 3.37% against 2.0%, set by the partitions' current.
+- The top's timing groups that follow its exception audits (clocks, SDC, constrained,
+  exceptions), its levels check and its record: the run was in its second audit (shift
+  mode, SS; about 11,600 ports) when this README was written, after the first (func, SS)
+  had ended in 69 minutes.
+- The partition with its spare gates (d9b6f54): equivalence, the floorplan check and
+  sign-off's structure and placement checks pass on it, but the whole runs of both
+  levels are to be made again on it.
+- The late change (poison on forwarded reads): spare gates are placed, the change
+  itself is not started.
+- Thin margins: hold +2.5 ps flat at FF and +2.6 ps at the partition's sign-off, and
+  the partition's drop 0.97% against 1.0%.
 
 ## RTL freeze
 
@@ -95,10 +98,13 @@ command, which is the project's sign-off.
     make model                 # protocol models, outside CI
     .ci/run                    # what CI runs
 
-CI runs the bench, coverage, mutants, the four-state check, the flow to the finished database at
-both levels, slack against the pending list, early sign-off, equivalence, the
-floorplan and scan check and the scan shift. From the steps' times on this machine it
-takes about 50 minutes, over the 30 minutes aimed at; the bench and mutant runs take
-about half of it.
+CI runs the bench, coverage, mutants and the four-state check beside the flow to
+the finished database at both levels, then slack against the pending list, early
+sign-off, equivalence, the floorplan and scan check and the scan shift. With every
+step in sequence it took 41 minutes at commit c3754a8, over the 30 minutes aimed at;
+the two lists now run side by side, and their time on CI is not yet measured.
+
+A whole top-level sign-off run takes about four and a half hours here and holds 20 to
+35 GB in its main process: run nothing heavy beside it.
 
 `build/` holds every generated file and is never committed.
