@@ -14,8 +14,8 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** The partition passes a whole sign-off run
 (SIGNOFF PASS, `runs/partition_signoff_pass.rst`) on its layout of commit c3754a8. The
-top's whole run on the same layouts passes every check but static IR drop, which
-reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
+top's whole run on the same layouts passes every check that had ended when this was
+written, except static IR drop, which reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
 draws its signed-off 76.0 mW (`runs/top_signoff_partition_power.rst`). Commit d9b6f54
 then added the spare gates that the late change needs to the partition's placement,
 so the partition at the head of the tree has been built, routed and partly checked
@@ -54,7 +54,7 @@ hand-off targets (`make handoff-LEVEL`), the partition's whole sign-off run on t
 layout of c3754a8, and the project's own checks: flat timing, SLVT share, idle power,
 scan shift through all 48 chains, the four-state check and the floorplan and scan check.
 
-Open, with each failing row in `signoff/pending`:
+Open (the failing item stands in `signoff/pending` with its figure):
 
 - The top's static drop, 3.59% and 3.37% against 2.0%, set by the partitions' current.
 - The top's timing groups that follow its exception audits (clocks, SDC, constrained,
