@@ -183,7 +183,7 @@ the clock tree, and DRC only after detailed routing.
    * - R15
      - `top_signoff_partition_power.rst`
      - liard_ord
-     - whole sign-off run with --record on R13's partition; IR fails, audits not ended
+     - whole sign-off run with --record on R13's partition; IR fails, routing not ended
      - slack passes by the views (36 of 36)
      - 0.0
      - passes by the views

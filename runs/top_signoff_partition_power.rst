@@ -9,9 +9,9 @@ the first whole run of the top (``top_whole_signoff.rst``) had its main process 
 by the kernel for want of memory, beside a second sign-off run, and this run's main
 process held 20 to 35 GB.
 
-Every check that had failed before now passes: LVS and DRC on the mended GDS merge,
-the port buffers, equivalence and the RTL comparison, and routing, which had never
-ended before. Static IR drop fails.
+Every check that had failed before and has ended now passes: LVS and DRC on the
+mended GDS merge, the port buffers, equivalence and the RTL comparison. Static IR
+drop fails. Routing had not ended at 13:00 (see below).
 
 ::
 
@@ -41,9 +41,13 @@ next layout round starts there.
 Not judged when this record was written
 ---------------------------------------
 
-The run's exception audits go one after the other: func at SS ran from 10:20 to
-11:29, and shift at SS started at 11:30 and was still running, so clocks, SDC,
-constrained, exceptions, levels and the record had no verdict yet. Every other check
-has passed: lock, size, structure, design, bench, coverage, equivalence, RTL
-comparison, gate-level runs, crossings, mutants, placement, LVS, power, DRC (on the
-deck's sampled windows), grid, macros, parasitics, electrical, slack and corners.
+The exception audits went one after the other: func at SS from 10:20 to 11:29, shift
+at SS from 11:30 to 12:52. Clocks (16 items), SDC (21), constrained (19) and exceptions
+(3) then passed. At 13:00 the routing check was still running: the router's checker
+goes over the die in tiles, and two tiles that it split again took from 09:00 to 11:30
+and from 12:50 on. Routing, levels and the record had no verdict when this record was
+written, and ``runs/signoff.csv`` has no row for the top yet. Every other check has
+passed: lock, size, structure, design, bench, coverage, equivalence, RTL comparison,
+gate-level runs, crossings, mutants, placement, LVS, power, DRC (on the deck's sampled
+windows), grid, macros, parasitics, electrical, slack, corners, clocks, SDC,
+constrained and exceptions.

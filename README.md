@@ -57,10 +57,9 @@ scan shift through all 48 chains, the four-state check and the floorplan and sca
 Open (the failing item stands in `signoff/pending` with its figure):
 
 - The top's static drop, 3.59% and 3.37% against 2.0%, set by the partitions' current.
-- The top's timing groups that follow its exception audits (clocks, SDC, constrained,
-  exceptions), its levels check and its record: the run was in its second audit (shift
-  mode, SS; about 11,600 ports) when this README was written, after the first (func, SS)
-  had ended in 69 minutes.
+- The top's routing check, levels check and record: the routing check (the router's
+  checker, tile by tile) was still running when this README was written; the timing
+  groups after the exception audits (clocks, SDC, constrained, exceptions) had passed.
 - The partition with its spare gates (d9b6f54): equivalence, the floorplan check and
   sign-off's structure and placement checks pass on it, but the whole runs of both
   levels are to be made again on it.
