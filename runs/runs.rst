@@ -183,10 +183,10 @@ the clock tree, and DRC only after detailed routing.
    * - R15
      - `top_signoff_partition_power.rst`
      - liard_ord
-     - whole sign-off run with --record on R13's partition; IR fails, routing not ended
-     - slack passes by the views (36 of 36)
+     - whole sign-off run with --record on R13's partition; SIGNOFF FAIL on IR alone
+     - +18.6 (sign-off, by the views)
      - 0.0
-     - passes by the views
+     - +0.7 (sign-off)
      - n/a
      - DRC and LVS pass
      - top of R11's layout

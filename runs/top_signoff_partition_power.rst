@@ -38,16 +38,21 @@ the partitions and more vias onto their M6 pins bring it under 2.0%, or whether 
 single point overstates what the partition's spread pins carry, is not yet known; the
 next layout round starts there.
 
-Not judged when this record was written
----------------------------------------
+End of the run
+--------------
 
 The exception audits went one after the other: func at SS from 10:20 to 11:29, shift
 at SS from 11:30 to 12:52. Clocks (16 items), SDC (21), constrained (19) and exceptions
-(3) then passed. At 13:00 the routing check was still running: the router's checker
-goes over the die in tiles, and two tiles that it split again took from 09:00 to 11:30
-and from 12:50 on. Routing, levels and the record had no verdict when this record was
-written, and ``runs/signoff.csv`` has no row for the top yet. Every other check has
-passed: lock, size, structure, design, bench, coverage, equivalence, RTL comparison,
-gate-level runs, crossings, mutants, placement, LVS, power, DRC (on the deck's sampled
-windows), grid, macros, parasitics, electrical, slack, corners, clocks, SDC,
-constrained and exceptions.
+(3) then passed, and routing passed at 16,667 s (the router's checker goes over the die
+in tiles, and two that it split again took hours). The run ended at 13:08 after 4 hours
+39 minutes::
+
+   PASS  routing      5 of 5 items passed, 16667 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL liard_ord (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static drop is the one failing check (it stood in no pending row when the run started).
+Top figures: setup +18.6 ps and hold +0.7 ps (worst mode and corner, by the
+partition's views), 110,093 placed cells, no router violation. The hold margin is
+thin.

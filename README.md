@@ -14,8 +14,8 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** The partition passes a whole sign-off run
 (SIGNOFF PASS, `runs/partition_signoff_pass.rst`) on its layout of commit c3754a8. The
-top's whole run on the same layouts passes every check that had ended when this was
-written, except static IR drop, which reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
+top's whole run on the same layouts passes 28 checks and fails only static IR drop
+(SIGNOFF FAIL), which reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
 draws its signed-off 76.0 mW (`runs/top_signoff_partition_power.rst`). Commit d9b6f54
 then added the spare gates that the late change needs to the partition's placement,
 so the partition at the head of the tree has been built, routed and partly checked
@@ -29,8 +29,8 @@ typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat +9.6 ps (SS, func), +4,615 ps (shift); sign-off at each level: partition +39.8 ps, top passes 36 of 36 items by the partition's views | `make flat-timing`, R13, top run |
-| hold, flat, SS and FF | no negative slack | flat +2.5 ps (FF), +3.9 ps (SS); sign-off partition +2.6 ps (FF) | `make flat-timing`, R13 |
+| setup, flat across both levels, extracted | no negative slack | flat +9.6 ps (SS, func), +4,615 ps (shift); sign-off at each level: partition +39.8 ps, top +18.6 ps by the partition's views | `make flat-timing`, R13, top run |
+| hold, flat, SS and FF | no negative slack | flat +2.5 ps (FF), +3.9 ps (SS); sign-off partition +2.6 ps (FF), top +0.7 ps | `make flat-timing`, R13, top run |
 | SLVT share of cells | at most 32% | 2.8% of the whole die's cells (partition 2.3%) | `make own-checks` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.97%; top **3.59% (VDD), 3.37% (VSS), failing**, at the partitions' lumped loads (the top's own cells 1.74%) | R13, top run |
 | idle standard-cell power | at most 15% of full load | 14.3% for the whole die at TT (partition alone 19.4%) | `make own-checks` |
@@ -57,15 +57,13 @@ scan shift through all 48 chains, the four-state check and the floorplan and sca
 Open (the failing item stands in `signoff/pending` with its figure):
 
 - The top's static drop, 3.59% and 3.37% against 2.0%, set by the partitions' current.
-- The top's routing check, levels check and record: the routing check (the router's
-  checker, tile by tile) was still running when this README was written; the timing
-  groups after the exception audits (clocks, SDC, constrained, exceptions) had passed.
 - The partition with its spare gates (d9b6f54): equivalence, the floorplan check and
   sign-off's structure and placement checks pass on it, but the whole runs of both
   levels are to be made again on it.
 - The late change (poison on forwarded reads): spare gates are placed, the change
   itself is not started.
-- Thin margins: hold +2.5 ps flat at FF and +2.6 ps at the partition's sign-off, and
+- Thin margins: hold +2.5 ps flat at FF, +2.6 ps at the partition's sign-off and +0.7 ps
+  at the top's, and
   the partition's drop 0.97% against 1.0%.
 
 ## RTL freeze
