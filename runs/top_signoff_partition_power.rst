@@ -11,7 +11,7 @@ process held 20 to 35 GB.
 
 Every check that had failed before and has ended now passes: LVS and DRC on the
 mended GDS merge, the port buffers, equivalence and the RTL comparison. Static IR
-drop fails. Routing had not ended at 13:00 (see below).
+drop fails. Routing passed last (see below).
 
 ::
 
