@@ -84,3 +84,9 @@ max = 12                           # forwarded read, subsystem input to output, 
 [[goal]]
 figure = "bench_intake_rate_pct"
 min = 100                          # one independent command per cycle on every pseudo-channel
+
+# The die at RTL freeze: 484.65 x 635.85 um, the four partitions, the spine, the host strip
+# and the side gaps and channel. It may shrink, and never grow.
+[[goal]]
+figure = "die_area_um2"
+max = 308230

@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# The outline at RTL freeze: 133.92 x 267.84 um, the cells and memories of the first
+# synthesis at 62% utilization in a 2:1 shape. It stays as it is through the late change.
+[[goal]]
+figure = "die_area_um2"
+min = 35860
+max = 35880
