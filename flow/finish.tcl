@@ -11,8 +11,15 @@ set_propagated_clock [all_clocks]
 set report $build/final
 
 # Fillers
-# Decap cells are left out: placed after routing they can break spacing to the wires.
+# Decap cells fill the gaps first, the largest first. The top is mostly empty rows
+# (spine, channels and host strip), and with the two smallest fillers alone it held
+# 4.9 million fill cells, which every check of the routed layout has to read. The decaps
+# carry M1 shapes only inside their own outline, and the router's check below and the
+# sign-off's both see them.
 set fillers {}
+foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$primary_tag
+}
 foreach vt $vt_flavours {
     set tag [dict get $vt_tags $vt]
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag

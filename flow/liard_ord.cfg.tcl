@@ -59,10 +59,20 @@ set supply_pin_layers M9
 set straps {
     M5 {width 0.120 spacing 0.096 pitch 6.48 offset 3.24}
     M6 {width 0.288 spacing 0.128 pitch 6.40 offset 3.20}
-    M7 {width 0.544 spacing 0.256 pitch 10.88 offset 2.72}
-    M8 {width 1.600 spacing 1.200 pitch 21.60 offset 5.40}
-    M9 {width 1.600 spacing 1.200 pitch 21.60 offset 5.40}
+    M7 {width 0.544 spacing 4.896 pitch 10.88 offset 0.805 starts_with POWER}
+    M8 {width 1.600 spacing 1.200 pitch 10.80 offset 5.40}
+    M9 {width 1.600 spacing 1.200 pitch 10.80 offset 5.40}
 }
+
+# M7 straps over the partitions
+# Each partition hands its current to the M7 straps at pads on its M6 pins, so the straps
+# must cross the pads of the placed (N) and the mirrored (FN) copies alike. VDD and VSS
+# alternate every 5.44 um and the pattern is symmetric about the die's centre line
+# (x = 242.325 um): VDD at 2.965 + k * 10.88 um, which is 242.325 - 44 * 5.44, and VSS
+# half a pitch on. A copy whose left edge is at 332.37 um then sees VDD at 7.875 um
+# from that edge, modulo 10.88, and its mirror at 18.36 um sees the same. The grid stage
+# fails if any pad is missed.
+set block_pads {ord_channel M6 M7}
 set strap_connections {
     M1 M2 {}
     M2 M5 {}
@@ -93,7 +103,10 @@ set bands_per_chain 4
 set memory_masters {}
 set balanced_clocks {clk axi_clk}
 set clock_skew_limit 30
-set hold_margin 2
+
+# Hold is repaired with 8 ps in hand, and 4 ps after routing. With 2 ps and none after
+# routing, sign-off read +0.7 ps at the top.
+set hold_margin 8
 # Hold repair at the top takes buffers, not the delay cells: a delay cell gives a third of
 # its slow-corner delay at FF, so the host inputs' hold buffers took 230 ps of their
 # 450 ps setup window at SS.
@@ -106,7 +119,7 @@ set hold_delay_cells 0
 set input_hold_margin 16
 set input_hold_ports {host_* op_* dram_* eng_* rst_n scan_in*}
 set input_hold_skip {scan_in[39]}
-set routed_hold_margin 0
+set routed_hold_margin 4
 set route_setup_margin 10
 set route_time_limit 3600
 

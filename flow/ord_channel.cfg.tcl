@@ -36,12 +36,22 @@ set tap_distance 25
 
 # Power grid
 # Supply pins stay on the M6 straps, where the top's M7 straps land on them.
+# The M5 straps stand 4.32 um apart. At 6.48 um sign-off read 0.97% of static drop, all of
+# it at large clock buffers, whose current runs along the thin M1 and M2 rails to the
+# nearest M5 strap.
 set rail_width 0.018
 set supply_pin_layers M6
 set straps {
-    M5 {width 0.120 spacing 0.096 pitch 6.48 offset 3.24}
+    M5 {width 0.120 spacing 0.096 pitch 4.32 offset 2.16}
     M6 {width 0.288 spacing 0.128 pitch 6.40 offset 3.20}
 }
+
+# The supply pins are pads of 0.96 um on the M6 straps, one under each of the top's M7
+# straps. The top's M7 straps are symmetric about the die's centre line, VSS half a pitch
+# from VDD, so the placed and the mirrored copies see them at the same offsets from the
+# partition's left edge (the top's settings give the derivation, and its grid stage checks
+# every pad).
+set supply_pin_pads {pitch 10.88 length 0.96 VDD 7.875 VSS 2.435}
 set strap_connections {
     M1 M2 {}
     M2 M5 {}
@@ -72,13 +82,14 @@ set bands_per_chain 4
 set spare_cells 1
 
 # Clock tree and routing
-# The memories hang on the registers' leaves. Hold is repaired with 6 ps in hand, since
-# a partition's hold reads 4 to 6 ps worse in flat timing at the top than alone.
+# The memories hang on the registers' leaves. Hold is repaired with 10 ps in hand. With
+# 6 ps, sign-off read +2.6 ps alone and the top read +0.7 ps through the partition's
+# views, and the late change will bring new views: 10 ps leaves at least 5 ps at both.
 set memory_masters {fakeram7_64x256 fakeregfile_64x64}
 set memory_clock_buffer BUFx16f_ASAP7_75t_R
 set clock_skew_limit 30
-set hold_margin 6
-set routed_hold_margin 6
+set hold_margin 10
+set routed_hold_margin 10
 set route_setup_margin 10
 set route_time_limit 3600
 
