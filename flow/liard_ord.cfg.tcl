@@ -59,19 +59,21 @@ set supply_pin_layers M9
 set straps {
     M5 {width 0.120 spacing 0.096 pitch 6.48 offset 3.24}
     M6 {width 0.288 spacing 0.128 pitch 6.40 offset 3.20}
-    M7 {width 0.544 spacing 4.896 pitch 10.88 offset 0.805 starts_with POWER}
+    M7 {width 0.288 spacing 2.432 pitch 5.44 offset 0.805 starts_with GROUND}
     M8 {width 1.600 spacing 1.200 pitch 10.80 offset 5.40}
     M9 {width 1.600 spacing 1.200 pitch 10.80 offset 5.40}
 }
 
 # M7 straps over the partitions
 # Each partition hands its current to the M7 straps at pads on its M6 pins, so the straps
-# must cross the pads of the placed (N) and the mirrored (FN) copies alike. VDD and VSS
-# alternate every 5.44 um and the pattern is symmetric about the die's centre line
-# (x = 242.325 um): VDD at 2.965 + k * 10.88 um, which is 242.325 - 44 * 5.44, and VSS
-# half a pitch on. A copy whose left edge is at 332.37 um then sees VDD at 7.875 um
-# from that edge, modulo 10.88, and its mirror at 18.36 um sees the same. The grid stage
-# fails if any pad is missed.
+# must cross the pads of the placed (N) and the mirrored (FN) copies alike. VSS and VDD
+# alternate every 2.72 um and the pattern is symmetric about the die's centre line
+# (x = 242.325 um): VSS at 2.965 + k * 5.44 um, which is 242.325 - 43.5 * 5.44, and VDD
+# half a pitch on. A copy whose left edge is at 332.37 um then sees VDD at 5.155 um from
+# that edge, modulo 5.44, and its mirror at 18.36 um sees the same. Straps of 0.544 um
+# every 10.88 um left the partition's M6 carrying its current up to 5.4 um to a pad, and
+# its own drop read 1.04% against 1.0%; straps of 0.288 um at half the pitch take about the
+# same M7 tracks. The grid stage fails if any pad is missed.
 set block_pads {ord_channel M6 M7}
 set strap_connections {
     M1 M2 {}
@@ -114,10 +116,17 @@ set hold_delay_cells 0
 
 # At FF the flat reading puts the partitions' registers, and with them the mean that the
 # port budgets count from, up to 27 ps ahead of the top's, so the inputs on clk get
-# hold repair for 16 ps more than the budget's 0 ps. More margin costs the same inputs
-# setup at SS in the flat reading (20 ps left them 11 ps short).
-set input_hold_margin 16
-set input_hold_ports {host_* op_* dram_* eng_* rst_n scan_in*}
+# hold repair beyond the budget's 0 ps, on top of hold_margin. The host side gets 10 ps
+# (18 ps in all): more costs its inputs setup at SS in the flat reading (22 ps left them
+# 11 ps short, and 24 ps left the flow 3 ps). The DRAM, engine and retire inputs end on
+# registers at the partitions' far edge. The tree is levelled at SS, and at FF the
+# lower pair's clock pins then came 60 ps after the upper pair's, so with 10 ps flat
+# timing read -10.6 ps of hold on 532 of their registers. Their paths have over 80 ps
+# of setup to spare, and they get 30 ps.
+set input_hold_margins {
+    {host_* op_* rst_n scan_in*} 10
+    {dram_* eng_*} 30
+}
 set input_hold_skip {scan_in[39]}
 set routed_hold_margin 4
 set route_setup_margin 10

@@ -37,15 +37,17 @@ proc read_constraints {} {
 
         # Flat timing reads every input against the mean of all registers, the
         # partitions' included, which at FF lies ahead of a level's own; the layout
-        # asks the level's inputs for input_hold_margin more hold than their budget.
-        if {[info exists ::input_hold_margin]} {
-            set ports {}
-            foreach port [get_ports -filter "direction == input" $::input_hold_ports] {
-                if {[get_full_name $port] ni $::input_hold_skip} {
-                    lappend ports $port
+        # asks the level's inputs for more hold than their budget, by port group.
+        if {[info exists ::input_hold_margins]} {
+            foreach {patterns margin} $::input_hold_margins {
+                set ports {}
+                foreach port [get_ports -filter "direction == input" $patterns] {
+                    if {[get_full_name $port] ni $::input_hold_skip} {
+                        lappend ports $port
+                    }
                 }
+                set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $ports
             }
-            set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::input_hold_margin}] $ports
         }
     }
 }

@@ -51,7 +51,7 @@ set straps {
 # from VDD, so the placed and the mirrored copies see them at the same offsets from the
 # partition's left edge (the top's settings give the derivation, and its grid stage checks
 # every pad).
-set supply_pin_pads {pitch 10.88 length 0.96 VDD 7.875 VSS 2.435}
+set supply_pin_pads {pitch 5.44 length 0.96 VDD 5.155 VSS 2.435}
 set strap_connections {
     M1 M2 {}
     M2 M5 {}
