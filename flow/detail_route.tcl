@@ -24,9 +24,12 @@ set rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $report.drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # Repair on extracted wires, at both corners
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -droute_time_limit $route_time_limit]
+# The layout tool's hook gives this step (routed_repair): it extracts, repairs and routes
+# what changed, in rounds.
+if {[info commands routed_repair] eq ""} {
+    error "the layout hook gives no routed_repair for the repair after routing"
+}
+routed_repair $routed_hold_margin $rules $route_time_limit
 detailed_route -check_only -output_drc $report.drc.rpt
 set violations [count_markers $report.drc.rpt]
 check_placement -verbose

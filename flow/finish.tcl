@@ -33,10 +33,12 @@ if {[catch {check_placement -verbose} message]} {
     lappend failures "placement: $message"
 }
 # Rings (a wire that closes on itself, seen on a few clock leaves on M1) are listed but
-# pass: the net stays one conductor, and DRC and LVS judge the metal.
-set faults [check_wiring]
-with_output_to_variable wiring_report { check_wiring -verbose }
-set rings [regexp -all -line {^Loop } $wiring_report]
+# pass: the net stays one conductor, and DRC and LVS judge the metal. The layout hook
+# gives the wiring check (wiring_faults: faults and rings).
+if {[info commands wiring_faults] eq ""} {
+    error "the layout hook gives no wiring_faults, so opens would go unchecked"
+}
+lassign [wiring_faults] faults rings
 set opens [expr {$faults - $rings}]
 if {$opens > 0} {
     lappend failures "wiring: $opens faults"

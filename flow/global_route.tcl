@@ -41,9 +41,14 @@ global_connect
 write_db $build/4_groute.odb
 write_def $build/4_groute.def
 
-# Places that detailed routing may not fill, as markers for the congestion picture
-if {![check_routability -report_file $report.crowded.rpt]} {
-    puts "the router's check finds places that may not route clean; see $report.crowded.rpt"
+# Places that detailed routing may not fill, as markers for the congestion picture,
+# where the layout hook gives such a check
+if {[info commands crowded_places] ne ""} {
+    if {![crowded_places $report.crowded.rpt]} {
+        puts "the router's check finds places that may not route clean; see $report.crowded.rpt"
+    }
+} else {
+    puts "no check of crowded places in this layout tool; $report.crowded.rpt not written"
 }
 
 # Reports
