@@ -116,18 +116,22 @@ set hold_delay_cells 0
 
 # At FF the flat reading puts the partitions' registers, and with them the mean that the
 # port budgets count from, up to 27 ps ahead of the top's, so the inputs on clk get
-# hold repair beyond the budget's 0 ps, on top of hold_margin. The host side gets 10 ps
-# (18 ps in all): more costs its inputs setup at SS in the flat reading (22 ps left them
-# 11 ps short, and 24 ps left the flow 3 ps). The DRAM, engine and retire inputs end on
-# registers at the partitions' far edge. The tree is levelled at SS, and at FF the
-# lower pair's clock pins then came 60 ps after the upper pair's, so with 10 ps flat
-# timing read -10.6 ps of hold on 532 of their registers. Their paths have over 80 ps
-# of setup to spare, and they get 30 ps.
+# hold repair for 10 ps more than the budget's 0 ps, 18 ps with hold_margin. More costs
+# the host inputs setup at SS in the flat reading (22 ps left them 11 ps short). The
+# DRAM and engine inputs got 30 ps in one build, which the repair could not reach on
+# the retire inputs without breaking their setup.
 set input_hold_margins {
-    {host_* op_* rst_n scan_in*} 10
-    {dram_* eng_*} 30
+    {host_* op_* dram_* eng_* rst_n scan_in*} 10
 }
 set input_hold_skip {scan_in[39]}
+
+# The flat reading's mean also lies about 28 ps later than the top's own at SS, and the
+# host inputs, with 450 ps outside, have the least setup to spare. The layout times them
+# against 480 ps: with their budget alone, hold repair at the clock tree gave some of them
+# five buffers that the finished tree no longer needed, and flat timing read -21.8 ps.
+set input_setup_delays {
+    {host_*} 480
+}
 set routed_hold_margin 4
 set route_setup_margin 10
 set route_time_limit 3600

@@ -49,6 +49,15 @@ proc read_constraints {} {
                 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $ports
             }
         }
+
+        # The same mean lies later at SS, so some inputs are repaired against a larger
+        # input delay than their budget, which also bounds the hold buffers put on them.
+        if {[info exists ::input_setup_delays]} {
+            foreach {patterns delay} $::input_setup_delays {
+                set_input_delay {*}[at_mean_arrival clk] -max $delay \
+                    [get_ports -filter "direction == input" $patterns]
+            }
+        }
     }
 }
 read_constraints
