@@ -6,6 +6,7 @@ include scripts/checks_scan.mk
 include scripts/checks_flat.mk
 include scripts/checks_power.mk
 -include .ci/ci.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := all
 

@@ -646,14 +646,73 @@ Each pseudo-channel returns at most one read per cycle on
   partition pairs each return with the oldest outstanding tag and passes
   ``dram_rdata_spare`` through unchanged. DRAM returns have no back-pressure
   and take the return port first.
-* A forward returns the result copy with the READ's tag and spare bits 0. It
-  waits as a token for a cycle in which the return port is free.
+* A forward returns the result copy with the READ's tag. Its spare bits are 0
+  except for the poison bit (below). It waits as a token for a cycle in which
+  the return port is free.
 
 DRAM returns leave in DRAM order and forwards in the order in which they were
 decided. The order between a DRAM return and a forward is free, and the host
 matches data to READs by tag. Without contention a forwarded READ's data is at
 ``host_rdata`` 9 clock edges after its command was sampled at ``host_cmd``
 (the plan, section Pipelines and latency).
+
+Poison on forwards
+~~~~~~~~~~~~~~~~~~
+
+This rule belongs to release 1.0, which is the frozen design with the late
+change applied (the plan, section Late change). The frozen design, whose
+database was signed off, sets no poison. Its forwards return spare bits 0.
+
+Bit 0 of each pseudo-channel's ``host_rdata_spare`` field is the poison bit. A
+forward sets it when the operation whose result it returns retired with a
+nonzero ``eng_retire_status``. Every other bit of a forward's spare field is 0.
+A DRAM return is not changed by the rule, so its bit 0 is the DRAM core's own
+bit and means nothing to the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - return
+     - ``host_rdata_spare`` (4 bits per pseudo-channel)
+   * - from the DRAM core
+     - ``dram_rdata_spare`` of that return, unchanged
+   * - forward, the operation retired with status 0
+     - 0
+   * - forward, the operation retired with status 1, 2 or 3
+     - 1 (bit 0 set)
+
+A failed operation otherwise behaves as a good one. It retires, releases its
+waiters and is forwarded from, and its result copy is returned as the engine
+wrote it. The bit leaves with its data and tag, so the latency does not change.
+For example, an operation on bank 21 with window rows 4 to 5 and columns 8 to
+9 that retires with status 2 answers READs of (21, 4, 8) and (21, 4, 9) as
+forwards with spare bits 1, and a READ of (21, 5, 8) from the DRAM core with
+the DRAM core's spare bits.
+
+The bit belongs to the operation, not to the entry. Note the following cases:
+
+* With CONTROL.forward_enable at 0 nothing is forwarded. A READ of a failed
+  operation's result goes to the DRAM core and returns the DRAM core's data
+  and spare bits, without poison. In the cycles in which a CONTROL write takes
+  effect (section Registers) such a READ may go either way, and its spare bits
+  follow the way it went.
+* When a failed entry has been freed (a WRITE closed it) or reclaimed, a READ of
+  its result addresses is no longer forwarded from it. It goes to the DRAM
+  core, or is forwarded from the operation that now covers it, and then
+  carries that operation's status.
+* An operation allocated to an entry that last held a failed operation
+  forwards with its own status, so a good one forwards with bit 0 clear.
+* After a core reset every entry is FREE, and nothing is forwarded until an
+  operation allocated after the reset has retired. No forward after a reset
+  carries the status of an operation from before it. Forwards in flight at the
+  reset are lost like every other reply.
+* A forward token can't be queued before the retire of its operation. A READ
+  is forwarded only from a DONE entry, or from a parked slot that the retire
+  itself releases, and then that retire and its status are already registered
+  at the pin. The bit is taken when the token reads the result copy, at least
+  two cycles after the entry became DONE, and the entry can't be allocated
+  again while the token waits, because a queued token is a forward use.
 
 Credits
 -------

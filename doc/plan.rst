@@ -864,18 +864,54 @@ After sign-off, one change lands in the partition as an ECO. A READ forwarded
 from the result of an operation that retired with a nonzero status must set
 bit 0 of its spare return bits (``host_rdata_spare``) as poison. Until then the
 retire status only feeds the retire-error count, and forwards return zero
-spare bits.
+spare bits. The interface specification, section Read return, gives the rule.
 
-The change needs one flop per entry that holds whether the entry's operation
-failed (set at retire, cleared at allocation), a 24-to-1 select by the
-forwarded entry in each pseudo-channel, and the spare-bit multiplexer in the
-return merge. That is about 48 flops and 120 gates per partition (estimate).
-We place twice the gates as spare cells, 240 in 20 clusters of twelve (two each
-of AO21, AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside
-the cells of each pseudo-channel's range table and five beside its return merge.
+Each range-table entry gets a ``failed`` flop. It loads the registered retire
+status (nonzero or not) in every cycle in which the entry is ACTIVE, so it
+holds the status of the entry's own retire from then on. It needs no reset and
+no clear at allocation, because nothing forwards from an entry before a retire
+that follows its allocation. The bit is selected by the entry of the forward
+token (a 24-to-1 select) in the cycle of the token's result-copy read. That is
+the cheapest safe point, because a queued token is a forward use and keeps its
+entry from being allocated again. The return merge carries the bit beside the
+tag, in the in-flight register and in each of the three beats of its FIFO, and
+drives it as spare bit 0 of a forward.
+
+That adds 28 flops per pseudo-channel, 56 per partition. A synthesis of the
+added logic alone, with the flow's cell set, gave 92 cells per pseudo-channel
+besides the flops, about two for each entry's load and about 40 for the 24-to-1
+select. A resynthesis of the whole partition grew by 268 cells (56 of them
+flops), which includes restructuring elsewhere. Built from the gate types of
+the spare clusters, the change needs roughly 100 gates per pseudo-channel
+(estimate), and the NOR2 and AO22 counts are the tightest. We placed 240 spare
+gates, 120 per pseudo-channel, in 20 clusters of twelve (two each of AO21,
+AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside the
+cells of each pseudo-channel's range table and five beside its return merge.
 Each cluster has its own tie cell holding every input low, and the clusters are
 fixed once legalized. The flops are new cells, placed in the free area around
 the clusters when the change is made (the partition's rows are 73% full).
-Outline, pins and macro placement stay frozen. The ECO is a script on the signed-off database, its RTL change is a
-patch that the build applies to a copy, and it has its own sign-off
-configuration with the same limits.
+Outline, pins and macro placement stay frozen.
+
+Frozen design and the change
+----------------------------
+
+The frozen design is the RTL, testbench, models and scripts of the checkout as
+they were signed off. They stay as they are, so that make rebuilds the
+signed-off database from them. The change lives in eco/ as two patches, one
+for the RTL and one for the reference model, the bench models, the testbench
+and the design files. ``make eco-sources`` copies rtl/, tb/, model/ and
+designs/ to build/eco/src and applies both patches there, and stops when a
+hunk does not apply exactly. ``make eco-bench`` runs every bench run of the
+patched design files on the patched RTL, and ``make eco-bench-unpatched`` runs
+the poison runs of the patched testbench on the frozen RTL, where they must
+fail. ``make eco-synth`` synthesizes the patched partition into
+build/eco/ord_channel for the equivalence check and the layout ECO. The
+layout side of the change is a script on the signed-off database, and the
+change has its own sign-off configuration with the same limits. The design
+files in build/eco/src/designs name the patched sources for it.
+
+Release 1.0 is the frozen design with the change applied. The interface
+specification describes release 1.0, and its section Read return marks the
+poison rule as belonging to it. The rest of this plan, the integration notes,
+the design review and the model check describe the frozen design, which the
+change leaves as it is apart from that rule.
