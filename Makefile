@@ -7,6 +7,7 @@ include scripts/checks_flat.mk
 include scripts/checks_power.mk
 -include .ci/ci.mk
 -include eco/eco.mk
+-include eco/eco_layout.mk
 
 .DEFAULT_GOAL := all
 

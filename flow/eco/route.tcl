@@ -1,0 +1,215 @@
+# Routes of the patch's nets, and repair of what the patch cost in timing
+
+set ::clock_tree_built 1
+set timing_corners {SS FF}
+source flow/open.tcl
+source flow/eco/netlist.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_upper_layer_rc
+unset_dont_use $tree_cells
+set_propagated_clock [all_clocks]
+set report $build/3_route
+set rules $platform_dir/rcx_patterns.rules
+
+set channel [open $build/1_patch.nets]
+set touched_names [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $build/1_patch.cells]
+set new_cells [split [string trim [read $channel]] \n]
+close $channel
+
+# Global route
+# The global router follows netlist edits only inside its incremental window, and the
+# patch was made in an earlier session. Each touched net's pins are therefore taken off
+# and put back inside the window, and its old wires go.
+proc reconnect {net} {
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+}
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set touched {}
+foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend touched $net
+    }
+}
+global_route -start_incremental
+foreach net $touched {
+    destroy_wire $net
+    reconnect $net
+}
+global_route -end_incremental
+
+# Detailed route
+# Pins of untouched nets can lose their access (DRT-1231) once new cells stand beside
+# them. The nets of the pins that the router names lose their wires too, and the route
+# runs once more.
+proc route_clearing_blocked {} {
+    global block report route_time_limit
+    if {![catch {detailed_route -output_drc $report.drc.rpt -droute_time_limit $route_time_limit -verbose 1} message]} {
+        return
+    }
+    puts "detailed route stopped: $message"
+    set blocked {}
+    foreach {- pin_name} [regexp -all -inline {for (\S+/\S+)} $message] {
+        regexp {^(.*)/([^/]+)$} $pin_name -> cell pin
+        set instance [$block findInst $cell]
+        if {$instance ne "NULL" && [$instance findITerm $pin] ne "NULL"} {
+            set net [[$instance findITerm $pin] getNet]
+            if {$net ne "NULL" && $net ni $blocked} {
+                lappend blocked $net
+            }
+        }
+    }
+    if {[llength $blocked] == 0} {
+        error "detailed route stopped and named no pin to clear: $message"
+    }
+    puts "clearing the wires of [llength $blocked] nets"
+    global_route -start_incremental
+    foreach net $blocked {
+        destroy_wire $net
+        reconnect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report.drc.rpt -droute_time_limit $route_time_limit -verbose 1
+}
+route_clearing_blocked
+
+# Timing
+extract_parasitics -ext_model_file $rules -for_timing
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "after routing: setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+
+# Repair, only where the patch broke timing, on the extracted wires
+# Broken means negative slack. Hold is not brought back to routed_hold_margin: the new
+# flops' loads on the clock leaves take a few ps from scan paths nearby, and repair with
+# that margin spent its 100 buffers on the scan input of a start flop (at 7.6 ps) and
+# left the slack as it was, with or without dont_touch on the start cells. Start cells
+# are dont_touch for the repair and locked for the legalizer, so that only the patch's
+# cells and the repair's buffers change. Hold repair is held to hold_buffer_percent of
+# the cells, and stops the stage (RSZ-0060) past that.
+set repaired 0
+if {$setup_before < 0 || $hold_before < 0} {
+    foreach name $new_cells {
+        set is_new($name) 1
+    }
+    set start_cells {}
+    set held {}
+    foreach instance [$block getInsts] {
+        if {![info exists is_new([$instance getName])]} {
+            lappend start_cells [$instance getName]
+            lappend held $instance [$instance getPlacementStatus]
+        }
+    }
+    set before_repair [db_netlist $block]
+    global_route -start_incremental
+    set_dont_touch [get_cells $start_cells]
+    repair_timing -setup -setup_margin 0
+    if {[sta::worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
+    }
+    unset_dont_touch [get_cells $start_cells]
+    foreach {instance status} $held {
+        $instance setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach {instance status} $held {
+        $instance setPlacementStatus $status
+    }
+    set repaired_nets [changed_nets $before_repair [db_netlist $block]]
+    foreach name $repaired_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            destroy_wire $net
+        }
+    }
+    global_route -end_incremental
+    route_clearing_blocked
+    extract_parasitics -ext_model_file $rules -for_timing
+    set repaired [llength $repaired_nets]
+}
+
+# Checks
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+detailed_route -check_only -output_drc $report.drc.rpt
+set violations [count_markers $report.drc.rpt]
+check_placement -verbose
+global_connect
+
+set channel [open $build/start_places.txt]
+set moved {}
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name x y orient master
+    set instance [$block findInst $name]
+    if {$instance eq "NULL" || [$instance getLocation] ne [list $x $y] || [$instance getOrient] ne $orient
+        || [[$instance getMaster] getName] ne $master} {
+        lappend moved $name
+    }
+}
+close $channel
+if {[llength $moved] > 0} {
+    error "routing moved, resized or removed [llength $moved] start cells, first [lrange $moved 0 9]"
+}
+
+# The layout against the patched netlist, after any repair
+set patched [read_netlist $patched_netlist]
+set layout [db_netlist $block]
+dict set sim_words [list port scan_en] 0
+set differing {}
+foreach key [compare_ends patched layout] {
+    if {!([lindex $key 0] eq "port" && [string match $layout_inserted_ports [lindex $key 1]])} {
+        lappend differing $key
+    }
+}
+if {[llength $differing] > 0} {
+    error "[llength $differing] ends differ from the patched netlist, first [lrange $differing 0 9]"
+}
+
+write_db $build/3_route.odb
+
+# Reports
+extract_parasitics -ext_model_file $rules -for_timing
+report_design_area > $report.area.rpt
+report_worst_slack -max > $report.timing.rpt
+report_tns -max >> $report.timing.rpt
+report_worst_slack -min >> $report.timing.rpt
+report_tns -min >> $report.timing.rpt
+foreach timing_corner $timing_corners {
+    report_check_types -scenes $timing_corner -max_delay -min_delay >> $report.timing.rpt
+}
+report_clock_skew >> $report.timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack >> $report.timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $report.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+set paths [open $report.patch_paths.rpt w]
+close $paths
+foreach name $new_cells {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL" && [regexp {^S?DFF|^SDF} [cell_kind [[$instance getMaster] getName]]]} {
+        report_checks -through [get_pins $name/D] -path_delay max >> $report.patch_paths.rpt
+    }
+}
+set channel [open $report.rpt w]
+puts $channel [format "setup after routing %.2f ps, hold %.2f ps" $setup_before $hold_before]
+puts $channel "nets changed by repair $repaired"
+puts $channel [format "setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
+puts $channel "router violations $violations"
+puts $channel "touched nets [llength $touched]"
+close $channel
+puts "router violations: $violations"
+if {$setup_after < 0 || $hold_after < 0} {
+    error [format "timing still fails after repair: setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
+}
