@@ -7,7 +7,6 @@ include scripts/checks_flat.mk
 include scripts/checks_power.mk
 -include .ci/ci.mk
 -include eco/eco.mk
--include eco/eco_layout.mk
 
 .DEFAULT_GOAL := all
 
@@ -263,3 +262,6 @@ own-checks:
 # Both levels through placement
 all: place-ord_channel abstract-ord_channel place-liard_ord
 .PHONY: all
+
+# Layout of the late change, after the names above
+-include eco/eco_layout.mk
