@@ -190,3 +190,33 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - DRC and LVS pass
      - top of R11's layout
+   * - R16
+     - `supply_pads.rst`
+     - ord_channel
+     - whole sign-off run with --record on b7fa406 (pads every 10.88 um); SIGNOFF FAIL on IR alone
+     - +30.5 (sign-off)
+     - 0.0
+     - +8.1 (sign-off, FF)
+     - n/a
+     - 0 violations
+     - 92,507 placed cells, 73.6%
+   * - R17
+     - `partition_pads_signoff.rst`
+     - ord_channel
+     - whole sign-off run with --record on 2b59cf3 (pads every 5.44 um), SIGNOFF PASS
+     - +30.5 (sign-off, func SS)
+     - 0.0
+     - +8.1 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 92,507 placed cells, 73.6%
+   * - R18
+     - `supply_pads.rst`
+     - liard_ord
+     - routed at 8307c5a; sign-off power and IR groups only
+     - +7.9 (flow); flat -16.5
+     - 0.0 (flow); flat -509.9
+     - +5.8 (flow); flat -4.1 (FF)
+     - 0
+     - 0 router violations
+     - 108,369 placed cells without taps

@@ -12,36 +12,34 @@ operations per pseudo-channel and 32 SRAM macros.
 
 ![Top level, routed](runs/liard_ord_routed.png)
 
-**The design is not signed off.** The partition passes a whole sign-off run
-(SIGNOFF PASS, `runs/partition_signoff_pass.rst`) on its layout of commit c3754a8. The
-top's whole run on the same layouts passes 28 checks and fails only static IR drop
-(SIGNOFF FAIL), which reads 3.59% (VDD) and 3.37% (VSS) against the top's 2.0% share once each partition
-draws its signed-off 76.0 mW (`runs/top_signoff_partition_power.rst`). Commit d9b6f54
-then added the spare gates that the late change needs to the partition's placement,
-so the partition at the head of the tree has been built, routed and partly checked
-but not yet judged by a whole run.
+**The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
+PASS, `runs/partition_pads_signoff.rst`) on its layout with the spare gates and the
+supply pads, commit 2b59cf3 (8307c5a builds the same layout). The top at 8307c5a has had
+sign-off's power and static drop groups only, which pass at 1.18% (VDD) and 1.14% (VSS) of static drop against the top's 2.0% share
+(`runs/supply_pads.rst`). Its last whole run (on the layouts of c3754a8) failed the
+static drop alone, which the supply pads of this round answer. The project's own flat
+timing across both levels fails on the current layouts (below), and the top's whole
+run on them is still to be made.
 
 ## Targets
 
 Figures come from the runs named in the last column (records in `runs/`), on the
-layouts of commit c3754a8 unless the row says otherwise. Every figure rests on the
-typical-only SRAM views, so layout figures are estimates.
+layouts of commit 8307c5a (the partition's identical to 2b59cf3's) unless the row says
+otherwise. Every figure rests on the typical-only SRAM views, so layout figures are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat +9.6 ps (SS, func), +4,615 ps (shift); sign-off at each level: partition +39.8 ps, top +18.6 ps by the partition's views | `make flat-timing`, R13, top run |
-| hold, flat, SS and FF | no negative slack | flat +2.5 ps (FF), +3.9 ps (SS); sign-off partition +2.6 ps (FF), top +0.7 ps | `make flat-timing`, R13, top run |
-| SLVT share of cells | at most 32% | 2.8% of the whole die's cells (partition 2.3%) | `make own-checks` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.97%; top **3.59% (VDD), 3.37% (VSS), failing**, at the partitions' lumped loads (the top's own cells 1.74%) | R13, top run |
-| idle standard-cell power | at most 15% of full load | 14.3% for the whole die at TT (partition alone 19.4%) | `make own-checks` |
-| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R13 |
-| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R13 |
-| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R13 |
-| coverage of lines and branches | 90% | 100% and 100% at both levels | R13, top run |
-| partition cells | about 68,000 | 69,395 synthesized, 88,646 placed | R13 |
-
-"Top run" is the record `runs/top_signoff_partition_power.rst`; `make own-checks`
-and `make flat-timing` ran on the build of c3754a8 before the spare gates.
+| setup, flat across both levels, extracted | no negative slack | **flat -16.5 ps (SS, func), failing**, +4,624 ps (shift); sign-off: partition +30.5 ps; top flow +7.9 ps | `make flat-timing`, R17 |
+| hold, flat, SS and FF | no negative slack | **flat -4.1 ps (FF), failing**, +17.2 ps (SS); sign-off: partition +8.1 ps (FF); top flow +5.8 ps | `make flat-timing`, R17 |
+| SLVT share of cells | at most 32% | 4.9% of the whole die's cells (partition 4.9%) | `make own-checks` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS), with each partition drawing its signed-off 75.6 mW | R17, R18 |
+| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks` |
+| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R17 |
+| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R17 |
+| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R17 |
+| coverage of lines and branches | 90% | 100% and 100% | R17 (partition), R15 (top) |
+| partition cells | about 68,000 | 69,395 synthesized, 92,507 placed | R17 |
 
 ## Closed and open
 
@@ -51,20 +49,22 @@ Closed: the specification and interface (`doc/`), the protocol models
 at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
 clock trees balanced across the levels, routed with no router violation), views and
 hand-off targets (`make handoff-LEVEL`), the partition's whole sign-off run on the
-layout of c3754a8, and the project's own checks: flat timing, SLVT share, idle power,
+layout that the late change starts from, and these own checks: SLVT share, idle power,
 scan shift through all 48 chains, the four-state check and the floorplan and scan check.
+The late change is specified and tested as patches in `eco/` (`make eco-bench`, 14 of
+14 runs; the poison runs fail on the frozen RTL, `make eco-bench-unpatched`).
 
-Open (the failing item stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure):
 
-- The top's static drop, 3.59% and 3.37% against 2.0%, set by the partitions' current.
-- The partition with its spare gates (d9b6f54): equivalence, the floorplan check and
-  sign-off's structure and placement checks pass on it, but the whole runs of both
-  levels are to be made again on it.
-- The late change (poison on forwarded reads): spare gates are placed, the change
-  itself is not started.
-- Thin margins: hold +2.5 ps flat at FF, +2.6 ps at the partition's sign-off and +0.7 ps
-  at the top's, and
-  the partition's drop 0.97% against 1.0%.
+- Flat timing across the levels: -16.5 ps of setup at SS on host and retire inputs and
+  -4.1 ps of hold at FF. The layout's port budgets count from the top's own mean clock
+  arrival, which at SS lies about 28 ps earlier than the mean that flat timing reads
+  with the partitions' registers in it, so the hold buffers on the host inputs cost
+  more setup than the layout sees.
+- The top's whole sign-off run on the current layouts.
+- The late change as a layout ECO with its own sign-off configuration: the flow runs end
+  to end on a copy (`flow/eco/`), but is not yet part of the landed build.
+- The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
 
 ## RTL freeze
 
@@ -93,15 +93,18 @@ command, which is the project's sign-off.
     make own-checks            # flat timing, SLVT, idle power, scan shift, floorplan
     make signoff               # both levels rebuilt, sign-off, then the own checks
     make model                 # protocol models, outside CI
+    make eco-bench             # the late change's patches applied to a copy, and its bench
     .ci/run                    # what CI runs
 
 CI runs the bench, coverage, mutants and the four-state check beside the flow to
 the finished database at both levels, then slack against the pending list, early
-sign-off, equivalence, the floorplan and scan check and the scan shift. With every
-step in sequence it took 41 minutes at commit c3754a8, over the 30 minutes aimed at;
-the two lists now run side by side, and their time on CI is not yet measured.
+sign-off, equivalence, the floorplan and scan check and the scan shift. It took 1,320 s
+(22 minutes) on CI for commit ad0e744, the first with the two lists side by side
+(41 minutes in sequence at c3754a8).
 
-A whole top-level sign-off run takes about four and a half hours here and holds 20 to
-35 GB in its main process: run nothing heavy beside it.
+A whole top-level sign-off run took about four and a half hours here on the layouts of
+c3754a8 and held 20 to 35 GB in its main process: run nothing heavy beside it. Most of
+that time went to the router's checker over 4.9 million fill cells, now 1.22 million,
+and to the two exception audits, which run one after the other.
 
 `build/` holds every generated file and is never committed.
