@@ -881,9 +881,11 @@ That adds 28 flops per pseudo-channel, 56 per partition. A synthesis of the
 added logic alone, with the flow's cell set, gave 92 cells per pseudo-channel
 besides the flops, about two for each entry's load and about 40 for the 24-to-1
 select. A resynthesis of the whole partition grew by 268 cells (56 of them
-flops), which includes restructuring elsewhere. Built from the gate types of
-the spare clusters, the change needs roughly 100 gates per pseudo-channel
-(estimate), and the NOR2 and AO22 counts are the tightest. We placed 240 spare
+flops), which includes restructuring elsewhere. Rebuilt from the gate types of
+the spare clusters by the layout ECO (``make eco-layout``), the change took 61
+and 62 spare gates and about 160 new gates per pseudo-channel, most of the new
+ones in the 24-to-1 select, whose gates take a spare only within 10 um of their
+place, since a select spread over the five clusters missed setup by 543 ps. We placed 240 spare
 gates, 120 per pseudo-channel, in 20 clusters of twelve (two each of AO21,
 AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside the
 cells of each pseudo-channel's range table and five beside its return merge.

@@ -62,8 +62,12 @@ Open (each stands in `signoff/pending` with its figure):
   with the partitions' registers in it, so the hold buffers on the host inputs cost
   more setup than the layout sees.
 - The top's whole sign-off run on the current layouts.
-- The late change as a layout ECO with its own sign-off configuration: the flow runs end
-  to end on a copy (`flow/eco/`), but is not yet part of the landed build.
+- The late change as a layout ECO: `make eco-layout` applies it to the signed-off
+  partition (122 spare gates, 321 new gates, 56 new flops, no start cell moved; flow
+  setup +1.3 ps, hold +7.7 ps), and its sign-off configuration `eco/ord_channel_eco.toml`
+  passed the groups frozen, placement, goals, equiv, structure, slack, electrical and
+  routing on a copy (hold +4.8 ps there). Its whole sign-off run, the top on its views,
+  `make handoff` after it and the release are still to come.
 - The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
 
 ## RTL freeze
