@@ -123,14 +123,24 @@ set hold_delay_cells 0
 set input_hold_margins {
     {host_* op_* dram_* eng_* rst_n scan_in*} 10
 }
-set input_hold_skip {scan_in[39]}
+# The scan ports of the AXI chain are timed on axi_clk and keep their own constraints.
+set input_hold_skip {scan_in[39] scan_out[39]}
 
 # The flat reading's mean also lies about 28 ps later than the top's own at SS, and the
-# host inputs, with 450 ps outside, have the least setup to spare. The layout times them
-# against 480 ps: with their budget alone, hold repair at the clock tree gave some of them
-# five buffers that the finished tree no longer needed, and flat timing read -21.8 ps.
+# inputs from outside with the least setup to spare (host, reset and scan at 450 ps,
+# operations at 360 ps) are timed against 30 ps more: with their budget alone, hold
+# repair at the clock tree gave some of them five buffers that the finished tree no
+# longer needed, and flat timing read -21.8 ps.
 set input_setup_delays {
-    {host_*} 480
+    {host_* rst_n scan_in*} 480
+    {op_*} 390
+}
+
+# At FF the same offset runs the other way for outputs: a scan output read -4.1 ps of
+# hold flat with 5.8 ps in the layout, so the scan outputs ask for 10 ps more hold than
+# their budget's 0 ps.
+set output_hold_delays {
+    {scan_out*} 10
 }
 set routed_hold_margin 4
 set route_setup_margin 10

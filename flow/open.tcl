@@ -54,8 +54,26 @@ proc read_constraints {} {
         # input delay than their budget, which also bounds the hold buffers put on them.
         if {[info exists ::input_setup_delays]} {
             foreach {patterns delay} $::input_setup_delays {
-                set_input_delay {*}[at_mean_arrival clk] -max $delay \
-                    [get_ports -filter "direction == input" $patterns]
+                set ports {}
+                foreach port [get_ports -filter "direction == input" $patterns] {
+                    if {[get_full_name $port] ni $::input_hold_skip} {
+                        lappend ports $port
+                    }
+                }
+                set_input_delay {*}[at_mean_arrival clk] -max $delay $ports
+            }
+        }
+
+        # Outputs whose hold reads worse in flat timing ask for more
+        if {[info exists ::output_hold_delays]} {
+            foreach {patterns delay} $::output_hold_delays {
+                set ports {}
+                foreach port [get_ports -filter "direction == output" $patterns] {
+                    if {[get_full_name $port] ni $::input_hold_skip} {
+                        lappend ports $port
+                    }
+                }
+                set_output_delay {*}[at_mean_arrival clk] -min $delay $ports
             }
         }
     }
