@@ -220,3 +220,13 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 108,369 placed cells without taps
+   * - R19
+     - `supply_pads.rst`
+     - liard_ord
+     - routed at f03bdba (port paths repaired against the flat reading's offset); flat timing
+     - +9.8 (flow); flat +34.0
+     - 0.0 (flow); flat 0.0
+     - +4.6 (flow); flat -8.4 (FF, 131 registers of u_channel_0)
+     - 0
+     - 0 router violations
+     - 101,000 placed cells without taps

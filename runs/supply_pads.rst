@@ -188,9 +188,29 @@ partition copies, both extracted):
    * - 8307c5a (all inputs 10 ps, host inputs timed against 480 ps)
      - -16.5 ps (510 ps in all)
      - -4.1 ps
+   * - f03bdba (host, reset and scan inputs timed against 480 ps, operation inputs
+       against 390 ps, scan outputs 10 ps of hold)
+     - +34.0 ps
+     - -8.4 ps (131 DRAM-side registers of ``u_channel_0``, 352.6 ps in all)
 
 The host inputs carry chains of hold buffers, put on at the clock tree against the top's
 own mean clock arrival; the flat reading's mean, with the partitions' registers in it,
 lies about 28 ps later at SS, so the same chains cost more setup there than the layout
-sees. Margins alone did not converge, and the item stays open in ``signoff/pending``:
-the next step is to have the layout count the port budgets from the flat reading's mean.
+sees. Timing the inputs with the least setup to spare against 30 ps more bounded those
+chains, and flat setup passes at f03bdba. What is left is hold at FF on the DRAM-side
+inputs of one copy: in the flow's own extracted reading of that layout the copies' clock
+pins arrive at (early:late, ps)::
+
+   SS u_channel_0/clk 457.183 514.195      FF u_channel_0/clk 289.470 325.776
+   SS u_channel_1/clk 435.485 490.143      FF u_channel_1/clk 277.235 312.330
+   SS u_channel_2/clk 444.239 499.328      FF u_channel_2/clk 278.333 313.011
+   SS u_channel_3/clk 443.861 498.930      FF u_channel_3/clk 277.856 312.492
+
+The copies are levelled at global route, within 1 ps, and detailed routing left
+``u_channel_0`` 13 ps (FF) and 23 ps (SS) late; which copy it is changed from build to
+build. The item stays open in ``signoff/pending``. The next step is a balance of the
+partitions' clock pins on the routed, extracted layout, as a scripted stage.
+
+The layout of f03bdba holds 101,000 placed cells without taps (16,096 hold buffers,
+21,575 repair buffers, 11,533 port buffers) and 1.60 million fill cells; its grid is the
+one that R18 judged.

@@ -14,27 +14,27 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
 PASS, `runs/partition_pads_signoff.rst`) on its layout with the spare gates and the
-supply pads, commit 2b59cf3 (8307c5a builds the same layout). The top at 8307c5a has had
-sign-off's power and static drop groups only, which pass at 1.18% (VDD) and 1.14% (VSS) of static drop against the top's 2.0% share
-(`runs/supply_pads.rst`). Its last whole run (on the layouts of c3754a8) failed the
-static drop alone, which the supply pads of this round answer. The project's own flat
-timing across both levels fails on the current layouts (below), and the top's whole
-run on them is still to be made.
+supply pads, commit 2b59cf3 (the head builds the same partition layout). On the top's
+layout of 8307c5a, sign-off's power and static drop groups pass at 1.18% (VDD) and
+1.14% (VSS) against the top's 2.0% share (`runs/supply_pads.rst`); the head, f03bdba,
+keeps that grid and changes only buffers on the top's port paths. The project's own
+flat timing across both levels fails hold at FF on one partition copy (below), and the
+top's whole run on the current layouts is still to be made.
 
 ## Targets
 
 Figures come from the runs named in the last column (records in `runs/`), on the
-layouts of commit 8307c5a (the partition's identical to 2b59cf3's) unless the row says
+layouts of commit f03bdba (the partition's identical to 2b59cf3's) unless the row says
 otherwise. Every figure rests on the typical-only SRAM views, so layout figures are
 estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | **flat -16.5 ps (SS, func), failing**, +4,624 ps (shift); sign-off: partition +30.5 ps; top flow +7.9 ps | `make flat-timing`, R17 |
-| hold, flat, SS and FF | no negative slack | **flat -4.1 ps (FF), failing**, +17.2 ps (SS); sign-off: partition +8.1 ps (FF); top flow +5.8 ps | `make flat-timing`, R17 |
-| SLVT share of cells | at most 32% | 4.9% of the whole die's cells (partition 4.9%) | `make own-checks` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS), with each partition drawing its signed-off 75.6 mW | R17, R18 |
-| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks` |
+| setup, flat across both levels, extracted | no negative slack | flat +34.0 ps (SS, func), +4,668 ps (shift); sign-off: partition +30.5 ps; top flow +9.8 ps | `make flat-timing`, R17, R19 |
+| hold, flat, SS and FF | no negative slack | **flat -8.4 ps (FF), failing** on 131 registers of one copy, +4.5 ps (SS); sign-off: partition +8.1 ps (FF); top flow +4.6 ps | `make flat-timing`, R17, R19 |
+| SLVT share of cells | at most 32% | 5.1% of the whole die's cells (partition 4.9%) | `make own-checks` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS) on 8307c5a's layout, each partition drawing its signed-off 75.6 mW | R17, R18 |
+| idle standard-cell power | at most 15% of full load | 13.0% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks` |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R17 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R17 |
 | retire to waiter issue | next cycle | 1 cycle | bench `workload`, R17 |
@@ -56,11 +56,10 @@ The late change is specified and tested as patches in `eco/` (`make eco-bench`, 
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Flat timing across the levels: -16.5 ps of setup at SS on host and retire inputs and
-  -4.1 ps of hold at FF. The layout's port budgets count from the top's own mean clock
-  arrival, which at SS lies about 28 ps earlier than the mean that flat timing reads
-  with the partitions' registers in it, so the hold buffers on the host inputs cost
-  more setup than the layout sees.
+- Flat timing across the levels: -8.4 ps of hold at FF on 131 DRAM-side registers of
+  `u_channel_0`, whose clock pin detailed routing left 13 ps behind the other copies'
+  (they are levelled at global route). Setup passes. A balance of the copies' clock pins
+  on the routed layout is the next step.
 - The top's whole sign-off run on the current layouts.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (122 spare gates, 321 new gates, 56 new flops, no start cell moved; flow
@@ -68,7 +67,7 @@ Open (each stands in `signoff/pending` with its figure):
   passed the groups frozen, placement, goals, equiv, structure, slack, electrical and
   routing on a copy (hold +4.8 ps there). Its whole sign-off run, the top on its views,
   `make handoff` after it and the release are still to come.
-- The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
+- The partition alone idles at 16.6 to 17.0% (the whole die, 13.0%, passes).
 
 ## RTL freeze
 
