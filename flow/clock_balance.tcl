@@ -1,4 +1,5 @@
-# Clock balance at the top, sourced by the tree stage and again at global route
+# Clock balance at the top, sourced by the tree stage, again at global route, and once
+# more on the routed layout
 # Chains of buffers bring two kinds of late point level with the core clock's registers,
 # at the slow corner and midway between early and late arrival:
 # - every other clock in balanced_clocks, after its port, since axi_clk is clk divided
@@ -8,7 +9,12 @@
 # The tree builder balances the top's registers against the latest sink in a partition's
 # view and grows more in routing than the partitions' pins do, so both come out early.
 # A chain is only lengthened, never shortened, so each batch stops short of the target.
-# balance_stage names the stage (tree or route), whose parasitics the figures take.
+# One buffer is about 23 ps at SS, so a chain ends up to 12 ps off its target, and two
+# copies up to 23 ps apart (20 ps at global route in one build, which flat timing read as
+# 8 ps of hold lost at FF in the later copy). The chain's buffers then take the Vt flavour
+# that brings the chain nearest its target, in steps of 3 to 7 ps, with no cell moved.
+# balance_stage names the stage (tree, route or routed), whose parasitics the figures
+# take. On the routed layout, with extracted wires, the chains are only trimmed.
 
 proc mid_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
@@ -71,11 +77,57 @@ proc level_with {label target measure insert} {
     puts [format "%s: level at %.1f ps against %.1f ps, %d buffers added" $label $latency $target $stages]
 }
 
+# Swaps the flavour of one chain buffer at a time while that brings measure nearer the
+# target; a swap keeps the footprint and pins, so routes stay as they are.
+proc trim_flavours {label target measure} {
+    set buffers [lsort [lmap cell [get_cells -quiet ${label}_balance_*] {get_full_name $cell}]]
+    set gap [expr {[{*}$measure] - $target}]
+    set swaps 0
+    while {$swaps < 3 * [llength $buffers]} {
+        set best {}
+        set best_gap $gap
+        foreach name $buffers {
+            set current [[[$::block findInst $name] getMaster] getName]
+            foreach flavour $::balance_flavours {
+                regsub {_[A-Z]+$} $current _$flavour candidate
+                if {$candidate eq $current} {
+                    continue
+                }
+                replace_cell [get_cells $name] $candidate
+                set trial [expr {[{*}$measure] - $target}]
+                replace_cell [get_cells $name] $current
+                if {abs($trial) < abs($best_gap) - 0.5} {
+                    set best [list $name $candidate]
+                    set best_gap $trial
+                }
+            }
+        }
+        if {![llength $best]} {
+            break
+        }
+        replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
+        set gap $best_gap
+        incr swaps
+    }
+    puts [format "%s: trimmed to %+.1f ps of the target by %d flavour swaps" $label $gap $swaps]
+}
+
+proc balance {label target measure insert} {
+    if {$::balance_stage ne "routed"} {
+        level_with $label $target $measure $insert
+    }
+    trim_flavours $label $target $measure
+}
+
 set ::clock_tree_built 1
 set balance_cell [lindex $clock_buffers 0]
+set balance_flavours {SL L R}
 set_propagated_clock [all_clocks]
-refresh_parasitics
+if {$balance_stage ne "routed"} {
+    refresh_parasitics
+}
 set target [mean_clock_arrival clk SS]
+puts [format "clock balance, %s stage: target %.1f ps at SS" $balance_stage $target]
 
 # Other clocks, after their port
 proc clock_latency {clock} {
@@ -90,7 +142,7 @@ proc after_port {clock name} {
 }
 foreach clock $balanced_clocks {
     if {$clock ne "clk"} {
-        level_with $clock $target [list clock_latency $clock] [list after_port $clock]
+        balance $clock $target [list clock_latency $clock] [list after_port $clock]
     }
 }
 
@@ -114,6 +166,8 @@ foreach instance [$block getInsts] {
     if {![string is double -strict $internal]} {
         error "$master: unreadable mean register latency '$internal'"
     }
-    level_with [$instance getName] $target [list partition_latency $instance $internal] [list before_pin $instance]
+    balance [$instance getName] $target [list partition_latency $instance $internal] [list before_pin $instance]
 }
-detailed_placement
+if {$balance_stage ne "routed"} {
+    detailed_placement
+}

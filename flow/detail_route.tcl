@@ -23,6 +23,15 @@ if {$overflow ne "0"} {
 set rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $report.drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
+# Clock chains of the partitions and axi_clk, trimmed on extracted wires
+# Extraction moves the top's mean register arrival further than the partitions' clock
+# pins, and the copies apart by several ps.
+if {[info exists balanced_clocks]} {
+    extract_parasitics -ext_model_file $rules -for_timing
+    set balance_stage routed
+    source flow/clock_balance.tcl
+}
+
 # Repair on extracted wires, at both corners
 # The layout tool's hook gives this step (routed_repair): it extracts, repairs and routes
 # what changed, in rounds.

@@ -119,9 +119,13 @@ set hold_delay_cells 0
 # hold repair for 10 ps more than the budget's 0 ps, 18 ps with hold_margin. More costs
 # the host inputs setup at SS in the flat reading (22 ps left them 11 ps short). The
 # DRAM and engine inputs got 30 ps in one build, which the repair could not reach on
-# the retire inputs without breaking their setup.
+# the retire inputs without breaking their setup. The DRAM and engine inputs take 14 ps:
+# with 10 ps, and the copies' clock pins within 7 ps of each other, flat timing still
+# read -2.4 ps of hold at FF on three DRAM read-data bits into the return merge's pin
+# registers, which sit 85 ps behind the partition's mean.
 set input_hold_margins {
-    {host_* op_* dram_* eng_* rst_n scan_in*} 10
+    {host_* op_* rst_n scan_in*} 10
+    {dram_* eng_*} 14
 }
 # The scan ports of the AXI chain are timed on axi_clk and keep their own constraints.
 set input_hold_skip {scan_in[39] scan_out[39]}
