@@ -1,8 +1,10 @@
 # Netlist patch: the registers and cones that the patched synthesis changes, built into
 # the signed-off layout from spare gates and new cells
 
+set ::clock_tree_built 1
 source flow/open.tcl
 source flow/eco/netlist.tcl
+set_propagated_clock [all_clocks]
 set report $build/1_patch
 interp recursionlimit {} 20000
 
@@ -151,6 +153,9 @@ proc realize {net_name} {
 }
 
 # New registers
+# Each takes the scan twin of its master (SDFH of the same drive and Vt), as the flow's
+# scan swap does, so that the placement stage can stitch it into a chain. Its function
+# is the master's while scan_en is low.
 set new_registers {}
 foreach cell $new_cells {
     set master [lindex [dict get $patched cells $cell] 0]
@@ -160,11 +165,20 @@ foreach cell $new_cells {
     if {[$block findInst $cell] ne "NULL"} {
         error "patch: a cell named $cell is already in the layout"
     }
-    lappend new_registers [odb::dbInst_create $block [$db findMaster $master] $cell]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} {
+        error "patch: new register $cell is a $master, which has no scan twin"
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+        error "patch: no SDFHx${drive}_ASAP7_75t_$vt for $cell"
+    }
+    lappend new_registers [odb::dbInst_create $block $scan_master $cell]
 }
 
 # Data inputs
-# Clock pins are left for later, when the new cells have places.
+# Clock pins are left for later, when the new cells have places. The gates that fed a
+# changed end before are left as they were, unloaded, because no start cell may be
+# removed.
 proc wire_inputs {cell only_pins} {
     global block patched
     lassign [dict get $patched cells $cell] master pins
@@ -189,6 +203,16 @@ foreach key $changed_ends {
     wire_inputs {*}$key
 }
 
+proc pin_nets {instance} {
+    set pins {}
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    return $pins
+}
 proc cell_center {instance} {
     set box [$instance getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -296,6 +320,7 @@ foreach instance [$block getInsts] {
         continue
     }
     dict set spare_master $kind [$instance getMaster]
+    set spare_area($instance) $area
     set used 0
     foreach iterm [$instance getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -443,10 +468,12 @@ proc spare_gate {kind inputs {output NULL}} {
     }
     [$instance findITerm Y] connect $output
     set area_of($instance) $current_area
+    unset -nocomplain deep($instance)
     if {$current_deep} {
         set deep($instance) 1
     }
     lappend spare_gates $instance
+    set ::origin($instance) $current_cell
     return $output
 }
 proc inverted {net} {
@@ -576,6 +603,7 @@ foreach instance $created_cells {
     set current_area $area_of($instance)
     set current_cell [db_name [$instance getName]]
     set current_deep [info exists deep($instance)]
+    set synthesized($current_cell) [list [$instance getMaster] [pin_nets $instance] $current_area $current_deep]
     foreach iterm [$instance getITerms] {
         $iterm disconnect
     }
@@ -652,9 +680,10 @@ for {set round 0} {$round < 20} {incr round} {
 
 # Spare gates
 # Gates nearest a free spare of their kind in their own area take one first. The spare
-# keeps its place and master, and its inputs leave the tie cell, which stays behind
-# unloaded. Gates left over are new cells. Gates of a deep cone take a spare only
-# within deep_cone_spare_reach of their place.
+# keeps its place and master, and its inputs leave their tie cells. A tie cell left
+# without loads stays where it is, because no start cell may be removed. Gates left
+# over are new cells. Gates of a deep cone take a spare here only within
+# deep_cone_spare_reach of their place, and farther ones later if timing allows.
 proc distance {from to} {
     return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
@@ -677,27 +706,19 @@ proc nearest_spare {instance} {
     }
     return [list $best $best_distance]
 }
-proc take_spare {spare area pins distance} {
-    global free_spares spare_uses dbu target spare_center
+proc take_spare {spare area pins distance gate} {
+    global free_spares spare_uses dbu target spare_center spare_ties origin
     set key [list $area [cell_kind [[$spare getMaster] getName]]]
     dict set free_spares $key [lsearch -all -inline -not -exact [dict get $free_spares $key] $spare]
+    set spare_ties($spare) [pin_nets $spare]
     foreach {pin net} $pins {
         set iterm [$spare findITerm $pin]
         $iterm disconnect
         $iterm connect $net
     }
     set target($spare) $spare_center($spare)
+    set origin($spare) $origin($gate)
     lappend spare_uses [list [$spare getName] [$spare getMaster] $area [format %.1f [expr {double($distance) / $dbu}]]]
-}
-proc pin_nets {instance} {
-    set pins {}
-    foreach iterm [$instance getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend pins [[$iterm getMTerm] getName] $net
-        }
-    }
-    return $pins
 }
 proc remove_gate {instance} {
     foreach iterm [$instance getITerms] {
@@ -723,7 +744,7 @@ while {[llength $waiting] > 0} {
     }
     lassign $chosen instance spare spare_distance
     set waiting [lsearch -all -inline -not -exact $waiting $instance]
-    take_spare $spare $area_of($instance) [pin_nets $instance] $spare_distance
+    take_spare $spare $area_of($instance) [pin_nets $instance] $spare_distance $instance
     remove_gate $instance
 }
 
@@ -767,7 +788,7 @@ foreach instance $new_gates {
             continue
         }
         set input [dict get $pins A]
-        take_spare $spare $area [list A $input B $input Y [dict get $pins Y]] $spare_distance
+        take_spare $spare $area [list A $input B $input Y [dict get $pins Y]] $spare_distance $instance
     } else {
         lassign [nearest_of_kind $area AO21 $target($instance)] outer outer_distance
         if {$outer eq "NULL"} {
@@ -780,8 +801,8 @@ foreach instance $new_gates {
             continue
         }
         set product [odb::dbNet_create $block [$instance getName]_product]
-        take_spare $inner $area [list A [dict get $pins B1] B [dict get $pins B2] Y $product] $inner_distance
-        take_spare $outer $area [list A1 [dict get $pins A1] A2 [dict get $pins A2] B $product Y [dict get $pins Y]] $outer_distance
+        take_spare $inner $area [list A [dict get $pins B1] B [dict get $pins B2] Y $product] $inner_distance $instance
+        take_spare $outer $area [list A1 [dict get $pins A1] A2 [dict get $pins A2] B $product Y [dict get $pins Y]] $outer_distance $instance
     }
     remove_gate $instance
 }
@@ -974,6 +995,286 @@ foreach key $changed_ends {
     }
 }
 
+# Spares beyond the reach, where timing allows
+# The new cells are put at their places so far, and wires are estimated from placement.
+# A piece that would stay a new cell anyway may then take a free spare of its function in
+# its pseudo-channel, of either area, nearest first, if the worst path through the spare
+# and through the drivers of the nets that it joins keeps setup_margin, or gets no worse.
+# Those are the pieces of a gate that maps to one spare function and of a gate whose other
+# pieces took spares. The pieces of other gates are left whole for the step below.
+foreach instance [concat $new_gates $new_registers] {
+    lassign $target($instance) x y
+    $instance setLocation [expr {$x - [[$instance getMaster] getWidth] / 2}] [expr {$y - [[$instance getMaster] getHeight] / 2}]
+    $instance setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+proc sta_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+proc worst_through {pins} {
+    set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+proc reach_pins {instance} {
+    set pins {}
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend pins {*}[get_pins -quiet [sta_name [$instance getName]]/[[$iterm getMTerm] getName]]
+        } else {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend pins {*}[get_pins -quiet [sta_name [[$other getInst] getName]]/[[$other getMTerm] getName]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+proc free_in_channel {kind area} {
+    global free_spares
+    regexp {^(pc\d+)_} $area -> pseudo_channel
+    set spares {}
+    dict for {key list} $free_spares {
+        if {[lindex $key 1] eq $kind && [string match ${pseudo_channel}_* [lindex $key 0]]} {
+            lappend spares {*}$list
+        }
+    }
+    return $spares
+}
+
+set spared_gates [dict create]
+foreach use $spare_uses {
+    dict set spared_gates $origin([$block findInst [lindex $use 0]]) 1
+}
+set piece_count [dict create]
+foreach instance $new_gates {
+    dict incr piece_count $origin($instance)
+}
+set tried {}
+foreach instance $new_gates {
+    if {[dict get $piece_count $origin($instance)] > 1 && ![dict exists $spared_gates $origin($instance)]} {
+        continue
+    }
+    set kind [cell_kind [[$instance getMaster] getName]]
+    foreach spare [free_in_channel $kind $area_of($instance)] {
+        lappend tried [list [distance $spare_center($spare) $target($instance)] $instance $spare]
+    }
+}
+set extended 0
+set timed 0
+set far_uses {}
+foreach instance $new_gates {
+    set taken($instance) 0
+}
+foreach candidate [lsort -integer -index 0 $tried] {
+    lassign $candidate spare_distance instance spare
+    if {$taken($instance) || $spare ni [free_in_channel [cell_kind [[$spare getMaster] getName]] $spare_area($spare)]} {
+        continue
+    }
+    set pins [pin_nets $instance]
+    set before [worst_through [reach_pins $instance]]
+    set ties [pin_nets $spare]
+    foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            $iterm disconnect
+        }
+    }
+    foreach {pin net} $pins {
+        [$spare findITerm $pin] disconnect
+        [$spare findITerm $pin] connect $net
+    }
+    set after [worst_through [reach_pins $spare]]
+    foreach {pin net} $pins {
+        [$spare findITerm $pin] disconnect
+    }
+    foreach {pin net} $ties {
+        [$spare findITerm $pin] connect $net
+    }
+    incr timed
+    if {$after < $setup_margin && $after < $before} {
+        foreach {pin net} $pins {
+            [$instance findITerm $pin] connect $net
+        }
+        continue
+    }
+    lappend far_uses [format "%s on %s, %.1f um, worst path %.1f ps before and %.1f ps after" [$instance getName] \
+        [$spare getName] [expr {double($spare_distance) / $dbu}] $before $after]
+    take_spare $spare $spare_area($spare) $pins $spare_distance $instance
+    dict set spared_gates $origin($instance) 1
+    remove_gate $instance
+    set taken($instance) 1
+    incr extended
+}
+set kept {}
+foreach instance $new_gates {
+    if {!$taken($instance)} {
+        lappend kept $instance
+    }
+}
+set new_gates $kept
+puts "patch: $extended of $timed spares timed beyond the reach taken"
+
+# Gates that found no spare
+# A gate of the patched synthesis none of whose pieces took a spare goes back to its own
+# master, one new cell in place of up to five, with fewer levels on the select. It is
+# rebuilt only where its pieces read nothing but its inputs and each other.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+proc driven_net {instance} {
+    foreach iterm [$instance getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+set pieces_of [dict create]
+foreach instance $new_gates {
+    dict lappend pieces_of $origin($instance) $instance
+}
+foreach use $spare_uses {
+    dict unset pieces_of $origin([$block findInst [lindex $use 0]])
+}
+set reverted {}
+dict for {gate pieces} $pieces_of {
+    lassign $synthesized($gate) master pins area is_deep
+    if {[llength $pieces] < 2} {
+        continue
+    }
+    set inputs {}
+    set output NULL
+    foreach {pin net} $pins {
+        if {$pin in [master_outputs [$master getName]]} {
+            set output $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    set closed 1
+    foreach piece $pieces {
+        set net [driven_net $piece]
+        if {$net ne $output} {
+            foreach load [loads_of $net] {
+                if {$load ni $pieces} {
+                    set closed 0
+                }
+            }
+        }
+        foreach iterm [$piece getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ni $inputs && [net_driver $net] ni $pieces
+                && !([dict exists $inverse $net] && [dict get $inverse $net] in $inputs)} {
+                set closed 0
+            }
+        }
+    }
+    if {!$closed} {
+        continue
+    }
+    set x 0
+    set y 0
+    set inner {}
+    foreach piece $pieces {
+        incr x [lindex $target($piece) 0]
+        incr y [lindex $target($piece) 1]
+        set net [driven_net $piece]
+        if {$net ne $output} {
+            lappend inner $net
+        }
+        remove_gate $piece
+    }
+    foreach net [lsort -unique $inner] {
+        odb::dbNet_destroy $net
+    }
+    set instance [odb::dbInst_create $block $master $gate]
+    foreach {pin net} $pins {
+        [$instance findITerm $pin] connect $net
+    }
+    set target($instance) [list [expr {$x / [llength $pieces]}] [expr {$y / [llength $pieces]}]]
+    set area_of($instance) $area
+    unset -nocomplain deep($instance)
+    if {$is_deep} {
+        set deep($instance) 1
+    }
+    foreach piece $pieces {
+        set new_gates [lsearch -all -inline -not -exact $new_gates $piece]
+    }
+    lappend new_gates $instance
+    lappend reverted $gate
+}
+
+# Pieces and spares that the rebuilt gates left without loads, such as an inverter that
+# served one of them. A spare goes back to its ties and is free again.
+proc unloaded {instance} {
+    set net [driven_net $instance]
+    return [expr {$net eq "NULL" || ([llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0)}]
+}
+set swept 0
+set released 0
+while {1} {
+    set dead {}
+    foreach instance $new_gates {
+        if {[unloaded $instance]} {
+            lappend dead $instance
+        }
+    }
+    set kept_uses {}
+    foreach use $spare_uses {
+        set spare [$block findInst [lindex $use 0]]
+        if {![unloaded $spare]} {
+            lappend kept_uses $use
+            continue
+        }
+        set net [driven_net $spare]
+        foreach iterm [$spare getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                $iterm disconnect
+            }
+        }
+        foreach {pin tie} $spare_ties($spare) {
+            [$spare findITerm $pin] connect $tie
+        }
+        if {$net ne "NULL" && [$net getITermCount] == 0} {
+            odb::dbNet_destroy $net
+        }
+        dict lappend free_spares [list $spare_area($spare) [cell_kind [[$spare getMaster] getName]]] $spare
+        incr released
+        lappend dead {}
+    }
+    set spare_uses $kept_uses
+    if {[llength $dead] == 0} {
+        break
+    }
+    foreach instance $dead {
+        if {$instance eq ""} {
+            continue
+        }
+        set net [driven_net $instance]
+        remove_gate $instance
+        if {$net ne "NULL" && [$net getITermCount] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        set new_gates [lsearch -all -inline -not -exact $new_gates $instance]
+        incr swept
+    }
+}
+puts "patch: [llength $reverted] gates kept as synthesized, $swept pieces and $released spares left unloaded"
+
 # Unlegalized places, for the placement stage
 set placed_cells [concat $new_registers $new_gates $new_clock_gates]
 foreach instance $placed_cells {
@@ -1038,7 +1339,7 @@ puts $channel "new clock gates [llength $new_clock_gates]"
 puts $channel "spare gates used [llength $spare_uses]"
 foreach use [lsort -index 0 $spare_uses] {
     lassign $use spare master area distance
-    puts $channel "  $spare [$master getName], $distance um from its place"
+    puts $channel "  $spare [$master getName], $distance um from its place, for [set origin([$block findInst $spare])]"
 }
 puts $channel "area spares_used new_gates new_registers"
 foreach area [lsort -unique [concat [lmap use $spare_uses {lindex $use 2}] [lmap instance $placed_cells {set area_of($instance)}]]] {
@@ -1065,6 +1366,12 @@ puts $channel "new gates [llength $new_gates]"
 foreach instance $new_gates {
     puts $channel "  [$instance getName] [[$instance getMaster] getName]"
 }
+puts $channel "spares timed beyond the reach $timed, taken $extended"
+foreach line $far_uses {
+    puts $channel "  $line"
+}
+puts $channel "gates kept as synthesized [llength $reverted]"
+puts $channel "pieces swept $swept, spares released $released"
 puts $channel "registers of the frozen netlist gone from the patched one [llength $removed_registers]"
 foreach cell $removed_registers {
     puts $channel "  $cell"

@@ -11,9 +11,13 @@ set_propagated_clock [all_clocks]
 set report $build/3_route
 set rules $platform_dir/rcx_patterns.rules
 
-set channel [open $build/1_patch.nets]
-set touched_names [split [string trim [read $channel]] \n]
-close $channel
+set touched_names {}
+foreach file_name [list $build/1_patch.nets $build/2_place.nets] {
+    set channel [open $file_name]
+    lappend touched_names {*}[split [string trim [read $channel]] \n]
+    close $channel
+}
+set touched_names [lsort -unique $touched_names]
 set channel [open $build/1_patch.cells]
 set new_cells [split [string trim [read $channel]] \n]
 close $channel
@@ -87,48 +91,69 @@ proc route_clearing_blocked {} {
 route_clearing_blocked
 
 # Timing
+proc corner_slacks {} {
+    set figures {}
+    foreach timing_corner $::timing_corners {
+        set scene [sta::find_scene $timing_corner]
+        lappend figures $timing_corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    }
+    return $figures
+}
+proc slack_lines {figures} {
+    set lines {}
+    foreach {timing_corner setup hold} $figures {
+        lappend lines [format "  %s setup %.2f ps, hold %.2f ps" $timing_corner $setup $hold]
+    }
+    return [join $lines \n]
+}
 extract_parasitics -ext_model_file $rules -for_timing
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
+set corners_before [corner_slacks]
 puts [format "after routing: setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+puts [slack_lines $corners_before]
 
-# Repair, only where the patch broke timing, on the extracted wires
-# Broken means negative slack. Hold is not brought back to routed_hold_margin: the new
-# flops' loads on the clock leaves take a few ps from scan paths nearby, and repair with
-# that margin spent its 100 buffers on the scan input of a start flop (at 7.6 ps) and
-# left the slack as it was, with or without dont_touch on the start cells. Start cells
-# are dont_touch for the repair and locked for the legalizer, so that only the patch's
-# cells and the repair's buffers change. Hold repair is held to hold_buffer_percent of
-# the cells, and stops the stage (RSZ-0060) past that.
-set repaired 0
-if {$setup_before < 0 || $hold_before < 0} {
-    foreach name $new_cells {
-        set is_new($name) 1
-    }
-    set start_cells {}
+# Start cells held
+# Start cells are dont_touch for the repairs and locked for their legalizer, so that
+# only the patch's cells and the repairs' buffers change.
+foreach name $new_cells {
+    set is_new($name) 1
+}
+proc hold_start_cells {} {
+    global block is_new held
     set held {}
     foreach instance [$block getInsts] {
         if {![info exists is_new([$instance getName])]} {
-            lappend start_cells [$instance getName]
-            lappend held $instance [$instance getPlacementStatus]
+            lappend held $instance [$instance getPlacementStatus] [$instance isDoNotTouch]
+            $instance setPlacementStatus LOCKED
+            $instance setDoNotTouch 1
         }
     }
-    set before_repair [db_netlist $block]
-    global_route -start_incremental
-    set_dont_touch [get_cells $start_cells]
-    repair_timing -setup -setup_margin 0
-    if {[sta::worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
-    }
-    unset_dont_touch [get_cells $start_cells]
-    foreach {instance status} $held {
-        $instance setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach {instance status} $held {
+}
+proc release_start_cells {} {
+    global held
+    foreach {instance status untouched} $held {
+        $instance setDoNotTouch $untouched
         $instance setPlacementStatus $status
     }
-    set repaired_nets [changed_nets $before_repair [db_netlist $block]]
+}
+
+# Setup repair with the margin of the partition's global route
+# The patch's new loads slow a few start paths (an entry's active flop into the
+# wait-queue memory's address, by about 50 ps). repair_timing isolates them with
+# buffers; the routed repair below, with the start cells held, took back its own setup
+# rounds. With no margin the finished layout kept 0.4 ps, for 15 buffers fewer.
+set repaired_nets {}
+set setup_buffers 0
+if {$setup_before < $route_setup_margin} {
+    hold_start_cells
+    set before_repair [db_netlist $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    detailed_placement
+    set after_repair [db_netlist $block]
+    set repaired_nets [changed_nets $before_repair $after_repair]
     foreach name $repaired_nets {
         set net [$block findNet $name]
         if {$net ne "NULL"} {
@@ -136,10 +161,37 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
     }
     global_route -end_incremental
+    release_start_cells
+    set setup_buffers [expr {[dict size [dict get $after_repair cells]] - [dict size [dict get $before_repair cells]]}]
     route_clearing_blocked
     extract_parasitics -ext_model_file $rules -for_timing
-    set repaired [llength $repaired_nets]
 }
+
+# Hold repair with the partition's own margin, on the extracted wires at SS and FF
+# The layout hook's repair after routing (routed_repair) extracts, repairs, routes what
+# changed incrementally and keeps a round only where it helps, as the partition's routing
+# stage does. repair_timing -hold was no use here: it put 984 buffers on two scan
+# endpoints at 7.6 ps and left them there. More than hold_buffer_percent of the cells in
+# buffers stops the stage, since the goals of sign-off count on that cap.
+if {[info commands routed_repair] eq ""} {
+    error "the layout hook gives no routed_repair for the repair after routing"
+}
+set hold_buffers 0
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $routed_hold_margin} {
+    hold_start_cells
+    set before_repair [db_netlist $block]
+    routed_repair $routed_hold_margin $rules $route_time_limit
+    release_start_cells
+    set after_repair [db_netlist $block]
+    lappend repaired_nets {*}[changed_nets $before_repair $after_repair]
+    set hold_buffers [expr {[dict size [dict get $after_repair cells]] - [dict size [dict get $before_repair cells]]}]
+    set buffer_cap [expr {$hold_buffer_percent / 100.0 * [dict size [dict get $before_repair cells]]}]
+    if {$hold_buffers > $buffer_cap} {
+        error [format "hold repair added %d cells, over %.0f (%.2f%% of the cells)" $hold_buffers $buffer_cap $hold_buffer_percent]
+    }
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+set repaired [llength [lsort -unique $repaired_nets]]
 
 # Checks
 set setup_after [sta::worst_slack -max]
@@ -202,10 +254,14 @@ foreach name $new_cells {
         report_checks -through [get_pins $name/D] -path_delay max >> $report.patch_paths.rpt
     }
 }
+set corners_after [corner_slacks]
 set channel [open $report.rpt w]
 puts $channel [format "setup after routing %.2f ps, hold %.2f ps" $setup_before $hold_before]
+puts $channel [slack_lines $corners_before]
 puts $channel "nets changed by repair $repaired"
+puts $channel "cells added by setup repair $setup_buffers, by hold repair $hold_buffers"
 puts $channel [format "setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
+puts $channel [slack_lines $corners_after]
 puts $channel "router violations $violations"
 puts $channel "touched nets [llength $touched]"
 close $channel
