@@ -265,3 +265,4 @@ all: place-ord_channel abstract-ord_channel place-liard_ord
 
 # Layout of the late change, after the names above
 -include eco/eco_layout.mk
+-include eco/eco_top.mk
