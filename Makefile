@@ -250,10 +250,11 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) own-checks
 
-# The project's own checks, each run whatever the others give
+# The project's own checks, each run whatever the others give. The floorplan and scan
+# check writes the chain lengths that the scan shift reads, so it goes first.
 own-checks:
 	@failed=""; \
-	for check in flat-timing slvt-$(PARTITION) slvt-$(TOP) idle-power scan-shift check-$(TOP); do \
+	for check in flat-timing slvt-$(PARTITION) slvt-$(TOP) idle-power check-$(TOP) scan-shift; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

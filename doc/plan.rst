@@ -463,7 +463,9 @@ gaps. The figures are those of the first placement (estimate).
    * - **die height**
      - **635.85**
 
-The side gaps leave rows of about 15 um beside each partition's 1.08 um halo,
+The layout moves each row of partitions to a multiple of 0.192 um in y, where the
+pin tracks of both levels meet, which leaves 10.56 um between the lower and upper
+partitions. The side gaps leave rows of about 15 um beside each partition's 1.08 um halo,
 so the TSV-side port buffers get rows with taps. The channel between the
 partitions of one column is within the specification's 12 um. The die's side
 edges carry 2 x 1,680 = 3,360 pins each on M4 and M6, about 35% of their
@@ -551,13 +553,15 @@ clock's edge and captured by the other's next edge.
    * - ``func``
      - ``clk`` 900 ps, ``axi_clk`` 1800 ps, ``scan_en`` held at 0
    * - ``shift``
-     - both clocks 10 ns (100 MHz scan shift), ``scan_en`` held at 1
+     - both clocks 10 ns (100 MHz scan shift), ``scan_en`` left free and timed
+       as an input, so both the shift paths and the capture paths are timed
 
 ``clk`` enters at the foot of the spine. The top's tree runs up the spine to
 each partition's clock pin, at the middle of its spine-side edge, and is
 balanced against the insertion delay that the partition's timing view gives.
 SRAM clock pins hang on the register tree, not on a tree of their own.
-Clock-tree wires use M5 and above at double width and spacing. ``axi_clk``
+Clock-tree wires use M4 to M7 at the top and M4 to M6 in the partition, at
+double width and spacing. ``axi_clk``
 has its own small tree at the foot of the spine, balanced to ``clk`` at the
 registers where the two domains meet.
 
@@ -789,7 +793,8 @@ Every flop is a scan flop, swapped after the floorplan and stitched by location
 after global placement, in chains that stay within one clock domain. The RTL
 declares every scan port and ties the scan outputs low.
 
-Each partition has 8 chains of about 3,229 flops each at ``TRACKED_OPS`` 24. The
+Each partition has 8 chains of about 3,229 flops each at ``TRACKED_OPS`` 24
+(3,256 and 3,249 in the layout, with the spare gates' and the repair's flops). The
 top has 8 chains of its own, seven on ``clk`` and one on ``axi_clk``. At the
 top's ports, chains 8c to 8c+7 are those of channel c and chains 32 to 39 the
 top's. Every top chain, the partitions' included, starts and ends in a scan flop at
@@ -881,11 +886,17 @@ That adds 28 flops per pseudo-channel, 56 per partition. A synthesis of the
 added logic alone, with the flow's cell set, gave 92 cells per pseudo-channel
 besides the flops, about two for each entry's load and about 40 for the 24-to-1
 select. A resynthesis of the whole partition grew by 268 cells (56 of them
-flops), which includes restructuring elsewhere. Rebuilt from the gate types of
-the spare clusters by the layout ECO (``make eco-layout``), the change took 61
-and 62 spare gates and about 160 new gates per pseudo-channel, most of the new
-ones in the 24-to-1 select, whose gates take a spare only within 10 um of their
-place, since a select spread over the five clusters missed setup by 543 ps. We placed 240 spare
+flops), which includes restructuring elsewhere. Rebuilt by the layout ECO
+(``make eco-layout``), the change takes 124 spare gates and 168 new gates for
+both pseudo-channels. A gate of the new logic is rebuilt from spare gate types
+only where a spare of its type stands within 10 um of its place, and otherwise
+keeps its synthesized cell: a select spread over the five clusters missed setup
+by 543 ps, and with no limit at all by 723 ps after routing. A spare further out
+is taken only where estimated timing keeps 20 ps of setup, which two did. The
+56 new flops are scan flops, stitched into the nearest link of a chain on the
+same clock root, so the chain count and the scan ports stay. The tie cells of
+the spares that are used, and the two gates that drove spare bit 0 before,
+stay in place without loads, because no start cell may be removed. We placed 240 spare
 gates, 120 per pseudo-channel, in 20 clusters of twelve (two each of AO21,
 AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside the
 cells of each pseudo-channel's range table and five beside its return merge.

@@ -105,3 +105,20 @@ From the run's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
 
 Not judged here: flat timing with the top, which the project's own check reads (see
 ``supply_pads.rst`` and the README); the layout picture is ``ord_channel_routed.png``.
+
+Second run on a clean rebuild (R20)
+-----------------------------------
+
+The build folder was emptied and both levels rebuilt from the files of bc5e837. The
+partition's DEF, netlist, SPEF, GDS and views came out byte-identical to those above, and
+a second whole run with ``--record`` gave the same verdict and figures (SIGNOFF PASS,
+28 checks, 4,582 s at ``-j 6``)::
+
+   PASS  slack        36 of 36 items passed, 999 s
+   PASS  ir           2 of 2 items passed, 2157 s
+   PASS  exceptions   3 of 3 items passed, 4577 s
+   SIGNOFF PASS ord_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=75.641 period_ns=0.9 setup_slack_ns=0.030457 hold_slack_ns=0.008122 ...
+
+The commits after it (f132c6b and on) change only the top's flow and the late change's
+files, and rebuild the same partition layout.

@@ -230,3 +230,25 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 101,000 placed cells without taps
+   * - R20
+     - `partition_pads_signoff.rst`
+     - ord_channel
+     - whole sign-off run with --record on a clean rebuild at bc5e837 (layout byte-identical
+       to R17's and to f132c6b's), SIGNOFF PASS, 28 checks
+     - +30.5 (sign-off, func SS)
+     - 0.0
+     - +8.1 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 92,507 placed cells, 73.6%
+   * - R21
+     - `clock_trim.rst`
+     - liard_ord
+     - routed at f132c6b (clock chains trimmed by Vt flavour, DRAM and engine inputs 14 ps);
+       flat timing
+     - +3.5 (flow, host input against 480 ps); flat +32.4
+     - 0.0 (flow); flat 0.0
+     - +5.4 (flow); flat +3.7 (FF)
+     - 0
+     - 0 router violations
+     - 108,861 placed cells without taps

@@ -206,10 +206,10 @@ pins arrive at (early:late, ps)::
    SS u_channel_2/clk 444.239 499.328      FF u_channel_2/clk 278.333 313.011
    SS u_channel_3/clk 443.861 498.930      FF u_channel_3/clk 277.856 312.492
 
-The copies are levelled at global route, within 1 ps, and detailed routing left
-``u_channel_0`` 13 ps (FF) and 23 ps (SS) late; which copy it is changed from build to
-build. The item stays open in ``signoff/pending``. The next step is a balance of the
-partitions' clock pins on the routed, extracted layout, as a scripted stage.
+This record first put the spread down to detailed routing, after levelling within 1 ps
+at global route. That was wrong: the global-route log of the same layout shows the copies
+already 20 ps apart there (735.0 to 755.5 ps against 744.1 ps), since the balance adds
+whole buffers of about 23 ps. The cause and the fix are in ``clock_trim.rst`` (R21).
 
 The layout of f03bdba holds 101,000 placed cells without taps (16,096 hold buffers,
 21,575 repair buffers, 11,533 port buffers) and 1.60 million fill cells; its grid is the

@@ -13,33 +13,32 @@ operations per pseudo-channel and 32 SRAM macros.
 ![Top level, routed](runs/liard_ord_routed.png)
 
 **The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
-PASS, `runs/partition_pads_signoff.rst`) on its layout with the spare gates and the
-supply pads, commit 2b59cf3 (the head builds the same partition layout). On the top's
-layout of 8307c5a, sign-off's power and static drop groups pass at 1.18% (VDD) and
-1.14% (VSS) against the top's 2.0% share (`runs/supply_pads.rst`); the head, f03bdba,
-keeps that grid and changes only buffers on the top's port paths. The project's own
-flat timing across both levels fails hold at FF on one partition copy (below), and the
-top's whole run on the current layouts is still to be made.
+PASS, `runs/partition_pads_signoff.rst`, R17 on 2b59cf3 and R20 on a clean rebuild at
+bc5e837; the head builds the same partition layout byte for byte). The top's layout of
+f132c6b passes the project's flat timing across both levels and every other own check
+(`runs/clock_trim.rst`, R21). Its whole sign-off run is not yet recorded; on the layout
+of 8307c5a, which has the same grid, sign-off's power and static drop groups passed at
+1.18% (VDD) and 1.14% (VSS) against the top's 2.0% share (`runs/supply_pads.rst`, R18).
 
 ## Targets
 
 Figures come from the runs named in the last column (records in `runs/`), on the
-layouts of commit f03bdba (the partition's identical to 2b59cf3's) unless the row says
+layouts of commit f132c6b (the partition's identical to 2b59cf3's) unless the row says
 otherwise. Every figure rests on the typical-only SRAM views, so layout figures are
 estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat +34.0 ps (SS, func), +4,668 ps (shift); sign-off: partition +30.5 ps; top flow +9.8 ps | `make flat-timing`, R17, R19 |
-| hold, flat, SS and FF | no negative slack | **flat -8.4 ps (FF), failing** on 131 registers of one copy, +4.5 ps (SS); sign-off: partition +8.1 ps (FF); top flow +4.6 ps | `make flat-timing`, R17, R19 |
-| SLVT share of cells | at most 32% | 5.1% of the whole die's cells (partition 4.9%) | `make own-checks` |
+| setup, flat across both levels, extracted | no negative slack | flat +32.4 ps (SS, func), +4,636 ps (shift); sign-off: partition +30.5 ps; top flow +3.5 ps (a host input timed against 30 ps over its budget) | `make flat-timing`, R20, R21 |
+| hold, flat, SS and FF | no negative slack | flat +3.7 ps (FF), +16.6 ps (SS); sign-off: partition +8.1 ps (FF); top flow +5.4 ps | `make flat-timing`, R20, R21 |
+| SLVT share of cells | at most 32% | 4.9% of the whole die's cells (partition 4.9%) | `make own-checks`, R21 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS) on 8307c5a's layout, each partition drawing its signed-off 75.6 mW | R17, R18 |
-| idle standard-cell power | at most 15% of full load | 13.0% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks` |
-| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R17 |
-| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R17 |
-| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R17 |
-| coverage of lines and branches | 90% | 100% and 100% | R17 (partition), R15 (top) |
-| partition cells | about 68,000 | 69,395 synthesized, 92,507 placed | R17 |
+| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
+| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R20 |
+| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R20 |
+| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R20 |
+| coverage of lines and branches | 90% | 100% and 100% | R20 (partition), R15 (top) |
+| partition cells | about 68,000 | 69,395 synthesized, 92,507 placed | R20 |
 
 ## Closed and open
 
@@ -47,27 +46,29 @@ Closed: the specification and interface (`doc/`), the protocol models
 (`make model`), the RTL of both levels, the self-checking testbench (twelve runs,
 100% line and branch coverage, mutant bars met at both levels), constraints by mode
 at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
-clock trees balanced across the levels, routed with no router violation), views and
-hand-off targets (`make handoff-LEVEL`), the partition's whole sign-off run on the
-layout that the late change starts from, and these own checks: SLVT share, idle power,
-scan shift through all 48 chains, the four-state check and the floorplan and scan check.
-The late change is specified and tested as patches in `eco/` (`make eco-bench`, 14 of
-14 runs; the poison runs fail on the frozen RTL, `make eco-bench-unpatched`).
+clock trees balanced across the levels and trimmed after routing, routed with no
+router violation), views and hand-off targets, the partition's whole sign-off run on
+the layout that the late change starts from, and these own checks on the layouts of
+f132c6b: flat timing, SLVT share, idle power, scan shift through all 48 chains, the
+four-state check and the floorplan and scan check. The late change is specified and
+tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison runs fail on
+the frozen RTL, `make eco-bench-unpatched`). `signoff/pending` is empty.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- Flat timing across the levels: -8.4 ps of hold at FF on 131 DRAM-side registers of
-  `u_channel_0`, whose clock pin detailed routing left 13 ps behind the other copies'
-  (they are levelled at global route). Setup passes. A balance of the copies' clock pins
-  on the routed layout is the next step.
-- The top's whole sign-off run on the current layouts.
+- The top's whole sign-off run on the layouts of f132c6b.
+- Flat hold at FF has 3.7 ps in hand. The clock trim after routing had no faster
+  flavour left on the lower copies' chains, and the DRAM and engine inputs take
+  14 ps of hold repair at the top to cover it, 7,858 hold buffers more than at
+  f03bdba.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
-  partition (122 spare gates, 321 new gates, 56 new flops, no start cell moved; flow
-  setup +1.3 ps, hold +7.7 ps), and its sign-off configuration `eco/ord_channel_eco.toml`
-  passed the groups frozen, placement, goals, equiv, structure, slack, electrical and
-  routing on a copy (hold +4.8 ps there). Its whole sign-off run, the top on its views,
-  `make handoff` after it and the release are still to come.
-- The partition alone idles at 16.6 to 17.0% (the whole die, 13.0%, passes).
+  partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
+  cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
+  the floorplan and scan check, scan shift, two scan fault cases and equivalence on it,
+  and `make eco-top` re-times the signed-off top on its views. Neither configuration
+  in `eco/` has had its sign-off run on these scripts, and the release is still to
+  come.
+- The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
 
 ## RTL freeze
 
@@ -93,10 +94,13 @@ command, which is the project's sign-off.
     make final-ord_channel     # the partition to GDS (about 5 minutes on 8 threads)
     make final-liard_ord       # the top to GDS, after the partition (about 6 minutes more)
     make handoff-LEVEL         # GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-    make own-checks            # flat timing, SLVT, idle power, scan shift, floorplan
+    make own-checks            # flat timing, SLVT, idle power, floorplan, scan shift
     make signoff               # both levels rebuilt, sign-off, then the own checks
     make model                 # protocol models, outside CI
     make eco-bench             # the late change's patches applied to a copy, and its bench
+    make eco-layout eco-checks # the late change as a layout ECO, and its own checks
+    make eco-top eco-flat-timing  # the signed-off top on the changed partition
+    make handoff               # both levels after the change, with their databases
     .ci/run                    # what CI runs
 
 CI runs the bench, coverage, mutants and the four-state check beside the flow to
@@ -107,7 +111,7 @@ sign-off, equivalence, the floorplan and scan check and the scan shift. It took 
 
 A whole top-level sign-off run took about four and a half hours here on the layouts of
 c3754a8 and held 20 to 35 GB in its main process: run nothing heavy beside it. Most of
-that time went to the router's checker over 4.9 million fill cells, now 1.22 million,
-and to the two exception audits, which run one after the other.
+that time went to the router's checker over 4.9 million fill cells, now 1.59 million
+at f132c6b, and to the two exception audits, which run one after the other.
 
 `build/` holds every generated file and is never committed.
