@@ -4,6 +4,7 @@ BUILD ?= build
 PYTHON_EXE ?= python3
 SCAN_LEVELS := ord_channel liard_ord
 SCAN_SHIFT_DIR ?= $(BUILD)
+SCAN_REPORT_DIR ?= $(BUILD)
 
 # The partition's routed netlist, and the top's latest stage. The top reads the partition
 # as a black box, so its run takes the partition's netlist too.
@@ -17,7 +18,7 @@ scan_partitions_liard_ord := --partition-netlist $(SCAN_NETLIST_ord_channel)
 
 $(SCAN_LEVELS:%=scan-shift-%): scan-shift-%:
 	$(PYTHON_EXE) scripts/scan_shift.py --level $* --netlist $(SCAN_NETLIST_$*) $(scan_partitions_$*) --simulate $(SCAN_SIM) \
-		--report $(BUILD)/$*/scan_chains.rpt --out $(SCAN_SHIFT_DIR)/$*/scan_shift
+		--report $(SCAN_REPORT_DIR)/$*/scan_chains.rpt --out $(SCAN_SHIFT_DIR)/$*/scan_shift
 
 scan-shift: $(SCAN_LEVELS:%=scan-shift-%)
 
@@ -31,7 +32,7 @@ scan-shift-fault:
 		$(PYTHON_EXE) tests/cases/scan_chain_fault.py --netlist $(SCAN_NETLIST_ord_channel) --mode $$fault \
 			--output $(scan_fault_dir)/$$mode.v; \
 		if $(PYTHON_EXE) scripts/scan_shift.py --level ord_channel --netlist $(scan_fault_dir)/$$mode.v \
-			--report $(BUILD)/ord_channel/scan_chains.rpt --out $(scan_fault_dir)/$$mode \
+			--report $(SCAN_REPORT_DIR)/ord_channel/scan_chains.rpt --out $(scan_fault_dir)/$$mode \
 			> $(scan_fault_dir)/$$mode.log 2>&1; then \
 			echo "scan shift passed a netlist with a $$mode fault"; exit 1; \
 		fi; \
