@@ -48,7 +48,11 @@ cts_inputs = $(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock_balance.tcl $(cal
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(call layout_common,$(1)) \
 	$(call routed_views,$(1))
 route_inputs = $(BUILD)/$(1)/4_groute.odb flow/detail_route.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
-final_inputs = $(BUILD)/$(1)/5_route.odb flow/finish.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+rcx_route_inputs = $(BUILD)/$(1)/5_route.def flow/rcx_extract.tcl $(call level_settings,$(1)) $(call partition_lef,$(1))
+eco_inputs = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.rcx.spef flow/hold_eco.tcl $(call layout_common,$(1)) \
+	$(call routed_views,$(1))
+final_inputs = $(BUILD)/$(1)/5_eco.odb flow/finish.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
+rcx_final_inputs = $(BUILD)/$(1)/final.def flow/rcx_extract.tcl $(call level_settings,$(1)) $(call partition_lef,$(1))
 gds_inputs = $(BUILD)/$(1)/final.def flow/gds_merge.py $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION).gds)
 abstract_source = $(if $(wildcard $(BUILD)/$(PARTITION)/5_route.odb),5_route,2_place)
 abstract_inputs = $(BUILD)/$(1)/$(abstract_source).odb flow/abstract.tcl $(call layout_common,$(1))
@@ -84,7 +88,13 @@ $(BUILD)/%/groute.stamp: $$(call groute_inputs,$$*) FORCE
 	$(stamp)
 $(BUILD)/%/route.stamp: $$(call route_inputs,$$*) FORCE
 	$(stamp)
+$(BUILD)/%/rcx_route.stamp: $$(call rcx_route_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/eco.stamp: $$(call eco_inputs,$$*) FORCE
+	$(stamp)
 $(BUILD)/%/final.stamp: $$(call final_inputs,$$*) FORCE
+	$(stamp)
+$(BUILD)/%/rcx_final.stamp: $$(call rcx_final_inputs,$$*) FORCE
 	$(stamp)
 $(BUILD)/%/gds.stamp: $$(call gds_inputs,$$*) FORCE
 	$(stamp)
@@ -141,11 +151,30 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call layout,$*,detail_route.tcl,$(BUILD)/$*/4_groute.odb,5_route)
 	@head -4 $(BUILD)/$*/5_route.timing.rpt
 
+$(BUILD)/%/5_route.def: $(BUILD)/%/5_route.odb ;
+
+# Parasitics by OpenRCX, which sign-off uses, in OpenROAD: $(call rcx,LEVEL,DEF,SPEF,LOG)
+define rcx
+	@echo "$(4): $(1)"
+	@LEVEL=$(1) STAGE_INPUT=$(2) RCX_SPEF=$(3) openroad -exit -no_init -no_splash -threads $(THREADS) \
+		flow/rcx_extract.tcl > $(BUILD)/$(1)/$(4).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(4).log; exit 1; }
+endef
+
+$(BUILD)/%/5_route.rcx.spef: $(BUILD)/%/rcx_route.stamp
+	$(call rcx,$*,$(BUILD)/$*/5_route.def,$@,5_route_rcx)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
+	$(call layout,$*,hold_eco.tcl,$(BUILD)/$*/5_route.odb,5_eco,RCX_SPEF=$(BUILD)/$*/5_route.rcx.spef)
+	@cat $(BUILD)/$*/5_eco.rpt
+
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
-	$(call layout,$*,finish.tcl,$(BUILD)/$*/5_route.odb,final)
+	$(call layout,$*,finish.tcl,$(BUILD)/$*/5_eco.odb,final)
 	@cat $(BUILD)/$*/final.checks.rpt
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+$(BUILD)/%/final.rcx.spef: $(BUILD)/%/rcx_final.stamp
+	$(call rcx,$*,$(BUILD)/$*/final.def,$@,final_rcx)
 
 # GDS, by KLayout from the DEF and the cells' own layouts. The memories have none.
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp

@@ -93,16 +93,17 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/eco_gds.stamp
 		|| { tail -20 $(ECO_TOP)/final_gds.log; exit 1; }
 
 # Flat timing
-# The runs of scripts/checks_flat.mk, on both levels' netlists and parasitics after the
-# change. The top's parasitics are always the extracted ones.
+# The runs of scripts/checks_flat.mk, on both levels' netlists and OpenRCX parasitics
+# after the change
+eco_flat_spefs = $(ECO_PARTITION_DIR)/final.rcx.spef $(ECO_TOP)/final.rcx.spef
 eco_flat_inputs = FLAT_DIR=$(ECO_TOP)/flat FLAT_TOP=extracted \
-	FLAT_PARTITION_NETLIST=$(ECO_PARTITION_DIR)/final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION_DIR)/final.spef \
-	FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef
+	FLAT_PARTITION_NETLIST=$(ECO_PARTITION_DIR)/final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION_DIR)/final.rcx.spef \
+	FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.rcx.spef
 
-eco-flat-timing: $(ECO_PARTITION_DIR)/final.odb $(ECO_TOP)/final.odb
+eco-flat-timing: $(ECO_PARTITION_DIR)/final.odb $(ECO_TOP)/final.odb $(eco_flat_spefs)
 	@$(MAKE) --no-print-directory flat-timing $(eco_flat_inputs)
 
-$(FLAT_RUNS:%=eco-flat-timing-%): eco-flat-timing-%: $(ECO_PARTITION_DIR)/final.odb $(ECO_TOP)/final.odb
+$(FLAT_RUNS:%=eco-flat-timing-%): eco-flat-timing-%: $(ECO_PARTITION_DIR)/final.odb $(ECO_TOP)/final.odb $(eco_flat_spefs)
 	@$(MAKE) --no-print-directory flat-timing-$* $(eco_flat_inputs)
 
 # Targets

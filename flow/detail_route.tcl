@@ -45,6 +45,7 @@ check_placement -verbose
 global_connect
 
 write_db $build/5_route.odb
+write_def $build/5_route.def
 
 # Reports
 extract_parasitics -ext_model_file $rules -for_timing

@@ -147,6 +147,24 @@ set output_hold_delays {
     {scan_out*} 10
 }
 set routed_hold_margin 4
+
+# The router's extraction reads the core clock's long trunks faster than OpenRCX, which
+# sign-off uses, so the repair above left six paths from axi_clk's registers into the
+# register file 18.7 ps short of hold at FF at sign-off (25.9 ps over in the router's
+# reading). Hold is repaired once more on OpenRCX parasitics (flow/hold_eco.tcl), with
+# chains of BUFx2 of about 12 ps each at FF and 30 ps at SS.
+set rcx_hold_margin 6
+set rcx_hold_buffer BUFx2_ASAP7_75t_R
+set rcx_buffer_hold 12
+set rcx_buffer_setup 30
+
+# With those parasitics, flat timing reads the operation inputs into the dispatch, and
+# the reset and scan enable into the host strip's pulse registers, up to 14.6 ps shorter
+# than the top does with its 10 ps input margin and the 6 ps above (-8.6 ps and -3.9 ps
+# at FF), so they are repaired for 26 ps over their budget here.
+set rcx_input_hold_margins {
+    {op_* rst_n scan_en} 26
+}
 set route_setup_margin 10
 set route_time_limit 3600
 

@@ -18,14 +18,16 @@ FLAT_THREADS ?= 4
 # and every report and summary line says so.
 FLAT_TOP ?= extracted
 FLAT_PARTITION_NETLIST ?= $(BUILD)/$(FLAT_PARTITION)/final.v
-FLAT_PARTITION_SPEF ?= $(BUILD)/$(FLAT_PARTITION)/final.spef
+# Parasitics come from OpenRCX, as sign-off's do: the router's own extraction read the
+# top's clock trunks faster, and a hold path 45 ps better than sign-off.
+FLAT_PARTITION_SPEF ?= $(BUILD)/$(FLAT_PARTITION)/final.rcx.spef
 FLAT_ESTIMATE_SOURCE ?= $(BUILD)/$(FLAT_TOP_LEVEL)/3_cts.odb
 ifeq ($(FLAT_TOP),estimated)
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimated/$(FLAT_TOP_LEVEL).v
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimated/$(FLAT_TOP_LEVEL)_%.spef
 else
 FLAT_TOP_NETLIST ?= $(BUILD)/$(FLAT_TOP_LEVEL)/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/$(FLAT_TOP_LEVEL)/final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/$(FLAT_TOP_LEVEL)/final.rcx.spef
 endif
 
 # One run: $(call flat_run,MODE,CORNER,FOLDER[,PARTITION_SPEF]), leaving FOLDER/MODE_CORNER.rpt,
@@ -49,7 +51,9 @@ flat-timing: private THREADS := $(FLAT_THREADS)
 flat-timing-%: private THREADS := $(FLAT_THREADS)
 
 # Every run goes ahead whatever the others give, and the summary lists them all.
-flat-timing: $(flat_estimate)
+flat_spefs = $(if $(filter estimated,$(FLAT_TOP)),,$(FLAT_TOP_SPEF)) $(FLAT_PARTITION_SPEF)
+
+flat-timing: $(flat_estimate) $(flat_spefs)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach run,$(FLAT_RUNS),$(call flat_report,$(run)) || failed=1;) \
@@ -57,7 +61,7 @@ flat-timing: $(flat_estimate)
 	echo "== flat timing, $(FLAT_DIR)/summary.txt"; cat $(FLAT_DIR)/summary.txt; \
 	exit $$failed
 
-$(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(flat_estimate)
+$(FLAT_RUNS:%=flat-timing-%): flat-timing-%: $(flat_estimate) $(flat_spefs)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_report,$*)
 

@@ -12,33 +12,42 @@ def main():
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    with open(args.spef) as source, \
-            open(args.out / "dropped.spef", "w") as dropped, \
-            open(args.out / "renamed.spef", "w") as renamed:
-        state = "before"
-        load = None
+    # Split into the header and one block per net
+    blocks = [[]]
+    with open(args.spef) as source:
         for line in source:
-            if state == "before" and line.startswith("*D_NET"):
-                state = "first"
-            if state == "first":
-                if load is None:
-                    match = re.match(r"\*I (\S+):(\S+) I ", line)
-                    if match:
-                        load = (match.group(1), match.group(2))
-                if load is not None:
-                    line_renamed = line.replace(f"{load[0]}:{load[1]}", f"{load[0]}:NO_SUCH_PIN")
-                else:
-                    line_renamed = line
-                renamed.write(line_renamed)
-                if line.startswith("*END"):
-                    state = "after"
-                continue
-            dropped.write(line)
-            renamed.write(line)
+            if line.startswith("*D_NET"):
+                blocks.append([])
+            blocks[-1].append(line)
+            if line.startswith("*END"):
+                blocks.append([])
 
-    if load is None:
-        raise SystemExit(f"{args.spef}: no net with a load found")
-    print(f"{args.out}: dropped and renamed the first net (load {load[0]}:{load[1]})")
+    # The first net that a cell drives and a cell loads
+    target = None
+    load = None
+    for index, block in enumerate(blocks):
+        if not block or not block[0].startswith("*D_NET"):
+            continue
+        driven = any(re.match(r"\*I \S+ O ", line) for line in block)
+        loads = [re.match(r"\*I (\S+):(\S+) I ", line) for line in block]
+        loads = [match for match in loads if match]
+        if driven and loads:
+            target = index
+            load = (loads[0].group(1), loads[0].group(2))
+            break
+    if target is None:
+        raise SystemExit(f"{args.spef}: no net with a driving and a loading cell found")
+
+    with open(args.out / "dropped.spef", "w") as dropped, open(args.out / "renamed.spef", "w") as renamed:
+        for index, block in enumerate(blocks):
+            text = "".join(block)
+            if index == target:
+                renamed.write(text.replace(f"{load[0]}:{load[1]}", f"{load[0]}:NO_SUCH_PIN"))
+                continue
+            dropped.write(text)
+            renamed.write(text)
+    name = blocks[target][0].split()[1]
+    print(f"{args.out}: dropped and renamed net {name} (load {load[0]}:{load[1]})")
 
 
 if __name__ == "__main__":
