@@ -2,7 +2,9 @@
 # The layout tool's own extraction reads the top's long clock trunks faster than OpenRCX
 # does, so the repair after routing left paths across axi_clk and clk 45 ps short at FF
 # at sign-off. This stage reads the routed layout's OpenRCX parasitics (RCX_SPEF) with the
-# layout's constraints, whose input margins cover flat timing, buffers the endpoints under
+# layout's constraints, whose input margins cover flat timing, trims the clock chains of
+# the partitions and axi_clk on them (OpenRCX puts the top's mean register arrival 45 ps
+# later at SS than the layout tool's extraction), buffers the endpoints under
 # rcx_hold_margin at SS or FF, where the level's settings give one, and routes the new
 # buffers incrementally.
 
@@ -38,8 +40,16 @@ proc hold_figures {label} {
     return $line
 }
 
-set channel [open $report.rpt w]
-puts $channel [hold_figures "routed, OpenRCX"]
+set summary [open $report.rpt w]
+puts $summary [hold_figures "routed, OpenRCX"]
+
+# Clock chains trimmed again on these parasitics, by Vt flavour only, so routes stand
+if {[info exists balanced_clocks]} {
+    set balance_stage routed
+    with_output_to_variable trim { source flow/clock_balance.tcl }
+    puts $summary [string trim $trim]
+    puts $summary [hold_figures "trimmed, OpenRCX"]
+}
 
 # Endpoints short of the margin at either corner, with their worst hold and setup slack
 proc short_endpoints {margin} {
@@ -72,7 +82,7 @@ proc short_endpoints {margin} {
 # routed incrementally, and the finished layout's OpenRCX parasitics show the result.
 if {[info exists rcx_hold_margin]} {
     set short [short_endpoints $rcx_hold_margin]
-    puts $channel "endpoints under $rcx_hold_margin ps: [dict size $short]"
+    puts $summary "endpoints under $rcx_hold_margin ps: [dict size $short]"
     global_route -start_incremental
     set added 0
     dict for {name record} $short {
@@ -80,7 +90,7 @@ if {[info exists rcx_hold_margin]} {
         set wanted [expr {int(ceil(($rcx_hold_margin - $slack) / $rcx_buffer_hold))}]
         set allowed [expr {int(floor(($setup - $rcx_hold_margin) / $rcx_buffer_setup))}]
         set count [expr {max(0, min($wanted, $allowed))}]
-        puts $channel [format "  %s: hold %.2f ps, setup %.2f ps, %d buffers (%d wanted)" $name $slack $setup $count $wanted]
+        puts $summary [format "  %s: hold %.2f ps, setup %.2f ps, %d buffers (%d wanted)" $name $slack $setup $count $wanted]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $rcx_hold_buffer -load_pins $object -buffer_name hold_rcx -net_name hold_rcx_net
             incr added
@@ -88,22 +98,22 @@ if {[info exists rcx_hold_margin]} {
     }
     detailed_placement
     global_route -end_incremental
-    puts $channel "hold buffers added $added"
+    puts $summary "hold buffers added $added"
     if {$added > 0} {
         detailed_route -droute_time_limit $route_time_limit -verbose 1
     }
     detailed_route -check_only -output_drc $report.drc.rpt
     set violations [count_markers $report.drc.rpt]
-    puts $channel "router violations $violations"
+    puts $summary "router violations $violations"
     if {$violations > 0} {
-        close $channel
+        close $summary
         error "the hold repair's routes left $violations violations; see $report.drc.rpt"
     }
     check_placement -verbose
     global_connect
 } else {
-    puts $channel "no rcx_hold_margin for $level: nothing repaired"
+    puts $summary "no rcx_hold_margin for $level: nothing repaired"
 }
-close $channel
+close $summary
 
 write_db $build/5_eco.odb
