@@ -176,6 +176,12 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 $(BUILD)/%/final.rcx.spef: $(BUILD)/%/rcx_final.stamp
 	$(call rcx,$*,$(BUILD)/$*/final.def,$@,final_rcx)
 
+# Slack on those parasitics and the budgets alone, as sign-off reads it
+$(BUILD)/%/final.rcx.timing.rpt: $(BUILD)/%/final.rcx.spef $(BUILD)/%/final.odb flow/rcx_timing.tcl
+	$(call layout,$*,rcx_timing.tcl,$(BUILD)/$*/final.odb,final_rcx_timing, \
+		RCX_SPEF=$(BUILD)/$*/final.rcx.spef RCX_REPORT=$@)
+	@head -4 $@
+
 # GDS, by KLayout from the DEF and the cells' own layouts. The memories have none.
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	@echo "gds: $*"

@@ -85,9 +85,11 @@ sim4:
 flow-$(CI_PARTITION): $(CI_BUILD)/$(CI_PARTITION)/final.odb abstract-$(CI_PARTITION)
 flow-$(CI_TOP): $(CI_BUILD)/$(CI_TOP)/final.odb
 
-# Negative slack of the finished layout fails unless signoff/pending lists it
+# Negative slack of the finished layout, on OpenRCX parasitics and the budgets as sign-off
+# reads them, fails unless signoff/pending lists it
 $(CI_LEVELS:%=slack-%): slack-%:
-	python3 scripts/check_flow_slack.py --level $* --report $(CI_BUILD)/$*/final.timing.rpt --pending signoff/pending
+	$(MAKE) --no-print-directory $(CI_BUILD)/$*/final.rcx.timing.rpt
+	python3 scripts/check_flow_slack.py --level $* --report $(CI_BUILD)/$*/final.rcx.timing.rpt --pending signoff/pending
 
 # Constraints and taps on the placed layout
 $(CI_LEVELS:%=early-%): early-%: $(CI_BUILD)/%/2_place.odb
