@@ -6,7 +6,8 @@ The top ``liard_ord`` is assembled from four copies of the hardened partition
 ``ord_channel`` around a spine of its own logic, with a host strip along the
 bottom edge of the die. Each copy orders one channel, which is two
 pseudo-channels. Settings, constraints and layout figures below are those of
-commit f132c6b, whose partition layout is that of 2b59cf3, rebuilt unchanged.
+commit f132c6b, whose partition layout is that of 2b59cf3, rebuilt unchanged,
+except where a figure names f51b0ba.
 Measured figures name their run, numbered as in the Runs table.
 
 Channel c's slice p is the top's pseudo-channel 2c + p, so a field of W bits
@@ -285,9 +286,18 @@ own 8 ps in hand at the tree stage and 4 ps after routing. The host, reset and
 scan inputs are also repaired against 480 ps of input delay and the operation
 inputs against 390 ps (30 ps over their budgets), and the scan outputs ask for
 10 ps of hold. These margins live in the top's layout settings only, and the
-constraints handed over keep the budgets. With them, flat timing across both
-levels passes on the layouts of f132c6b, setup +32.4 ps at SS and hold +3.7 ps
-at FF (R21).
+constraints handed over keep the budgets.
+
+The figures above are on the layout tool's own extraction. OpenRCX, which
+sign-off uses, reads the top's long clock trunks slower, and puts the top's
+mean register arrival 45 ps later at SS (747.6 against 702.6 ps at f132c6b).
+From f51b0ba a stage after detailed routing extracts the top with OpenRCX,
+trims the chains of ``axi_clk`` and the copies to that mean again (all within
+1.8 ps) and repairs hold on those parasitics (``flow/hold_eco.tcl``, record
+``top_rcx_hold.rst``). An integrator who times the top must use OpenRCX
+parasitics, or expect the clock arrivals to move by that much. Flat timing on
+OpenRCX parasitics at f51b0ba reads setup +13.0 ps at SS and hold -1.6 ps at
+FF (R23).
 
 
 Resets
@@ -542,10 +552,11 @@ signed off over the changed partition. The following are not handed over:
 Open items
 ==========
 
-* Flat hold at FF has 3.7 ps in hand (section Clocks), on 7,858 more hold
-  buffers at the DRAM and engine inputs than at f03bdba.
-* The top's whole sign-off run on the layouts of f132c6b is not yet recorded.
-  R18 judged its power and drop groups only, on 8307c5a's layout.
+* Flat hold at FF on OpenRCX parasitics reads -1.6 ps on a reset path into
+  one host-strip pulse register (section Clocks).
+* The top's whole sign-off run on f132c6b (R22) failed hold on six paths from
+  ``axi_clk`` into the register file; the layouts of f51b0ba repair them in the
+  project's own reading and have not had a sign-off run.
 * The late change (poison on forwards from failed operations) is built as a
   layout ECO on the signed-off partition (124 spare gates, 168 new gates, 56
   new scan flops, no start cell moved or removed), and the top is re-timed on

@@ -252,3 +252,24 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 108,861 placed cells without taps
+   * - R22
+     - `top_rcx_hold.rst`
+     - liard_ord
+     - whole sign-off run with --record on the layouts of f132c6b
+     - sign-off setup passes (slack group)
+     - n/a
+     - -18.7 (sign-off, FF, 6 endpoints from axi_clk into the register file)
+     - 0
+     - see the record
+     - 108,861 placed cells without taps
+   * - R23
+     - `top_rcx_hold.rst`
+     - liard_ord
+     - routed at f51b0ba (clock trim and hold repair on OpenRCX parasitics); flat timing on
+       OpenRCX parasitics
+     - +19.6 (OpenRCX, budgets); flat +13.0
+     - 0.0; flat 0.0
+     - +5.9 (OpenRCX, budgets); flat -1.6 (FF, 2 endpoints)
+     - 0
+     - 0 router violations
+     - 108,990 placed cells without taps

@@ -14,26 +14,26 @@ operations per pseudo-channel and 32 SRAM macros.
 
 **The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
 PASS, `runs/partition_pads_signoff.rst`, R17 on 2b59cf3 and R20 on a clean rebuild at
-bc5e837; the head builds the same partition layout byte for byte). The top's layout of
-f132c6b passes the project's flat timing across both levels and every other own check
-(`runs/clock_trim.rst`, R21). Its whole sign-off run is not yet recorded; on the layout
-of 8307c5a, which has the same grid, sign-off's power and static drop groups passed at
-1.18% (VDD) and 1.14% (VSS) against the top's 2.0% share (`runs/supply_pads.rst`, R18).
+bc5e837; the head builds the same partition layout byte for byte). The top's whole run
+on the layouts of f132c6b (R22, `runs/top_rcx_hold.rst`) failed hold at FF by 18.7 ps on
+six paths from `axi_clk`'s registers into the register file: the layout tool's own
+extraction reads the core clock's long trunks faster than OpenRCX, which sign-off uses.
+From f51b0ba the flow trims the clock chains and repairs hold once more on OpenRCX
+parasitics after routing, and flat timing and CI's slack check read OpenRCX parasitics
+too. The top of f51b0ba has not had a sign-off run.
 
 ## Targets
 
-Figures come from the runs named in the last column (records in `runs/`), on the
-layouts of commit f132c6b (the partition's identical to 2b59cf3's) unless the row says
-otherwise. Every figure rests on the typical-only SRAM views, so layout figures are
-estimates.
+Figures come from the runs named in the last column (records in `runs/`). Every figure
+rests on the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat +32.4 ps (SS, func), +4,636 ps (shift); sign-off: partition +30.5 ps; top flow +3.5 ps (a host input timed against 30 ps over its budget) | `make flat-timing`, R20, R21 |
-| hold, flat, SS and FF | no negative slack | flat +3.7 ps (FF), +16.6 ps (SS); sign-off: partition +8.1 ps (FF); top flow +5.4 ps | `make flat-timing`, R20, R21 |
-| SLVT share of cells | at most 32% | 4.9% of the whole die's cells (partition 4.9%) | `make own-checks`, R21 |
+| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +13.0 ps (SS) at f51b0ba; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R23 |
+| hold, flat, SS and FF | no negative slack | **flat on OpenRCX -1.6 ps (FF), failing** on two reset paths into one host-strip pulse register at f51b0ba; sign-off: partition +8.1 ps, top -18.7 ps at f132c6b (fixed at f51b0ba in the project's reading, +5.9 ps) | R20, R22, R23 |
+| SLVT share of cells | at most 32% | 4.9% of the whole die's cells at f132c6b (partition 4.9%) | `make own-checks`, R21 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS) on 8307c5a's layout, each partition drawing its signed-off 75.6 mW | R17, R18 |
-| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
+| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT at f132c6b (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R20 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R20 |
 | retire to waiter issue | next cycle | 1 cycle | bench `workload`, R20 |
@@ -46,28 +46,27 @@ Closed: the specification and interface (`doc/`), the protocol models
 (`make model`), the RTL of both levels, the self-checking testbench (twelve runs,
 100% line and branch coverage, mutant bars met at both levels), constraints by mode
 at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
-clock trees balanced across the levels and trimmed after routing, routed with no
-router violation), views and hand-off targets, the partition's whole sign-off run on
-the layout that the late change starts from, and these own checks on the layouts of
-f132c6b: flat timing, SLVT share, idle power, scan shift through all 48 chains, the
-four-state check and the floorplan and scan check. The late change is specified and
-tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison runs fail on
-the frozen RTL, `make eco-bench-unpatched`). `signoff/pending` is empty.
+clock trees balanced across the levels and trimmed after routing on OpenRCX
+parasitics, routed with no router violation), views and hand-off targets, the
+partition's whole sign-off run on the layout that the late change starts from, and
+these own checks on the layouts of f132c6b: SLVT share, idle power, scan shift through
+all 48 chains, the four-state check and the floorplan and scan check. The late change is
+specified and tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison
+runs fail on the frozen RTL, `make eco-bench-unpatched`).
 
-Open:
+Open (the first stands in `signoff/pending`):
 
-- The top's whole sign-off run on the layouts of f132c6b.
-- Flat hold at FF has 3.7 ps in hand. The clock trim after routing had no faster
-  flavour left on the lower copies' chains, and the DRAM and engine inputs take
-  14 ps of hold repair at the top to cover it, 7,858 hold buffers more than at
-  f03bdba.
+- Flat hold at FF on OpenRCX parasitics: -1.6 ps on a reset path into the host
+  strip's pulse register of pseudo-channel 5, whose setup leaves no room for a buffer.
+- The top's sign-off on the layouts of f51b0ba. R22 judged f132c6b's.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
   the floorplan and scan check, scan shift, two scan fault cases and equivalence on it,
   and `make eco-top` re-times the signed-off top on its views. Neither configuration
-  in `eco/` has had its sign-off run on these scripts, and the release is still to
-  come.
+  in `eco/` has had its sign-off run, and the release is still to come. `make signoff`
+  now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
+  not been run from a clean checkout.
 - The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
 
 ## RTL freeze
@@ -95,7 +94,8 @@ command, which is the project's sign-off.
     make final-liard_ord       # the top to GDS, after the partition (about 6 minutes more)
     make handoff-LEVEL         # GDS, LEF, Liberty by corner, netlist, SPEF, SDC
     make own-checks            # flat timing, SLVT, idle power, floorplan, scan shift
-    make signoff               # both levels rebuilt, sign-off, then the own checks
+    make signoff-frozen        # both frozen levels rebuilt, signed off, own checks
+    make signoff               # the release: frozen levels, the late change, its sign-off and checks
     make model                 # protocol models, outside CI
     make eco-bench             # the late change's patches applied to a copy, and its bench
     make eco-layout eco-checks # the late change as a layout ECO, and its own checks
