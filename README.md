@@ -63,7 +63,11 @@ Open (the first stands in `signoff/pending`):
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
   the floorplan and scan check, scan shift, two scan fault cases and equivalence on it,
-  and `make eco-top` re-times the signed-off top on its views. Neither configuration
+  and `make eco-top` re-times the signed-off top on its views. `make eco-own-checks` on
+  the layouts of ecc9195 with the change passes SLVT (5.0%), idle power (12.7%) and scan
+  shift through all 48 chains, and fails flat hold at FF on OpenRCX parasitics at -4.0 ps
+  (the same reset paths, and one DRAM read-data bit of `u_channel_0` at -0.8 ps; setup
+  +14.8 ps at SS). Neither configuration
   in `eco/` has had its sign-off run, and the release is still to come. `make signoff`
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
