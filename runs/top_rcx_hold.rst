@@ -10,6 +10,60 @@ The top's whole sign-off run on the layouts of f132c6b (R22, ``-j 6``, with
          fail hold/shift/FF: the same path; 6 of 53896 endpoints miss, by 0.04759 ns in all
 
 The layout's own reading of that path, on its final database at FF, was +25.9 ps.
+The groups that had reported when this record was written (5 h 48 min into the run; the
+exception audits, power, static drop and the routing check were still running)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  structure    7 of 7 items passed, 79 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 173 s
+   PASS  coverage     3 of 3 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  rtl          6 of 6 items passed, 246 s
+   PASS  placement    4 of 4 items passed, 517 s
+   PASS  gatesim      24 of 24 items passed, 527 s
+   PASS  mutants      2 of 2 items passed, 1230 s
+   PASS  lvs          7 of 7 items passed, 1735 s
+   PASS  crossings    4 of 4 items passed, 1800 s
+   PASS  grid         7 of 7 items passed, 2667 s
+   PASS  parasitics   3 of 3 items passed, 2882 s
+   PASS  electrical   13 of 13 items passed, 2883 s
+   FAIL  slack        34 of 36 items passed, 2884 s
+   PASS  corners      11 of 11 items passed, 2884 s
+   PASS  macros       7 of 7 items passed, 2895 s
+   PASS  drc          3 of 3 items passed, 4973 s
+
+Worst paths in the run's timing reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``, with the failing hold paths from the summary above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +6.6 ps, ``u_regfile.u_access.q[5]`` to ``u_axi_slave.u_read_data.q[2]``
+       (core clock into the AXI clock)
+     - +25.1 ps, within the AXI read data register
+   * - func, FF
+     - +344.1 ps, the same crossing
+     - -18.7 ps, ``u_axi_slave.u_read_address.q[6]`` to ``u_regfile.u_access.q[6]``
+   * - shift, SS
+     - +5,219 ps, ``scan_en`` to the AXI chain's tail flop
+     - +25.1 ps, as in func
+   * - shift, FF
+     - +5,542 ps, as at SS
+     - -18.7 ps, as in func
+
+Both ends of the AXI crossing are bounded by the same cause: ``axi_clk``'s registers
+stand early against the core clock's in sign-off's extraction, which costs the core
+clock's paths into the AXI clock setup and the AXI clock's paths into the core clock
+hold.
 
 Cause
 -----
