@@ -10,8 +10,8 @@ The top's whole sign-off run on the layouts of f132c6b (R22, ``-j 6``, with
          fail hold/shift/FF: the same path; 6 of 53896 endpoints miss, by 0.04759 ns in all
 
 The layout's own reading of that path, on its final database at FF, was +25.9 ps.
-The groups that had reported when this record was written (5 h 48 min into the run; the
-exception audits, power, static drop and the routing check were still running)::
+The groups that had reported when this record was last written (4 h 21 min into the run;
+static drop and the routing check were still running)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -36,6 +36,13 @@ exception audits, power, static drop and the routing check were still running)::
    PASS  corners      11 of 11 items passed, 2884 s
    PASS  macros       7 of 7 items passed, 2895 s
    PASS  drc          3 of 3 items passed, 4973 s
+   PASS  exceptions   3 of 3 items passed, 15202 s
+   FAIL  clocks       15 of 16 items passed, 15203 s
+         fail port_skew/func/SS/clk: 0.045604 ns (at most 0.045), u_reset_pipe.port_rst_n$_DFF_P_/CLK
+              at 0.7019, mean 0.7475; 1 of 4908 port registers over
+   PASS  constrained  19 of 19 items passed, 15204 s
+   PASS  sdc          21 of 21 items passed, 15220 s
+   PASS  power        4 of 4 items passed, 15625 s
 
 Worst paths in the run's timing reports (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``, with the failing hold paths from the summary above):
@@ -134,6 +141,15 @@ input is timed 30 ps over its budget, so the stage gave them no buffer. This sta
 ``signoff/pending`` as flat-timing. Flat setup with the router's extraction read +32.4 ps
 on f132c6b, and the same layouts read +6.3 ps on OpenRCX parasitics, so every earlier
 flat figure in these records rests on the router's extraction and is optimistic.
+
+The clocks group also failed at f132c6b: the reset port register at the foot of the
+spine stands 45.6 ps before the port registers' mean at SS against 45 ps allowed. The
+mean is again OpenRCX's, 45 ps later than the layout's own; the stage at f51b0ba moves
+no such register, so this miss is expected to stand there. A first attempt to pad early
+port registers' clock pins in the same stage measured against the wrong mean (the core
+clock's for the AXI registers, at both corners) and moved 655 registers; it was not
+landed. The next attempt must take the port registers and the mean of each clock as
+sign-off defines them.
 
 Not run: a sign-off run on the layout of f51b0ba. The figures above are the project's
 own readings.

@@ -58,7 +58,9 @@ Open (the first stands in `signoff/pending`):
 
 - Flat hold at FF on OpenRCX parasitics: -1.6 ps on a reset path into the host
   strip's pulse register of pseudo-channel 5, whose setup leaves no room for a buffer.
-- The top's sign-off on the layouts of f51b0ba. R22 judged f132c6b's.
+- The top's sign-off on the layouts of f51b0ba. R22 judged f132c6b's and also failed
+  the clocks group: the reset port register stands 45.6 ps before the port registers'
+  mean at SS against 45 ps, which the head's layout is expected to keep.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
