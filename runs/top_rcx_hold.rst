@@ -10,8 +10,8 @@ The top's whole sign-off run on the layouts of f132c6b (R22, ``-j 6``, with
          fail hold/shift/FF: the same path; 6 of 53896 endpoints miss, by 0.04759 ns in all
 
 The layout's own reading of that path, on its final database at FF, was +25.9 ps.
-The groups that had reported when this record was last written (4 h 21 min into the run;
-static drop and the routing check were still running)::
+The groups that had reported when this record was last written (4 h 39 min into the run;
+the routing check was still running)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -43,6 +43,12 @@ static drop and the routing check were still running)::
    PASS  constrained  19 of 19 items passed, 15204 s
    PASS  sdc          21 of 21 items passed, 15220 s
    PASS  power        4 of 4 items passed, 15625 s
+   PASS  ir           2 of 2 items passed, 16740 s
+
+Static drop: the lowest VDD node in the run's ``ir/VDD.voltage.csv`` is 0.692248 V and
+the highest VSS node in ``ir/VSS.voltage.csv`` 7.435 mV, 1.11% and 1.06% of 0.7 V against
+the top's 2.0% share, with each partition drawing its own run's 75.64 mW (R18 read
+1.18% and 1.14% on 8307c5a's layout, before the decap fill).
 
 Worst paths in the run's timing reports (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``, with the failing hold paths from the summary above):

@@ -32,7 +32,7 @@ rests on the typical-only SRAM views, so layout figures are estimates.
 | setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +13.0 ps (SS) at f51b0ba; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R23 |
 | hold, flat, SS and FF | no negative slack | **flat on OpenRCX -1.6 ps (FF), failing** on two reset paths into one host-strip pulse register at f51b0ba; sign-off: partition +8.1 ps, top -18.7 ps at f132c6b (fixed at f51b0ba in the project's reading, +5.9 ps) | R20, R22, R23 |
 | SLVT share of cells | at most 32% | 4.9% of the whole die's cells at f132c6b (partition 4.9%) | `make own-checks`, R21 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.18% (VDD), 1.14% (VSS) on 8307c5a's layout, each partition drawing its signed-off 75.6 mW | R17, R18 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) on f132c6b's layout (sign-off's ir group passes), each partition drawing its signed-off 75.6 mW | R20, R22 |
 | idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT at f132c6b (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R20 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R20 |
