@@ -419,9 +419,14 @@ from its rails to its M6 pads, and the top 2.0%, from the bumps to those pads.
      - 1.18% (8.3 mV)
      - 1.14% (8.0 mV)
      - R18, layout of 8307c5a
+   * - top, each copy at 75.64 mW
+     - 2.0%
+     - 1.11% (7.8 mV)
+     - 1.06% (7.4 mV)
+     - R22, layout of f132c6b (sign-off's whole run)
 
 The layouts of f03bdba and f132c6b keep the grid that R18 judged and change
-only buffers on the top's port and clock paths. Their drop has not been run.
+only buffers on the top's port and clock paths, and R22 judged f132c6b's.
 
 
 Bumps
