@@ -255,8 +255,9 @@ the clock tree, and DRC only after detailed routing.
    * - R22
      - `top_rcx_hold.rst`
      - liard_ord
-     - whole sign-off run with --record on the layouts of f132c6b
-     - sign-off setup passes (slack group)
+     - whole sign-off run with --record on the layouts of f132c6b, SIGNOFF FAIL (slack,
+       clocks), 27 checks passed
+     - +6.6 (sign-off, func SS)
      - n/a
      - -18.7 (sign-off, FF, 6 endpoints from axi_clk into the register file)
      - 0

@@ -10,8 +10,8 @@ The top's whole sign-off run on the layouts of f132c6b (R22, ``-j 6``, with
          fail hold/shift/FF: the same path; 6 of 53896 endpoints miss, by 0.04759 ns in all
 
 The layout's own reading of that path, on its final database at FF, was +25.9 ps.
-The groups that had reported when this record was last written (4 h 39 min into the run;
-the routing check was still running)::
+Every group of the run, which took 5 h 5 min (the exception audits about 2.5 h of it,
+one after the other), and its verdict::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -44,6 +44,12 @@ the routing check was still running)::
    PASS  sdc          21 of 21 items passed, 15220 s
    PASS  power        4 of 4 items passed, 15625 s
    PASS  ir           2 of 2 items passed, 16740 s
+   PASS  routing      5 of 5 items passed, 18302 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL liard_ord (not signed off): 27 passed; failed: slack, clocks; not applicable:
+         frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=371.2 period_ns=0.9 setup_slack_ns=0.006607 hold_slack_ns=-0.018664 ...
 
 Static drop: the lowest VDD node in the run's ``ir/VDD.voltage.csv`` is 0.692248 V and
 the highest VSS node in ``ir/VSS.voltage.csv`` 7.435 mV, 1.11% and 1.06% of 0.7 V against

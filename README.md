@@ -15,8 +15,10 @@ operations per pseudo-channel and 32 SRAM macros.
 **The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
 PASS, `runs/partition_pads_signoff.rst`, R17 on 2b59cf3 and R20 on a clean rebuild at
 bc5e837; the head builds the same partition layout byte for byte). The top's whole run
-on the layouts of f132c6b (R22, `runs/top_rcx_hold.rst`) failed hold at FF by 18.7 ps on
-six paths from `axi_clk`'s registers into the register file: the layout tool's own
+on the layouts of f132c6b (R22, `runs/top_rcx_hold.rst`) ended SIGNOFF FAIL with 27
+checks passed, static drop and routing among them: it failed hold at FF by 18.7 ps on
+six paths from `axi_clk`'s registers into the register file, and port skew by 0.6 ps on
+the reset port register. For the hold: the layout tool's own
 extraction reads the core clock's long trunks faster than OpenRCX, which sign-off uses.
 From f51b0ba the flow trims the clock chains and repairs hold once more on OpenRCX
 parasitics after routing, and flat timing and CI's slack check read OpenRCX parasitics
