@@ -152,18 +152,36 @@ set routed_hold_margin 4
 # sign-off uses, so the repair above left six paths from axi_clk's registers into the
 # register file 18.7 ps short of hold at FF at sign-off (25.9 ps over in the router's
 # reading). Hold is repaired once more on OpenRCX parasitics (flow/hold_eco.tcl), with
-# chains of BUFx2 of about 12 ps each at FF and 30 ps at SS.
+# BUFx2 beside each short endpoint's pin, about 12 ps each at FF, each kept only while
+# the endpoint's setup at SS keeps rcx_setup_reserve.
 set rcx_hold_margin 6
 set rcx_hold_buffer BUFx2_ASAP7_75t_R
 set rcx_buffer_hold 12
-set rcx_buffer_setup 30
+set rcx_setup_reserve 3
+
+# Port registers earlier than this before their clock's mean, at SS or FF on OpenRCX
+# parasitics, are clocked later (sign-off allows 45 ps).
+set rcx_port_skew_limit 36
 
 # With those parasitics, flat timing reads the operation inputs into the dispatch, and
 # the reset and scan enable into the host strip's pulse registers, up to 14.6 ps shorter
 # than the top does with its 10 ps input margin and the 6 ps above (-8.6 ps and -3.9 ps
-# at FF), so they are repaired for 26 ps over their budget here.
+# at FF), so they are repaired for 26 ps over their budget here. The flat mean at FF lies
+# 18.8 ps before the top's own (479.5 against 498.3 ps, the partitions' registers
+# 21 ps ahead of the top's), so the scan inputs, whose head flops the port-skew pad
+# above clocks later, take the same margin (flat timing read -4.9 ps on scan_in[20]
+# without it).
 set rcx_input_hold_margins {
-    {op_* rst_n scan_en} 26
+    {op_* rst_n scan_en scan_in*} 26
+}
+# At SS the flat mean lies only 3 ps after the top's own on these parasitics (750.8
+# against 747.9 ps), so the 30 ps over the budget that the earlier stages use for setup
+# (input_setup_delays) would refuse hold buffers that flat timing has room for: the reset
+# into the pulse register's clock gate of pseudo-channel 5 read 10.7 ps of setup here and
+# -3.0 ps of hold flat. This stage reads them at 15 ps over the budget.
+set rcx_input_setup_delays {
+    {host_* rst_n scan_in*} 465
+    {op_*} 375
 }
 set route_setup_margin 10
 set route_time_limit 3600
