@@ -295,9 +295,19 @@ From f51b0ba a stage after detailed routing extracts the top with OpenRCX,
 trims the chains of ``axi_clk`` and the copies to that mean again (all within
 1.8 ps) and repairs hold on those parasitics (``flow/hold_eco.tcl``, record
 ``top_rcx_hold.rst``). An integrator who times the top must use OpenRCX
-parasitics, or expect the clock arrivals to move by that much. Flat timing on
-OpenRCX parasitics at f51b0ba reads setup +13.0 ps at SS and hold -1.6 ps at
-FF (R23).
+parasitics, or expect the clock arrivals to move by that much.
+
+Balanced at SS, the copies' registers stand 21 ps ahead of the top's at FF
+(476.9 against 498.3 ps on OpenRCX parasitics), since the chains in front of
+their clock pins are mostly cell delay and the top's trunks largely wire. The
+budgets' mean, which counts every register, therefore lies 19 ps before the
+top's own at FF and 3 ps after it at SS. The same stage reads the top's
+outside inputs against that (26 ps of extra hold margin on the operation,
+reset and scan inputs, setup at 15 ps over the budget), and clocks the port
+registers that stand more than 36 ps before their clock's mean one buffer
+later (77 registers, record ``top_port_skew_window.rst``). Flat timing on
+OpenRCX parasitics at c5b81bb reads setup +17.7 ps at SS and hold +2.2 ps at
+FF (R24).
 
 
 Resets
@@ -557,11 +567,10 @@ signed off over the changed partition. The following are not handed over:
 Open items
 ==========
 
-* Flat hold at FF on OpenRCX parasitics reads -1.6 ps on a reset path into
-  one host-strip pulse register (section Clocks).
 * The top's whole sign-off run on f132c6b (R22) failed hold on six paths from
-  ``axi_clk`` into the register file; the layouts of f51b0ba repair them in the
-  project's own reading and have not had a sign-off run.
+  ``axi_clk`` into the register file and port skew by 0.6 ps on the reset port
+  register; the layouts of c5b81bb repair both in the project's own readings
+  (R24) and have not yet had a sign-off run to its end.
 * The late change (poison on forwards from failed operations) is built as a
   layout ECO on the signed-off partition (124 spare gates, 168 new gates, 56
   new scan flops, no start cell moved or removed), and the top is re-timed on

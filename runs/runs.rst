@@ -274,3 +274,14 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 108,990 placed cells without taps
+   * - R24
+     - `top_port_skew_window.rst`
+     - liard_ord
+     - routed at c5b81bb (early port registers clocked later, hold buffers beside the pin
+       with setup checked, on OpenRCX parasitics); flat timing on OpenRCX parasitics
+     - +23.8 (OpenRCX, budgets); flat +17.7
+     - 0.0; flat 0.0
+     - +6.2 (OpenRCX, budgets); flat +2.2 (FF)
+     - 0
+     - 0 router violations
+     - 109,146 placed cells without taps, fill and decaps

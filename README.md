@@ -18,11 +18,13 @@ bc5e837; the head builds the same partition layout byte for byte). The top's who
 on the layouts of f132c6b (R22, `runs/top_rcx_hold.rst`) ended SIGNOFF FAIL with 27
 checks passed, static drop and routing among them: it failed hold at FF by 18.7 ps on
 six paths from `axi_clk`'s registers into the register file, and port skew by 0.6 ps on
-the reset port register. For the hold: the layout tool's own
-extraction reads the core clock's long trunks faster than OpenRCX, which sign-off uses.
-From f51b0ba the flow trims the clock chains and repairs hold once more on OpenRCX
-parasitics after routing, and flat timing and CI's slack check read OpenRCX parasitics
-too. The top of f51b0ba has not had a sign-off run.
+the reset port register. Both came from the layout tool's own extraction, which reads
+the core clock's long trunks faster than OpenRCX, which sign-off uses. From c5b81bb the
+flow trims the clock chains, clocks early port registers later and repairs hold once
+more on OpenRCX parasitics after routing (`runs/top_port_skew_window.rst`, R24); in the
+project's own readings the top then meets its budgets (setup +23.8 ps, hold +6.2 ps),
+flat timing passes (setup +17.7 ps, hold +2.2 ps) and no port register stands more than
+38.5 ps from the mean. The top of c5b81bb has not yet had a sign-off run to its end.
 
 ## Targets
 
@@ -31,8 +33,8 @@ rests on the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +13.0 ps (SS) at f51b0ba; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R23 |
-| hold, flat, SS and FF | no negative slack | **flat on OpenRCX -1.6 ps (FF), failing** on two reset paths into one host-strip pulse register at f51b0ba; sign-off: partition +8.1 ps, top -18.7 ps at f132c6b (fixed at f51b0ba in the project's reading, +5.9 ps) | R20, R22, R23 |
+| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at c5b81bb; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R24 |
+| hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at c5b81bb; sign-off: partition +8.1 ps, **top -18.7 ps at f132c6b** (top's budgets on OpenRCX +6.2 ps at c5b81bb, not yet signed off) | R20, R22, R24 |
 | SLVT share of cells | at most 32% | 4.9% of the whole die's cells at f132c6b (partition 4.9%) | `make own-checks`, R21 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) on f132c6b's layout (sign-off's ir group passes), each partition drawing its signed-off 75.6 mW | R20, R22 |
 | idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT at f132c6b (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
@@ -56,13 +58,11 @@ all 48 chains, the four-state check and the floorplan and scan check. The late c
 specified and tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison
 runs fail on the frozen RTL, `make eco-bench-unpatched`).
 
-Open (the first stands in `signoff/pending`):
+Open:
 
-- Flat hold at FF on OpenRCX parasitics: -1.6 ps on a reset path into the host
-  strip's pulse register of pseudo-channel 5, whose setup leaves no room for a buffer.
-- The top's sign-off on the layouts of f51b0ba. R22 judged f132c6b's and also failed
-  the clocks group: the reset port register stands 45.6 ps before the port registers'
-  mean at SS against 45 ps, which the head's layout is expected to keep.
+- The top's sign-off on the layouts of c5b81bb. R22 judged f132c6b's and failed slack
+  (hold) and clocks (port skew); both are mended in the project's own readings at
+  c5b81bb (R24), which sign-off has still to confirm.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
@@ -113,9 +113,9 @@ command, which is the project's sign-off.
 
 CI runs the bench, coverage, mutants and the four-state check beside the flow to
 the finished database at both levels, then slack against the pending list, early
-sign-off, equivalence, the floorplan and scan check and the scan shift. It took 1,320 s
-(22 minutes) on CI for commit ad0e744, the first with the two lists side by side
-(41 minutes in sequence at c3754a8).
+sign-off, equivalence, the floorplan and scan check and the scan shift. It took 1,908 s
+(32 minutes) on CI for commit 6470701, with the OpenRCX extraction of both levels and the
+top's hold stage on it (1,320 s at ad0e744 before those stages).
 
 A whole top-level sign-off run took about four and a half hours here on the layouts of
 c3754a8 and held 20 to 35 GB in its main process: run nothing heavy beside it. Most of
