@@ -108,6 +108,46 @@ Flat timing here is ``make flat-timing`` (all four mode and corner runs pass). T
 stage's router check found no violation. The partition is unchanged (it sets none of
 these settings), and its inputs are byte-identical to those that R20 signed off.
 
+Own checks on the layouts of c5b81bb, each run by make here: flat timing (above), SLVT
+share 4.9% of the whole die's cells (partition 4.9%), idle power of the whole die's
+standard cells 12.9% of full load at TT, the floorplan and scan check (10 checks), scan
+shift through all 48 chains (8 in the partition, 40 at the top). All pass.
+
+The placed cells of the top at c5b81bb, from ``build/liard_ord/final.def`` by instance
+name (the four partition copies count as one cell each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - synthesized logic and registers
+     - 50,155
+   * - hold buffers of the tree and routed stages (``hold*``)
+     - 23,954
+   * - repair buffers for slew and capacitance (``load_slew*``)
+     - 13,422
+   * - port buffers (``input*``, ``output*``)
+     - 11,533
+   * - repair buffers for timing (``rebuffer*``)
+     - 8,133
+   * - clock tree (``clkbuf*``, ``clkload*``)
+     - 1,504
+   * - hold buffers of the OpenRCX stage (``hold_rcx*``)
+     - 204
+   * - scan port flops (``scan_head_flop*``, ``scan_tail_flop*``)
+     - 121
+   * - clock buffers of early port registers (``skew_rcx*``)
+     - 77
+   * - clock balance chains (``*_balance_*``)
+     - 39
+   * - partition copies
+     - 4
+   * - all, without taps, fill and decaps
+     - 109,146
+   * - tap cells / decaps / fill
+     - 22,943 / 361,055 / 1,230,902
+
 Not run at the time of writing: sign-off on the layouts of c5b81bb. Its whole top run
 was started at 05:40 on 2026-12-24 (``-j 6``, ``--record``); its result is recorded
 below when it ends.

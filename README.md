@@ -35,9 +35,9 @@ rests on the typical-only SRAM views, so layout figures are estimates.
 |---|---|---|---|
 | setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at c5b81bb; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R24 |
 | hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at c5b81bb; sign-off: partition +8.1 ps, **top -18.7 ps at f132c6b** (top's budgets on OpenRCX +6.2 ps at c5b81bb, not yet signed off) | R20, R22, R24 |
-| SLVT share of cells | at most 32% | 4.9% of the whole die's cells at f132c6b (partition 4.9%) | `make own-checks`, R21 |
+| SLVT share of cells | at most 32% | 4.9% of the whole die's cells at c5b81bb (partition 4.9%) | `make own-checks`, R24 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) on f132c6b's layout (sign-off's ir group passes), each partition drawing its signed-off 75.6 mW | R20, R22 |
-| idle standard-cell power | at most 15% of full load | 12.8% for the whole die at TT at f132c6b (partition alone 16.6 to 17.0%) | `make own-checks`, R21 |
+| idle standard-cell power | at most 15% of full load | 12.9% for the whole die at TT at c5b81bb (partition alone 16.6 to 17.0%) | `make own-checks`, R24 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R20 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R20 |
 | retire to waiter issue | next cycle | 1 cycle | bench `workload`, R20 |
@@ -53,8 +53,9 @@ at both levels, the layout flow from synthesis to GDS at both levels (scan stitc
 clock trees balanced across the levels and trimmed after routing on OpenRCX
 parasitics, routed with no router violation), views and hand-off targets, the
 partition's whole sign-off run on the layout that the late change starts from, and
-these own checks on the layouts of f132c6b: SLVT share, idle power, scan shift through
-all 48 chains, the four-state check and the floorplan and scan check. The late change is
+these own checks on the layouts of c5b81bb: flat timing, SLVT share, idle power, scan
+shift through all 48 chains and the floorplan and scan check (the four-state check of
+the RTL passes in CI). The late change is
 specified and tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison
 runs fail on the frozen RTL, `make eco-bench-unpatched`).
 
@@ -67,15 +68,19 @@ Open:
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
   the floorplan and scan check, scan shift, two scan fault cases and equivalence on it,
-  and `make eco-top` re-times the signed-off top on its views. `make eco-own-checks` on
-  the layouts of ecc9195 with the change passes SLVT (5.0%), idle power (12.7%) and scan
-  shift through all 48 chains, and fails flat hold at FF on OpenRCX parasitics at -4.0 ps
-  (the same reset paths, and one DRAM read-data bit of `u_channel_0` at -0.8 ps; setup
-  +14.8 ps at SS). Neither configuration
-  in `eco/` has had its sign-off run, and the release is still to come. `make signoff`
+  and `make eco-top` re-times the signed-off top on its views. On the layouts of c5b81bb
+  with the change, `make eco-checks` passes (equivalence, both scan fault cases caught)
+  and `make eco-own-checks` passes: flat timing on OpenRCX parasitics setup +16.8 ps
+  (SS) and hold +1.2 ps (FF), SLVT 5.0%, idle power 12.7%, scan shift through all 48
+  chains, the floorplan and scan check. A sign-off run of the partition's ECO
+  configuration limited to `frozen` and `goals` (R26) kept ports, outline, pins, pin
+  order and placement with 0 changes, and read 327 cells added, 0 moved, 0 removed and
+  1,440 nets rerouted, all within the goals (its `die_area_um2` goal errs there only
+  because that run measures no area). Neither configuration
+  in `eco/` has had a whole sign-off run, and the release is still to come. `make signoff`
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
-- The partition alone idles at 16.6 to 17.0% (the whole die, 12.8%, passes).
+- The partition alone idles at 16.6 to 17.0% (the whole die, 12.9%, passes).
 
 ## RTL freeze
 
