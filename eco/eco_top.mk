@@ -50,6 +50,16 @@ $(ECO_PARTITION_VIEWS)/$(PARTITION).gds: $(ECO_PARTITION_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# DEF and netlist of a top against the signed-off ones: $(call eco_top_same,START,FINAL),
+# each a path without its .def or .v. The sign-off command's frozen check refuses a start
+# layout equal to the final one, which is what the top after the change is, so this
+# comparison stands in for it; eco-top-fault shows that it fails on a moved cell.
+eco_top_same = for kind in def v; do \
+		if ! cmp -s $(1).$$kind $(2).$$kind; then \
+			echo "eco: $(2).$$kind differs from the signed-off top's"; exit 1; \
+		fi; \
+	done
+
 # Timing, DEF, netlist and SPEF
 # The database itself is the signed-off one. The DEF and netlist written from it must
 # equal the signed-off files, which shows that no cell, net or wire has moved.
@@ -59,11 +69,7 @@ $(ECO_TOP)/eco_final.stamp: $(ECO_TOP)/start.odb $(ECO_TOP)/start.def $(ECO_TOP)
 
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: $(ECO_TOP)/eco_final.stamp
 	$(call layout,$(ECO_TOP_LEVEL),eco/retime.tcl,$(ECO_TOP)/start.odb,final)
-	@for kind in def v; do \
-		if ! cmp -s $(ECO_TOP)/start.$$kind $(ECO_TOP)/final.$$kind; then \
-			echo "eco: $(ECO_TOP)/final.$$kind differs from the signed-off top's"; exit 1; \
-		fi; \
-	done
+	@$(call eco_top_same,$(ECO_TOP)/start,$(ECO_TOP)/final)
 	cp $(ECO_TOP)/start.odb $(ECO_TOP)/final.odb
 	@echo "signed-off top: $$(head -1 $(BUILD)/$(TOP)/final.timing.rpt), $$(sed -n 3p $(BUILD)/$(TOP)/final.timing.rpt)"
 	@echo "on the new views: $$(cat $(ECO_TOP)/final.rpt)"
@@ -138,3 +144,17 @@ $(eval $(call eco_handoff_rule,$(TOP),$(ECO_TOP)))
 
 handoff: eco-handoff-$(PARTITION) eco-handoff-$(TOP)
 .PHONY: handoff eco-handoff-$(PARTITION) eco-handoff-$(TOP)
+
+# The comparison must fail on the top's DEF with one logic cell moved to the left edge
+eco-top-fault: $(ECO_TOP)/final.def $(ECO_TOP)/final.v
+	@mkdir -p $(ECO_TOP)/fault
+	@cp $(ECO_TOP)/final.v $(ECO_TOP)/fault/moved.v
+	@awk '!done && /PLACED \( [0-9]+ [0-9]+ \)/ && !/FILLER|TAPCELL|DECAP/ { \
+		print "moved: " $$2 > "/dev/stderr"; sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } 1' \
+		$(ECO_TOP)/final.def > $(ECO_TOP)/fault/moved.def
+	@if ( $(call eco_top_same,$(ECO_TOP)/start,$(ECO_TOP)/fault/moved) ) > $(ECO_TOP)/fault/moved.log 2>&1; then \
+		echo "eco-top-fault: a top with one cell moved passed the comparison"; exit 1; \
+	fi
+	@cat $(ECO_TOP)/fault/moved.log
+	@echo "eco-top-fault: a top with one cell moved fails the comparison"
+.PHONY: eco-top-fault
