@@ -285,3 +285,15 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 109,146 placed cells without taps, fill and decaps
+   * - R26
+     - `eco_frozen_checks.rst`
+     - ord_channel, liard_ord (late change)
+     - the change laid out on c5b81bb's layouts; sign-off runs limited to frozen (and goals
+       for the partition)
+     - flat +16.8
+     - flat 0.0
+     - flat +1.2 (FF)
+     - n/a
+     - not run
+     - partition: 327 cells added, 0 moved, 0 removed, 1,440 nets rerouted; top frozen
+       refused by the command (start equals final)

@@ -76,7 +76,12 @@ Open:
   configuration limited to `frozen` and `goals` (R26) kept ports, outline, pins, pin
   order and placement with 0 changes, and read 327 cells added, 0 moved, 0 removed and
   1,440 nets rerouted, all within the goals (its `die_area_um2` goal errs there only
-  because that run measures no area). Neither configuration
+  because that run measures no area). The top's ECO configuration cannot pass its frozen
+  check: the command refuses a start equal to the final layout, which the unchanged top
+  is by design, and reads no database from the layout tool; `make eco-top`'s byte
+  comparison of DEF and netlist with the signed-off top's stands in (`make eco-top-fault`
+  shows it failing on a moved cell), and the item is a 'tool:' row in `signoff/pending`
+  (`runs/eco_frozen_checks.rst`). Neither configuration
   in `eco/` has had a whole sign-off run, and the release is still to come. `make signoff`
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
