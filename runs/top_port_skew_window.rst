@@ -148,6 +148,10 @@ name (the four partition copies count as one cell each):
    * - tap cells / decaps / fill
      - 22,943 / 361,055 / 1,230,902
 
+The README's picture, ``runs/liard_ord_routed.png``, is the finished top of c5b81bb:
+``build/liard_ord/final.png`` from ``make final-liard_ord``, scaled with ImageMagick
+(``convert final.png -resize x600 -colors 256``).
+
 Not run at the time of writing: sign-off on the layouts of c5b81bb. Its whole top run
 was started at 05:40 on 2026-12-24 (``-j 6``, ``--record``); its result is recorded
 below when it ends.
