@@ -238,17 +238,18 @@ $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
 $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.stamp
 	$(call layout,$(TOP),abstract.tcl,$(BUILD)/$(TOP)/final.odb,abstract_$*,CORNER=$*)
 
-# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, SPEF, and the
-# constraints of both modes
+# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, OpenRCX SPEF (as
+# sign-off extracts), and the constraints of both modes
 HANDOFF_CORNERS := SS TT FF
 define handoff_rule
-handoff-$(1): $(BUILD)/$(1)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.rcx.spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 	@mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
 	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
 		$(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/handoff/$(1).v
-	cp $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(BUILD)/$(1)/final.rcx.spef $(BUILD)/$(1)/handoff/$(1).spef
 	cp $(call sdc,$(1)) constraints/$(1)_shift.sdc $(BUILD)/$(1)/handoff/
 	@ls -l $(BUILD)/$(1)/handoff
 endef

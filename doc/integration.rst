@@ -541,8 +541,9 @@ finished layout and views and copy the following into ``build/LEVEL/handoff``.
    * - ``LEVEL.v``
      - the routed netlist. The top's instantiates ``ord_channel`` as a block.
    * - ``LEVEL.spef``
-     - parasitics from one extraction with the platform's only rules file,
-       not one per corner. The top's covers its own nets, not the copies'.
+     - parasitics from one OpenRCX extraction with the platform's only rules
+       file, as sign-off extracts, not one per corner. The top's covers its
+       own nets, not the copies'.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of both modes, with the budgets above
 

@@ -121,20 +121,23 @@ eco-top: eco-top-final eco-top-views eco-top-gds $(ECO_SRC)/applied
 .PHONY: eco-top-start eco-top-final eco-top-views eco-top-gds eco-top eco-flat-timing $(FLAT_RUNS:%=eco-flat-timing-%)
 
 # Hand-off of both levels after the change
-# Sign-off extracts each corner afresh, but ASAP7 has one set of extraction rules
-# (rcx_patterns.rules) for every corner, so a level's single SPEF serves SS, TT and FF.
+# Sign-off extracts each corner afresh with OpenRCX, but ASAP7 has one set of extraction
+# rules (rcx_patterns.rules) for every corner, so a level's single OpenRCX SPEF serves SS,
+# TT and FF. The router's own extraction reads the top's clock trunks faster and is not
+# handed over.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 
 # One level: $(call eco_handoff_rule,LEVEL,FOLDER)
 define eco_handoff_rule
-eco-handoff-$(1): $(2)/final.odb $(2)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib)
+eco-handoff-$(1): $(2)/final.odb $(2)/final.gds $(2)/final.rcx.spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib)
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/final.odb $(HANDOFF)/$(1)/$(1).odb
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/final.rcx.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 	@ls -l $(HANDOFF)/$(1)
