@@ -285,6 +285,17 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 router violations
      - 109,146 placed cells without taps, fill and decaps
+   * - R25
+     - `top_signoff_c5b81bb.rst`
+     - liard_ord
+     - whole sign-off run with --record on the layouts of c5b81bb; 25 groups passed or N/A
+       when recorded, the exception audits, clocks and routing still running
+     - +22.0 (sign-off, func SS)
+     - n/a
+     - +6.1 (sign-off, FF)
+     - 0
+     - drc and lvs pass
+     - 109,146 placed cells without taps, fill and decaps
    * - R26
      - `eco_frozen_checks.rst`
      - ord_channel, liard_ord (late change)

@@ -24,7 +24,11 @@ flow trims the clock chains, clocks early port registers later and repairs hold 
 more on OpenRCX parasitics after routing (`runs/top_port_skew_window.rst`, R24); in the
 project's own readings the top then meets its budgets (setup +23.8 ps, hold +6.2 ps),
 flat timing passes (setup +17.7 ps, hold +2.2 ps) and no port register stands more than
-38.5 ps from the mean. The top of c5b81bb has not yet had a sign-off run to its end.
+38.5 ps from the mean. The top's whole sign-off run on the layouts of c5b81bb (R25,
+`runs/top_signoff_c5b81bb.rst`) has passed every group that had ended when this was
+written, slack among them (setup +22.0 ps, hold +6.1 ps), with drc, lvs, ir (1.11% and
+1.06%), power and grid; the exception audits, clocks and routing had not ended, so the top
+is not signed off.
 
 ## Targets
 
@@ -33,8 +37,8 @@ rests on the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at c5b81bb; sign-off: partition +30.5 ps, top passes at f132c6b | R20, R22, R24 |
-| hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at c5b81bb; sign-off: partition +8.1 ps, **top -18.7 ps at f132c6b** (top's budgets on OpenRCX +6.2 ps at c5b81bb, not yet signed off) | R20, R22, R24 |
+| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at c5b81bb; sign-off: partition +30.5 ps, top +22.0 ps at c5b81bb | R20, R24, R25 |
+| hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at c5b81bb; sign-off: partition +8.1 ps, top +6.1 ps at c5b81bb (slack group passed; the run had not ended) | R20, R24, R25 |
 | SLVT share of cells | at most 32% | 4.9% of the whole die's cells at c5b81bb (partition 4.9%) | `make own-checks`, R24 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) on f132c6b's layout (sign-off's ir group passes), each partition drawing its signed-off 75.6 mW | R20, R22 |
 | idle standard-cell power | at most 15% of full load | 12.9% for the whole die at TT at c5b81bb (partition alone 16.6 to 17.0%) | `make own-checks`, R24 |
@@ -62,8 +66,11 @@ runs fail on the frozen RTL, `make eco-bench-unpatched`).
 Open:
 
 - The top's sign-off on the layouts of c5b81bb. R22 judged f132c6b's and failed slack
-  (hold) and clocks (port skew); both are mended in the project's own readings at
-  c5b81bb (R24), which sign-off has still to confirm.
+  (hold) and clocks (port skew). R25 on c5b81bb passed slack; its clocks, exceptions and
+  routing groups had not ended at landing.
+- A whole top run takes about five hours, mostly the routing check over 1.59 million fill
+  and decap instances; a trial with decaps of every Vt flavour in the fill list placed
+  0.54 million (record R25), not yet landed.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
