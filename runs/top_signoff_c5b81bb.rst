@@ -40,7 +40,10 @@ The groups reported by 09:41, four hours into the run, in the order they ended::
    PASS  drc          3 of 3 items passed, 6553 s
 
 Still running then: exceptions, clocks, sdc and constrained (the exception audits, one
-after the other), routing, and the run's verdict.
+after the other), routing, and the run's verdict. At 10:27 the shift mode's audit at SS
+had run for 90 minutes and no further group had ended; this record was landed before the
+run's end, so the verdict is not known here. R22 on f132c6b took 5 h 5 min in all; this
+run is slower in its audits.
 
 Figures
 -------
