@@ -16,9 +16,19 @@ set report $build/final
 # 4.9 million fill cells, which every check of the routed layout has to read. The decaps
 # carry M1 shapes only inside their own outline, and the router's check below and the
 # sign-off's both see them.
+# The placer fills a gap only with cells of the flavour on either side of it, so with
+# decaps of the primary flavour alone every gap between LVT or SLVT cells took two-site
+# fillers (1.18 million of the top's 1.59 million fill cells). A level that lists
+# decap_flavours gets decaps of each of them.
+if {![info exists decap_flavours]} {
+    set decap_flavours [lindex $vt_flavours 0]
+}
 set fillers {}
-foreach size {10 6 4 2 1} {
-    lappend fillers DECAPx${size}_ASAP7_75t_$primary_tag
+foreach vt $decap_flavours {
+    set tag [dict get $vt_tags $vt]
+    foreach size {10 6 4 2 1} {
+        lappend fillers DECAPx${size}_ASAP7_75t_$tag
+    }
 }
 foreach vt $vt_flavours {
     set tag [dict get $vt_tags $vt]

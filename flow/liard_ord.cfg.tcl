@@ -186,6 +186,11 @@ set rcx_input_setup_delays {
 set route_setup_margin 10
 set route_time_limit 3600
 
+# Fill
+# Decaps of every flavour, so that gaps between LVT and SLVT cells take decaps, not
+# two-site fillers. The partition keeps its signed-off fill until its next layout round.
+set decap_flavours $vt_flavours
+
 # Picture
 set picture_width 3000
 
