@@ -85,4 +85,14 @@ netlist with the signed-off top's stands in for it; ``make eco-top-fault`` shows
 comparison failing on the top's DEF with one logic cell (``_050751_``) moved to the left
 edge.
 
+Tried again on 2026-12-24 with the same command version (1.6d), on the top of 98bb238
+(smaller fill) and the changed partition rebuilt on it, ``--only frozen`` with its own
+``--out``::
+
+   OPEN  frozen       0 of 1 items passed, 28 s
+         error run: frozen.start is the final layout itself [open: tool: ...]
+
+The refusal is unchanged, and the item stays in ``signoff/pending``. ``make eco-top`` on
+98bb238 passed its byte comparison with the signed-off top.
+
 Not run: a whole sign-off run of either ECO configuration; the release run.

@@ -288,8 +288,8 @@ the clock tree, and DRC only after detailed routing.
    * - R25
      - `top_signoff_c5b81bb.rst`
      - liard_ord
-     - whole sign-off run with --record on the layouts of c5b81bb; 25 groups passed or N/A
-       when recorded, the exception audits, clocks and routing still running
+     - whole sign-off run with --record on the layouts of c5b81bb, stopped with the session
+       before its end (no verdict); the 25 groups that ended passed or were N/A
      - +22.0 (sign-off, func SS)
      - n/a
      - +6.1 (sign-off, FF)
@@ -308,3 +308,14 @@ the clock tree, and DRC only after detailed routing.
      - not run
      - partition: 327 cells added, 0 moved, 0 removed, 1,440 nets rerouted; top frozen
        refused by the command (start equals final)
+   * - R27
+     - `top_signoff_98bb238.rst`
+     - liard_ord
+     - whole sign-off run with --record on the layouts of 98bb238 (fill of every Vt
+       flavour), SIGNOFF PASS, 29 checks, 3 h 5 min; own checks pass on the same layouts
+     - +22.0 (sign-off, func SS); flat +17.7
+     - 0.0; flat 0.0
+     - +6.1 (sign-off, FF); flat +2.2 (FF)
+     - 0
+     - 0 (deck on 628 of 3,136 windows); 0 router violations
+     - 109,146 placed cells without taps, fill and decaps, 536,609 fill and decaps

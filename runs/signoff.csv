@@ -6,18 +6,18 @@ liard_ord,bench_intake_rate_pct,100
 liard_ord,bench_load_end_ns,565
 liard_ord,bench_load_start_ns,115
 liard_ord,bench_retire_issue_cycles,1
-liard_ord,cell_area_um2,13525.5
+liard_ord,cell_area_um2,13546
 liard_ord,core_area_um2,303343
 liard_ord,die_area_um2,308165
 liard_ord,excepted_endpoints,0
 liard_ord,exceptions,1
-liard_ord,hold_slack_ns,-0.018664
+liard_ord,hold_slack_ns,0.006067
 liard_ord,period_ns,0.9
-liard_ord,power_mw,371.196
-liard_ord,setup_slack_ns,0.006607
+liard_ord,power_mw,371.335
+liard_ord,setup_slack_ns,0.021991
 liard_ord,synth_cells,50168
 liard_ord,timed_endpoints,101191
-liard_ord,wire_length_um,2.86237e+06
+liard_ord,wire_length_um,2.86353e+06
 ord_channel,bench_forward_latency_cycles,9
 ord_channel,bench_idle_end_ns,1164
 ord_channel,bench_idle_start_ns,714

@@ -41,9 +41,11 @@ The groups reported by 09:41, four hours into the run, in the order they ended::
 
 Still running then: exceptions, clocks, sdc and constrained (the exception audits, one
 after the other), routing, and the run's verdict. At 10:27 the shift mode's audit at SS
-had run for 90 minutes and no further group had ended; this record was landed before the
-run's end, so the verdict is not known here. R22 on f132c6b took 5 h 5 min in all; this
-run is slower in its audits.
+had run for 90 minutes and no further group had ended. The run was stopped with the
+session shortly after, so it gave no verdict, and exceptions, clocks, sdc, constrained and
+routing were never judged on these layouts. R22 on f132c6b took 5 h 5 min in all; this
+run was slower in its audits. R27 (``top_signoff_98bb238.rst``) repeats the whole run on
+the layouts with the smaller fill.
 
 Figures
 -------
@@ -108,6 +110,4 @@ flanked by cells of those flavours, where the placer fills only with the same fl
 and the fill list has decaps of the regular flavour alone. A trial build of the top
 (outside the repository, from c5b81bb's routed top) with decaps of every flavour in the
 fill list placed 536,609 fill instances, with the router's check clean and the idle
-power (12.9%) and SLVT share (4.9%) as before. It is not landed, since it changes the
-signed-off layout; it is the next step toward a whole top run short enough for one
-session with the release.
+power (12.9%) and SLVT share (4.9%) as before. It landed at the top in 98bb238.
