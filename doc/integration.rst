@@ -434,9 +434,14 @@ from its rails to its M6 pads, and the top 2.0%, from the bumps to those pads.
      - 1.11% (7.8 mV)
      - 1.06% (7.4 mV)
      - R22, layout of f132c6b (sign-off's whole run)
+   * - top, each copy at 75.64 mW
+     - 2.0%
+     - 1.11% (7.8 mV)
+     - 1.06% (7.4 mV)
+     - R27, layout of 98bb238 (sign-off's whole run, SIGNOFF PASS)
 
-The layouts of f03bdba and f132c6b keep the grid that R18 judged and change
-only buffers on the top's port and clock paths, and R22 judged f132c6b's.
+The layouts from f03bdba to 98bb238 keep the grid that R18 judged and change
+only buffers on the top's port and clock paths and, at 98bb238, the top's fill.
 
 
 Bumps
@@ -568,10 +573,8 @@ signed off over the changed partition. The following are not handed over:
 Open items
 ==========
 
-* The top's whole sign-off run on f132c6b (R22) failed hold on six paths from
-  ``axi_clk`` into the register file and port skew by 0.6 ps on the reset port
-  register; the layouts of c5b81bb repair both in the project's own readings
-  (R24) and have not yet had a sign-off run to its end.
+* Both frozen levels pass their whole sign-off runs (partition R20, top R27 on
+  the layouts of 98bb238). A clean ``make signoff-frozen`` has not been run.
 * The late change (poison on forwards from failed operations) is built as a
   layout ECO on the signed-off partition (124 spare gates, 168 new gates, 56
   new scan flops, no start cell moved or removed), and the top is re-timed on
@@ -579,7 +582,7 @@ Open items
   run, and the release is still to come. The outline, pins and memory
   placement stay as they are.
 * The partition alone idles at 16.6 to 17.0% of full load at TT, above the
-  15% target, which the whole die meets at 12.8% (the project's idle power
-  check on the layouts of f132c6b).
+  15% target, which the whole die meets at 12.9% (the project's idle power
+  check on the layouts of 98bb238).
 * The memory views are assumed (section Memories), and the bump map is
   assumed (section Bumps).

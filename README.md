@@ -12,23 +12,14 @@ operations per pseudo-channel and 32 SRAM macros.
 
 ![Top level, routed](runs/liard_ord_routed.png)
 
-**The design is not signed off.** The partition passes a whole sign-off run (SIGNOFF
-PASS, `runs/partition_pads_signoff.rst`, R17 on 2b59cf3 and R20 on a clean rebuild at
-bc5e837; the head builds the same partition layout byte for byte). The top's whole run
-on the layouts of f132c6b (R22, `runs/top_rcx_hold.rst`) ended SIGNOFF FAIL with 27
-checks passed, static drop and routing among them: it failed hold at FF by 18.7 ps on
-six paths from `axi_clk`'s registers into the register file, and port skew by 0.6 ps on
-the reset port register. Both came from the layout tool's own extraction, which reads
-the core clock's long trunks faster than OpenRCX, which sign-off uses. From c5b81bb the
-flow trims the clock chains, clocks early port registers later and repairs hold once
-more on OpenRCX parasitics after routing (`runs/top_port_skew_window.rst`, R24); in the
-project's own readings the top then meets its budgets (setup +23.8 ps, hold +6.2 ps),
-flat timing passes (setup +17.7 ps, hold +2.2 ps) and no port register stands more than
-38.5 ps from the mean. The top's whole sign-off run on the layouts of c5b81bb (R25,
-`runs/top_signoff_c5b81bb.rst`) has passed every group that had ended when this was
-written, slack among them (setup +22.0 ps, hold +6.1 ps), with drc, lvs, ir (1.11% and
-1.06%), power and grid; the exception audits, clocks and routing had not ended, so the top
-is not signed off.
+**Both frozen levels pass their whole sign-off runs; the released design is not yet
+signed off.** The partition passed with SIGNOFF PASS in R20 (`runs/partition_pads_signoff.rst`,
+a clean rebuild at bc5e837), and the head builds its sign-off inputs byte for byte. The
+top passed with SIGNOFF PASS in R27 (`runs/top_signoff_98bb238.rst`, the layouts of
+98bb238, 29 checks in 3 h 5 min): setup +22.0 ps, hold +6.1 ps, static drop 1.11% and
+1.06%, port skew 35.6 ps against 45 ps. The project's own checks pass on the same
+layouts. Still open are the late change's sign-off runs, the release run, and one
+`make signoff` from a clean checkout, which is what signs the design off.
 
 ## Targets
 
@@ -37,15 +28,15 @@ rests on the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at c5b81bb; sign-off: partition +30.5 ps, top +22.0 ps at c5b81bb | R20, R24, R25 |
-| hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at c5b81bb; sign-off: partition +8.1 ps, top +6.1 ps at c5b81bb (slack group passed; the run had not ended) | R20, R24, R25 |
-| SLVT share of cells | at most 32% | 4.9% of the whole die's cells at c5b81bb (partition 4.9%) | `make own-checks`, R24 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) on f132c6b's layout (sign-off's ir group passes), each partition drawing its signed-off 75.6 mW | R20, R22 |
-| idle standard-cell power | at most 15% of full load | 12.9% for the whole die at TT at c5b81bb (partition alone 16.6 to 17.0%) | `make own-checks`, R24 |
+| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +17.7 ps (SS) at 98bb238; sign-off: partition +30.5 ps, top +22.0 ps at 98bb238 | R20, R27 |
+| hold, flat, SS and FF | no negative slack | flat on OpenRCX +2.2 ps (FF) at 98bb238; sign-off: partition +8.1 ps, top +6.1 ps at 98bb238 | R20, R27 |
+| SLVT share of cells | at most 32% | 4.9% of the whole die's cells at 98bb238 (partition 4.9%) | `make own-checks`, R27 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.11% (VDD), 1.06% (VSS) at 98bb238, each partition drawing its signed-off 75.6 mW | R20, R27 |
+| idle standard-cell power | at most 15% of full load | 12.9% for the whole die at TT at 98bb238 (partition alone 16.6 to 17.0%) | `make own-checks`, R27 |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R20 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R20 |
 | retire to waiter issue | next cycle | 1 cycle | bench `workload`, R20 |
-| coverage of lines and branches | 90% | 100% and 100% | R20 (partition), R15 (top) |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | R20 (partition), R27 (top) |
 | partition cells | about 68,000 | 69,395 synthesized, 92,507 placed | R20 |
 
 ## Closed and open
@@ -56,8 +47,8 @@ Closed: the specification and interface (`doc/`), the protocol models
 at both levels, the layout flow from synthesis to GDS at both levels (scan stitched,
 clock trees balanced across the levels and trimmed after routing on OpenRCX
 parasitics, routed with no router violation), views and hand-off targets, the
-partition's whole sign-off run on the layout that the late change starts from, and
-these own checks on the layouts of c5b81bb: flat timing, SLVT share, idle power, scan
+whole sign-off runs of both frozen levels (SIGNOFF PASS, R20 and R27), and these own
+checks on the layouts of 98bb238: flat timing, SLVT share, idle power, scan
 shift through all 48 chains and the floorplan and scan check (the four-state check of
 the RTL passes in CI). The late change is
 specified and tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison
@@ -65,12 +56,6 @@ runs fail on the frozen RTL, `make eco-bench-unpatched`).
 
 Open:
 
-- The top's sign-off on the layouts of c5b81bb. R22 judged f132c6b's and failed slack
-  (hold) and clocks (port skew). R25 on c5b81bb passed slack; its clocks, exceptions and
-  routing groups had not ended at landing.
-- A whole top run takes about five hours, mostly the routing check over 1.59 million fill
-  and decap instances; a trial with decaps of every Vt flavour in the fill list placed
-  0.54 million (record R25), not yet landed.
 - The late change as a layout ECO: `make eco-layout` applies it to the signed-off
   partition (124 spare gates, 168 new gates, 56 new scan flops on the chains, no start
   cell moved or removed; flow setup +13.8 ps, hold +10.1 ps), `make eco-checks` runs
@@ -93,6 +78,17 @@ Open:
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
 - The partition alone idles at 16.6 to 17.0% (the whole die, 12.9%, passes).
+- Thin margins, listed as weaknesses: hold +2.2 ps in flat timing at FF (the DRAM read data
+  input into a partition's return merge register) and +6.1 ps at the top's sign-off (a partition
+  output into the fence sequencer); setup +22.0 ps at SS on the enable of a pulse
+  register's clock gate in the host strip, which hold buffers for the reset input share.
+  The partitions' clock arrives 21 ps earlier in flat timing than the top's views assume
+  at FF, and the margins absorb it.
+- The partition's fill still has decaps of the regular Vt flavour only (the top has
+  every flavour from 98bb238); it changes at the partition's next layout round, which
+  needs its own whole run.
+- `make signoff-frozen` and `make signoff` have not been run from a clean checkout, and
+  CI's time has not been measured since 6470701.
 
 ## RTL freeze
 
@@ -134,9 +130,10 @@ sign-off, equivalence, the floorplan and scan check and the scan shift. It took 
 (32 minutes) on CI for commit 6470701, with the OpenRCX extraction of both levels and the
 top's hold stage on it (1,320 s at ad0e744 before those stages).
 
-A whole top-level sign-off run took about four and a half hours here on the layouts of
-c3754a8 and held 20 to 35 GB in its main process: run nothing heavy beside it. Most of
-that time went to the router's checker over 4.9 million fill cells, now 1.59 million
-at f132c6b, and to the two exception audits, which run one after the other.
+A whole top-level sign-off run took 3 h 5 min here on the layouts of 98bb238 (R27,
+with 8 cores), most of it in the exception audits of the two modes at SS, which ran
+side by side; its main process held up to 15 GB and the whole machine up to 30 GB, so
+run nothing heavy beside it. The fill of every Vt flavour (536,609 fill and decap
+instances, 1.59 million before) let the routing check end within two hours.
 
 `build/` holds every generated file and is never committed.
