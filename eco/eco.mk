@@ -9,9 +9,9 @@ ECO_THREADS := 4
 ECO_SIM_THREADS := 3
 ECO_PARTITION := ord_channel
 
-# Frozen RTL for the run that must fail, and the runs that carry the poison cases
+# Frozen RTL for the runs that must fail, and the runs that carry the poison cases
 ECO_FROZEN_RTL := rtl
-ECO_POISON_RUNS := poison poison_reset workload
+ECO_POISON_RUNS := errors reset_core workload
 ECO_MISSING_POISON := is not poisoned, but its operation retired with an error
 
 .PHONY: eco-sources eco-bench eco-bench-unpatched eco-synth

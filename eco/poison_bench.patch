@@ -420,8 +420,22 @@
        for (int t = 0; t < 256; t++) tag_busy[p][t] = 0;
        set_dram(p, 6, 6, 0);
      end
-@@ -3229,6 +3509,8 @@
-       "reset_core":    test_reset_core();
+@@ -3223,12 +3503,20 @@
+       "fence":         test_fence();
+       "exhaustion":    test_exhaustion();
+       "reclaim":       test_reclaim();
+-      "errors":        test_errors();
++      "errors": begin
++        test_errors();
++        test_poison();
++      end
+       "review_cases":  test_review_cases();
+       "registers":     test_registers();
+-      "reset_core":    test_reset_core();
++      "reset_core": begin
++        test_reset_core();
++        test_poison_reset();
++      end
        "reset_axi":     test_reset_axi();
        "reset_both":    test_reset_both();
 +      "poison":        test_poison();
@@ -493,29 +507,3 @@
            state = IDLE;
          end
          default: state = IDLE;
---- a/designs/liard_ord.json
-+++ b/designs/liard_ord.json
-@@ -63,7 +63,9 @@
-       "+test=reset_core",
-       "+test=reset_axi",
-       "+test=reset_both +seed=1",
--      "+test=reset_both +seed=7"
-+      "+test=reset_both +seed=7",
-+      "+test=poison",
-+      "+test=poison_reset"
-     ]
-   },
-   "spec": "doc/plan.rst",
---- a/designs/ord_channel.json
-+++ b/designs/ord_channel.json
-@@ -59,7 +59,9 @@
-       "+test=reset_core",
-       "+test=reset_axi",
-       "+test=reset_both +seed=1",
--      "+test=reset_both +seed=7"
-+      "+test=reset_both +seed=7",
-+      "+test=poison",
-+      "+test=poison_reset"
-     ],
-     "instance": "dut.u_channel_0"
-   },

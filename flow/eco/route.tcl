@@ -269,3 +269,15 @@ puts "router violations: $violations"
 if {$setup_after < 0 || $hold_after < 0} {
     error [format "timing still fails after repair: setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
 }
+
+# Names
+# New cells take the escaped brackets that the netlist reader gives every synthesized
+# register. Sign-off's parasitic reader takes an unescaped bracket for a bus index, and
+# the first whole run of the change left the 179 nets of the new registers without
+# parasitics.
+foreach name $new_cells {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL" && [string first "\[" $name] >= 0 && [string first "\\\[" $name] < 0} {
+        $instance rename [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+    }
+}
