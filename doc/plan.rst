@@ -916,8 +916,9 @@ and the design files. ``make eco-sources`` copies rtl/, tb/, model/ and
 designs/ to build/eco/src and applies both patches there, and stops when a
 hunk does not apply exactly. ``make eco-bench`` runs every bench run of the
 patched design files on the patched RTL, and ``make eco-bench-unpatched`` runs
-the poison runs of the patched testbench on the frozen RTL, where they must
-fail. ``make eco-synth`` synthesizes the patched partition into
+the runs that carry the poison cases (``errors``, ``reset_core`` and
+``workload``) of the patched testbench on the frozen RTL, where they must fail.
+The poison cases ride in existing runs, so the bench keeps its twelve runs. ``make eco-synth`` synthesizes the patched partition into
 build/eco/ord_channel for the equivalence check and the layout ECO. The
 layout side of the change is a script on the signed-off database, and the
 change has its own sign-off configuration with the same limits. The design

@@ -319,3 +319,15 @@ the clock tree, and DRC only after detailed routing.
      - 0
      - 0 (deck on 628 of 3,136 windows); 0 router violations
      - 109,146 placed cells without taps, fill and decaps, 536,609 fill and decaps
+   * - R28
+     - `eco_partition_signoff.rst`
+     - ord_channel (late change)
+     - whole sign-off run with --record of the change's configuration on the layouts of
+       d07b77d, SIGNOFF FAIL (design, parasitics, slack, power, ir), 24 checks passed;
+       fixed in 6d2a2a7
+     - +25.3 (sign-off, func SS)
+     - 0.0
+     - -4.3 (sign-off, FF, 6 endpoints on nets without parasitics)
+     - n/a
+     - 0 violations (deck sampled)
+     - 92,834 placed cells; 327 added, 0 moved, 0 removed, 1,440 nets rerouted

@@ -37,3 +37,21 @@ ord_channel,setup_slack_ns,0.030457
 ord_channel,synth_cells,69395
 ord_channel,timed_endpoints,138658
 ord_channel,wire_length_um,946771
+ord_channel_eco,bench_forward_latency_cycles,9
+ord_channel_eco,bench_idle_end_ns,1184
+ord_channel_eco,bench_idle_start_ns,734
+ord_channel_eco,bench_intake_rate_pct,100
+ord_channel_eco,bench_load_end_ns,565
+ord_channel_eco,bench_load_start_ns,115
+ord_channel_eco,bench_retire_issue_cycles,1
+ord_channel_eco,cell_area_um2,16063
+ord_channel_eco,core_area_um2,35292.9
+ord_channel_eco,die_area_um2,35869.1
+ord_channel_eco,excepted_endpoints,0
+ord_channel_eco,exceptions,1
+ord_channel_eco,hold_slack_ns,-0.004308
+ord_channel_eco,period_ns,0.9
+ord_channel_eco,setup_slack_ns,0.025313
+ord_channel_eco,synth_cells,69663
+ord_channel_eco,timed_endpoints,138938
+ord_channel_eco,wire_length_um,958315

@@ -51,8 +51,8 @@ whole sign-off runs of both frozen levels (SIGNOFF PASS, R20 and R27), and these
 checks on the layouts of 98bb238: flat timing, SLVT share, idle power, scan
 shift through all 48 chains and the floorplan and scan check (the four-state check of
 the RTL passes in CI). The late change is
-specified and tested as patches in `eco/` (`make eco-bench`, 14 of 14 runs; the poison
-runs fail on the frozen RTL, `make eco-bench-unpatched`).
+specified and tested as patches in `eco/` (`make eco-bench`, 12 of 12 runs; the runs
+that carry the poison cases fail on the frozen RTL, `make eco-bench-unpatched`).
 
 Open:
 
@@ -73,8 +73,11 @@ Open:
   is by design, and reads no database from the layout tool; `make eco-top`'s byte
   comparison of DEF and netlist with the signed-off top's stands in (`make eco-top-fault`
   shows it failing on a moved cell), and the item is a 'tool:' row in `signoff/pending`
-  (`runs/eco_frozen_checks.rst`). Neither configuration
-  in `eco/` has had a whole sign-off run, and the release is still to come. `make signoff`
+  (`runs/eco_frozen_checks.rst`). The partition's ECO configuration had its first whole
+  run in R28 (`runs/eco_partition_signoff.rst`): SIGNOFF FAIL on parasitics, slack, power
+  and ir, all from the unescaped names of the 54 new registers, and on 14 bench runs
+  against 12; both are fixed at 6d2a2a7 and the whole run is to be repeated. The top's
+  ECO configuration has had no whole run, and the release is still to come. `make signoff`
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
 - The partition alone idles at 16.6 to 17.0% (the whole die, 12.9%, passes).
