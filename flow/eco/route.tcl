@@ -230,6 +230,22 @@ if {[llength $differing] > 0} {
     error "[llength $differing] ends differ from the patched netlist, first [lrange $differing 0 9]"
 }
 
+# Names
+# New cells take the escaped brackets that the netlist reader gives every synthesized
+# register. Sign-off's parasitic reader takes an unescaped bracket for a bus index, and
+# the first whole run of the change left the 179 nets of the new registers without
+# parasitics.
+set new_instances {}
+foreach name $new_cells {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL"} {
+        lappend new_instances $instance
+    }
+    if {$instance ne "NULL" && [string first "\[" $name] >= 0 && [string first "\\\[" $name] < 0} {
+        $instance rename [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+    }
+}
+
 write_db $build/3_route.odb
 
 # Reports
@@ -248,10 +264,9 @@ report_checks -path_delay min -group_path_count 5 >> $report.timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 set paths [open $report.patch_paths.rpt w]
 close $paths
-foreach name $new_cells {
-    set instance [$block findInst $name]
-    if {$instance ne "NULL" && [regexp {^S?DFF|^SDF} [cell_kind [[$instance getMaster] getName]]]} {
-        report_checks -through [get_pins $name/D] -path_delay max >> $report.patch_paths.rpt
+foreach instance $new_instances {
+    if {[regexp {^S?DFF|^SDF} [cell_kind [[$instance getMaster] getName]]]} {
+        report_checks -through [get_pins "[$instance getName]/D"] -path_delay max >> $report.patch_paths.rpt
     }
 }
 set corners_after [corner_slacks]
@@ -270,14 +285,3 @@ if {$setup_after < 0 || $hold_after < 0} {
     error [format "timing still fails after repair: setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
 }
 
-# Names
-# New cells take the escaped brackets that the netlist reader gives every synthesized
-# register. Sign-off's parasitic reader takes an unescaped bracket for a bus index, and
-# the first whole run of the change left the 179 nets of the new registers without
-# parasitics.
-foreach name $new_cells {
-    set instance [$block findInst $name]
-    if {$instance ne "NULL" && [string first "\[" $name] >= 0 && [string first "\\\[" $name] < 0} {
-        $instance rename [string map {"\[" "\\\[" "\]" "\\\]"} $name]
-    }
-}
