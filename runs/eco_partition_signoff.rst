@@ -66,9 +66,10 @@ parasitic reader takes a plain bracket for a bus index, so every net on a new re
 (its data, scan and output nets, 179 in all) was left without parasitics. The hold miss
 came from those nets timed without wire, and power and ir stopped on the same name. The
 ECO's route stage now renames its new cells with escaped brackets before the database is
-written (6d2a2a7); the netlist written from it is unchanged. A run limited to
-parasitics and slack on the renamed layout, written to its own folder, passed both
-groups: setup +25.3 ps, hold +8.2 ps.
+written (6d2a2a7, and 0f43c1b, which moved the rename ahead of the database write); the netlist written from it is unchanged. A run limited to
+parasitics and slack, on a DEF of the same layout with the 54 names escaped by a
+one-off script outside the repository and its own output folder, passed both groups:
+setup +25.3 ps, hold +8.2 ps.
 
 Bench runs. The change's bench added two runs (``poison`` and ``poison_reset``) to the
 frozen twelve, and the limit is twelve. The poison cases now follow the error cases in
@@ -77,4 +78,21 @@ bench passes all twelve runs on the patched RTL, and on the frozen RTL the ``err
 ``reset_core`` and ``workload`` runs fail as they must, each reporting a forward from a
 failed operation without the poison bit.
 
-Not yet run: the whole run again on the rebuilt change, and the top's ECO configuration.
+Not yet run at that point: the whole run again on the rebuilt change, and the top's ECO configuration.
+
+Check on the rebuilt change
+---------------------------
+
+On the layouts of 0f43c1b, ``signoff run eco/ord_channel_eco.toml --only
+design,parasitics,slack,frozen,goals`` with its own ``--out`` (no sign-off; 6 minutes)::
+
+   PASS  design       14 of 14 items passed, 101 s
+   PASS  frozen       5 of 5 items passed, 186 s
+   PASS  parasitics   3 of 3 items passed, 361 s
+   PASS  slack        36 of 36 items passed, 364 s
+   ERROR goals        6 of 7 items passed, 0 s
+         error die_area_um2: this run measured no figure die_area_um2
+   figures: period_ns=0.9 setup_slack_ns=0.025313 hold_slack_ns=0.008181
+
+The goals' area item errs only because a limited run measures no area, as in R26.
+Power, ir and the rest were not run on this layout; the whole run is next.

@@ -324,7 +324,7 @@ the clock tree, and DRC only after detailed routing.
      - ord_channel (late change)
      - whole sign-off run with --record of the change's configuration on the layouts of
        d07b77d, SIGNOFF FAIL (design, parasitics, slack, power, ir), 24 checks passed;
-       fixed in 6d2a2a7
+       fixed in 6d2a2a7 and 0f43c1b
      - +25.3 (sign-off, func SS)
      - 0.0
      - -4.3 (sign-off, FF, 6 endpoints on nets without parasitics)

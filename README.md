@@ -76,7 +76,7 @@ Open:
   (`runs/eco_frozen_checks.rst`). The partition's ECO configuration had its first whole
   run in R28 (`runs/eco_partition_signoff.rst`): SIGNOFF FAIL on parasitics, slack, power
   and ir, all from the unescaped names of the 54 new registers, and on 14 bench runs
-  against 12; both are fixed at 6d2a2a7 and the whole run is to be repeated. The top's
+  against 12; both are fixed at 0f43c1b and the whole run is to be repeated. The top's
   ECO configuration has had no whole run, and the release is still to come. `make signoff`
   now signs off the release (the frozen levels' runs are `make signoff-frozen`) and has
   not been run from a clean checkout.
