@@ -76,7 +76,7 @@ package ord_ref_pkg;
     return spread({8'h1d, 8'(pc), 20'h0, address});
   endfunction
 
-  // Spare bits of a DRAM read are never zero, so a zero marks a forward
+  // Spare bits of a DRAM read are never zero. A forward carries only the poison bit (bit 0).
   function automatic logic [SPARE_W-1:0] spare_of(addr_t address, data_t data);
     logic [63:0] hash;
     hash = mix64(64'(address) ^ data[63:0] ^ data[DATA_W-1 -: 64]);
@@ -169,6 +169,7 @@ package ord_ref_pkg;
     longint launch_cycle;
     bit retired;
     longint retire_cycle;
+    logic [1:0] retire_status;
     bit beat_valid[2];
     bit gone;
     longint gone_cycle;
@@ -217,6 +218,7 @@ package ord_ref_pkg;
     operation wdata_launch;
     logic [CMD_W-1:0] launch_command;
     int forwards;
+    int poisoned_forwards;
     int tracking_expected;
     int retire_errors_expected;
     int bank_ops[BANKS];
@@ -239,6 +241,7 @@ package ord_ref_pkg;
       write_index.delete();
       wdata_due = 0;
       forwards = 0;
+      poisoned_forwards = 0;
       tracking_expected = 0;
       retire_errors_expected = 0;
       for (int b = 0; b < BANKS; b++) begin
@@ -408,6 +411,7 @@ package ord_ref_pkg;
       end
       x.retired = 1;
       x.retire_cycle = cycle;
+      x.retire_status = status;
       if (status != 0) channel[p].retire_errors_expected++;
       channel[p].bank_ops[x.bank]--;
       channel[p].bank_retire_cycle[x.bank] = cycle;
@@ -714,7 +718,7 @@ package ord_ref_pkg;
       if (forwarded) begin
         c.forwards++;
         forward_latency.push_back(cycle - 1 - r.sample_cycle);
-        if (spare != 0) fail(p, $sformatf("forwarded READ tag %0d returned spare %h, not 0", tag, spare));
+        poison_check(p, r, data, spare);
       end else if (spare != spare_of(r.address, data)) begin
         fail(p, $sformatf("READ tag %0d returned spare %h, DRAM gave %h", tag, spare, spare_of(r.address, data)));
       end
@@ -734,6 +738,35 @@ package ord_ref_pkg;
       end
       if (!forwarded && expect_forward == FORWARD_ALWAYS) begin
         fail(p, $sformatf("READ %h went to the DRAM core where the rules forward it", r.command));
+      end
+    endfunction
+
+    // A forward carries the result of a retired operation, and its poison bit is set exactly when
+    // that operation retired with a nonzero status. Operations from before a core reset are gone,
+    // so a forward after it can't match them.
+    function void poison_check(int p, host_command r, data_t data, logic [SPARE_W-1:0] spare);
+      bit from_good;
+      bit from_failed;
+      from_good = 0;
+      from_failed = 0;
+      foreach (channel[p].ops[i]) begin
+        operation x;
+        x = channel[p].ops[i];
+        if (x.retired && x.writes(r.address) && data == result_data(p, x.descriptor, x.result_beat(r.address))) begin
+          if (x.retire_status != 0) from_failed = 1;
+          else from_good = 1;
+        end
+      end
+      if (spare[0]) channel[p].poisoned_forwards++;
+      if (spare[SPARE_W-1:1] != 0) begin
+        fail(p, $sformatf("forwarded READ tag %0d returned spare %h, only the poison bit may be set", r.tag, spare));
+      end
+      if (!from_good && !from_failed) begin
+        fail(p, $sformatf("forwarded READ tag %0d carries no retired operation's result", r.tag));
+      end else if (spare[0] && !from_failed) begin
+        fail(p, $sformatf("forwarded READ tag %0d is poisoned, but its operation retired with status 0", r.tag));
+      end else if (!spare[0] && !from_good) begin
+        fail(p, $sformatf("forwarded READ tag %0d is not poisoned, but its operation retired with an error", r.tag));
       end
     endfunction
 

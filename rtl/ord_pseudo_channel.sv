@@ -164,6 +164,7 @@ module ord_pseudo_channel
   logic                               result_error;
   logic                               retire_error;
   logic                               retire_tracking_error;
+  logic [TRACKED_OPS-1:0]             failed;
   logic                               match_valid;
   logic [TRACKED_OPS-1:0]             match_hit;
 
@@ -212,7 +213,8 @@ module ord_pseudo_channel
     .fence_retire_valid    (fence_retire_valid),
     .fence_retire_bank     (fence_retire_bank),
     .retire_error          (retire_error),
-    .retire_tracking_error (retire_tracking_error)
+    .retire_tracking_error (retire_tracking_error),
+    .failed                (failed)
   );
 
   // Match stage
@@ -529,6 +531,12 @@ module ord_pseudo_channel
   );
 
   // Read return
+  // The failed bit is taken at the forward's SRAM read. Its entry can't be
+  // reallocated before then, since the queued token counts as a use.
+  logic forward_poison;
+
+  assign forward_poison = failed[forward_read_index];
+
   ord_return_merge u_return_merge (
     .clk              (clk),
     .rst_n            (reset_n),
@@ -541,6 +549,7 @@ module ord_pseudo_channel
     .read_tag_ok      (read_tag_ok),
     .forward_read     (forward_read),
     .forward_tag      (forward_read_tag),
+    .forward_poison   (forward_poison),
     .forward_data     (forward_data),
     .port_ok          (port_ok),
     .host_rdata_valid (host_rdata_valid),

@@ -1,6 +1,7 @@
 // Range table of one pseudo-channel. Each entry holds the window of one
 // operation, its state (FREE, PENDING, ACTIVE, DONE, CLOSED), the valid bits
-// of its two result beats and a not-forwardable bit. The next entry to
+// of its two result beats, a not-forwardable bit and whether its operation
+// retired with an error, which poisons forwards from it. The next entry to
 // allocate is chosen a cycle ahead: the lowest FREE entry, else the DONE entry
 // with no waiters and no forward use that retired first. Entries that the
 // command in the match register hits are left out of that choice, so that an
@@ -64,7 +65,8 @@ module ord_range_table
   output logic                                fence_retire_valid,
   output logic [BANK_W-1:0]                   fence_retire_bank,
   output logic                                retire_error,
-  output logic                                retire_tracking_error
+  output logic                                retire_tracking_error,
+  output logic [TRACKED_OPS-1:0]              failed
 );
 
   logic [TRACKED_OPS-1:0] closed;
@@ -127,6 +129,19 @@ module ord_range_table
   assign retire_ok = |retire_active;
   assign retire_tracking_error = retire_valid_q && !retire_ok;
   assign retire_error = retire_ok && (retire_status_q != RETIRE_OK);
+
+  // Failed operations
+  // An entry's bit follows the retire status while the entry is ACTIVE and
+  // holds from its retire on. It needs no reset and no clear at allocation,
+  // because only a retire after the allocation makes the entry DONE, and
+  // nothing forwards from an entry before that.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < TRACKED_OPS; entry++) begin
+      if (active[entry]) begin
+        failed[entry] <= (retire_status_q != RETIRE_OK);
+      end
+    end
+  end
 
   // Retire report to the fence sequencer
   logic [BANK_W-1:0] retire_bank;

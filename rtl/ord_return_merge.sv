@@ -1,7 +1,8 @@
 // Read return of one pseudo-channel. DRAM read data has no back-pressure and
 // takes the output register first, with the tag of its read from the in-order
 // tag queue and its spare bits passed through. Forwarded beats wait in a
-// three-beat FIFO (the SRAM data register and a two-beat skid). A forward may
+// three-beat FIFO (the SRAM data register and a two-beat skid), each with the
+// failed bit of its entry, which leaves as spare bit 0 (poison). A forward may
 // start its SRAM read only when no DRAM return holds the port and the FIFO has
 // room for every beat already in flight.
 module ord_return_merge
@@ -24,6 +25,7 @@ module ord_return_merge
   // Forwarded beats
   input  logic               forward_read,
   input  logic [TAG_W-1:0]   forward_tag,
+  input  logic               forward_poison,
   input  logic [DATA_W-1:0]  forward_data,
   output logic               port_ok,
 
@@ -110,11 +112,13 @@ module ord_return_merge
   // Forwarded beat FIFO
   logic                  read_in_flight;
   logic [TAG_W-1:0]      read_in_flight_tag;
+  logic                  read_in_flight_poison;
   logic [BEAT_PTR_W-1:0] beat_write_ptr;
   logic [BEAT_PTR_W-1:0] beat_read_ptr;
   logic [1:0]            beat_count;
   logic [DATA_W-1:0]     beat_data [BEATS];
   logic [TAG_W-1:0]      beat_tag [BEATS];
+  logic                  beat_poison [BEATS];
   logic                  beat_pop;
 
   assign port_ok = !pin_valid && ((3'(beat_count) + 3'(read_in_flight)) < 3'(BEATS));
@@ -131,6 +135,7 @@ module ord_return_merge
   always_ff @(posedge clk) begin
     if (forward_read) begin
       read_in_flight_tag <= forward_tag;
+      read_in_flight_poison <= forward_poison;
     end
   end
 
@@ -158,9 +163,11 @@ module ord_return_merge
     logic              beat_clk;
     logic [DATA_W-1:0] data_q;
     logic [TAG_W-1:0]  tag_q;
+    logic              poison_q;
 
     assign beat_data[beat] = data_q;
     assign beat_tag[beat] = tag_q;
+    assign beat_poison[beat] = poison_q;
 
     ord_clock_gate u_beat_gate (
       .clk         (clk),
@@ -172,6 +179,7 @@ module ord_return_merge
     always_ff @(posedge beat_clk) begin
       data_q <= forward_data;
       tag_q <= read_in_flight_tag;
+      poison_q <= read_in_flight_poison;
     end
   end
 
@@ -198,19 +206,22 @@ module ord_return_merge
 
   logic [DATA_W-1:0] head_beat_data;
   logic [TAG_W-1:0]  head_beat_tag;
+  logic              head_beat_poison;
 
   always_comb begin
     head_beat_data = '0;
     head_beat_tag = '0;
+    head_beat_poison = 1'b0;
     for (int beat = 0; beat < BEATS; beat++) begin
       head_beat_data = head_beat_data | ((beat_read_ptr == BEAT_PTR_W'(beat)) ? beat_data[beat] : '0);
       head_beat_tag = head_beat_tag | ((beat_read_ptr == BEAT_PTR_W'(beat)) ? beat_tag[beat] : '0);
+      head_beat_poison = head_beat_poison | ((beat_read_ptr == BEAT_PTR_W'(beat)) && beat_poison[beat]);
     end
   end
 
   always_ff @(posedge output_clk) begin
     host_rdata <= pin_valid ? pin_data : head_beat_data;
-    host_rdata_spare <= pin_valid ? pin_spare : '0;
+    host_rdata_spare <= pin_valid ? pin_spare : SPARE_W'(head_beat_poison);
     host_rdata_tag <= pin_valid ? tag_slot[tag_read_ptr[TAG_PTR_W-1:0]] : head_beat_tag;
   end
 

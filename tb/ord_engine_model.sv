@@ -7,6 +7,8 @@ module ord_engine_model
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic [31:0]          seed,
+  input  logic [7:0]           fail_percent,
 
   input  logic                 launch_valid,
   input  logic [5:0]           launch_entry,
@@ -55,6 +57,7 @@ module ord_engine_model
   job_t job;
   state_t state;
   int count;
+  logic [31:0] random_state;
 
   logic result_q;
   logic [5:0] result_entry_q;
@@ -79,10 +82,26 @@ module ord_engine_model
   assign memory_write_data = write_data_q;
   assign holding = (state == HOLD);
 
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // The descriptor's status, or with fail_percent set, sometimes a random error in place of OK
+  function automatic logic [1:0] retire_status(logic [DESC_W-1:0] descriptor);
+    logic [1:0] status;
+    status = descriptor_status(descriptor);
+    if (status == RETIRE_OK && next_random() % 100 < fail_percent) status = 2'(1 + next_random() % 3);
+    return status;
+  endfunction
+
   initial begin
     busy = 0;
     state = IDLE;
     count = 0;
+    random_state = 32'h6a09_e667 + PC;
     result_q = 0;
     retire_q = 0;
     write_q = 0;
@@ -104,6 +123,8 @@ module ord_engine_model
       jobs.delete();
       state = IDLE;
       busy <= 0;
+      random_state = seed ^ (32'h85eb_ca6b * (PC + 1));
+      if (random_state == 0) random_state = 1;
     end else begin
       if (launch_valid) begin
         job_t incoming;
@@ -146,7 +167,7 @@ module ord_engine_model
         RETIRE: begin
           retire_q <= 1;
           retire_entry_q <= job.entry;
-          retire_status_q <= descriptor_status(job.descriptor);
+          retire_status_q <= retire_status(job.descriptor);
           state = IDLE;
         end
         default: state = IDLE;
