@@ -504,7 +504,8 @@ The price is match-stage cycles. When a command is in the match register as
 the operation becomes ready, the register is first left empty for a cycle and
 the allocation takes the next, so the operation costs the host two command
 cycles instead of one. Operations that follow one another are allocated one per
-cycle.
+cycle. A command with a reserved opcode is dropped as it leaves the intake head
+and never occupies the match register.
 
 ``op_allocated[p]`` pulses once for each operation, in operation order, in the
 cycle in which its entry becomes visible to the match stage. It is registered
@@ -611,7 +612,8 @@ then a LAUNCH whose conditions are met (see Fences and launches), then the
 head of the pass-through queue. A pseudo-channel never has more than
 ``READ_TAG_DEPTH`` (32) READs at the DRAM core whose data has not come back,
 and never more than ``DRAM_CREDITS`` (8) commands unaccounted for by a returned
-credit.
+credit. A LAUNCH has no bound on its wait. It waits while a slot leaves the
+wait queue in every cycle.
 
 Forwards
 --------
@@ -790,7 +792,8 @@ matched before it existed.
 An operation allocated with ``op_fence`` = 0 launches when it is at the head
 of the launch queue and drained. One allocated with ``op_fence`` = 1 holds
 every younger host command to its bank at the intake head from the edge after
-its allocation. Because the intake is in order, this holds every younger
+its allocation. A fence holds only READs and WRITEs. A command with a reserved
+opcode is dropped as usual (see Errors). Because the intake is in order, this holds every younger
 command of the pseudo-channel for the fence's round trip, while operations
 still enter the match stage. When the operation is at the head of the launch
 queue and drained, the partition pulses ``fence_drained_valid[p]`` with the
@@ -816,7 +819,7 @@ Errors
      - outcome
      - reported by
    * - host command with a reserved opcode (including 8)
-     - dropped at the match stage, credit returned, nothing sent
+     - dropped as it leaves the intake head, credit returned, nothing sent
      - ``status_tracking_error``, TRACKING_ERROR_COUNT
    * - result for an entry that is not ACTIVE (including an index of 24 or
        more)
@@ -1089,7 +1092,10 @@ No port takes a transfer while the logic behind it is in reset.
        its own reset stage has released, so the first ``host_cmd_credit``
        pulse is at the port after edge r + 7, followed by seven more on
        successive cycles. The host's first command can be sampled at edge
-       r + 8. A command sampled at edge 0 or later is lost.
+       r + 8. A command sampled at edge 0 or later is lost. A credit that
+       falls due while grants are still being sent follows them, one pulse a
+       cycle, so the loop is up to two cycles longer until a cycle in which no
+       credit falls due.
    * - ``op_``
      - ``op_ready`` is low after edge 1 until the operation credits arrive,
        and rises after edge r + 7. An operation taken at edge 0 or 1, while
