@@ -8,6 +8,16 @@ create_clock -name axi_clk -period 1800 -waveform {0 900} [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Pin window between the two clocks
+# The divider and its buffers sit outside, so the axi_clk pin's edge may lead or lag its
+# clk pin edge by up to 25 ps at SS and at FF (integration notes, Clocks). Paths between
+# the two clocks carry that window on top of the uncertainty above.
+set axi_pin_window 25
+foreach {from to} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -setup [expr {27 + $axi_pin_window}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {8 + $axi_pin_window}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

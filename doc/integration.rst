@@ -192,6 +192,16 @@ outside the block and rises with every second ``clk`` edge, so the two are
 timed as related clocks. In ``shift`` mode both run at 10 ns. The partition
 has a ``clk`` pin only.
 
+The chip must deliver the ``axi_clk`` pin's rising edge within 25 ps of the
+``clk`` pin's edge that it goes with, early or late, at SS and at FF. The
+divider's clock-to-output and its buffers make ``axi_clk`` late by default, so
+the chip either taps ``clk`` for the block after an equal delay or balances
+both pins in its own tree. The top's functional constraints carry the window as
+25 ps more setup and hold uncertainty on every path between the two clocks, and
+the top's layout and sign-off time it so. The handed-over Liberty models the
+ports only, so chip timing cannot check this window, and it must be met by
+construction.
+
 ``clk`` enters at the foot of the spine. The top's tree of low-Vt buffers runs
 up the spine on M4 to M7, its trunks at double width and spacing, to a leaf
 buffer beside each copy. From there a chain of low-Vt ``BUFx4`` balance
