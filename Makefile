@@ -6,7 +6,6 @@ include scripts/checks_scan.mk
 include scripts/checks_flat.mk
 include scripts/checks_power.mk
 -include .ci/ci.mk
--include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -275,31 +274,18 @@ check-$(TOP): check-$(PARTITION)
 versions:
 	@$(TOOL_VERSIONS)
 
-# Sign-off of the frozen levels: both rebuilt to GDS, the partition judged first, then the
-# top, then the project's own checks. The sign-off command records the figures in
-# runs/signoff.csv.
+# Sign-off: both levels rebuilt to GDS with their hand-off views, the partition judged
+# first, then the top, which reads the partition's report from its default folder, then
+# the project's own checks. The sign-off command records the figures in runs/signoff.csv.
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
-signoff-frozen:
-	$(MAKE) handoff-$(PARTITION)
-	$(MAKE) handoff-$(TOP)
+signoff:
+	$(MAKE) handoff
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) own-checks
 
-# Sign-off of the release: the frozen levels to GDS, the late change laid out on them,
-# the change's configurations, its own checks and the hand-off. The frozen configurations
-# are run only by signoff-frozen, since with them the whole would not fit in one session.
-# The top's configuration reads the partition's report from its default folder.
-signoff:
-	$(MAKE) handoff-$(PARTITION)
-	$(MAKE) handoff-$(TOP)
-	$(MAKE) eco-layout
-	$(MAKE) eco-top
-	$(SIGNOFF) run eco/$(PARTITION)_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run eco/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) eco-own-checks
-	$(MAKE) handoff
+handoff: handoff-$(PARTITION) handoff-$(TOP)
 
 # The project's own checks, each run whatever the others give. The floorplan and scan
 # check writes the chain lengths that the scan shift reads, so it goes first.
@@ -309,7 +295,7 @@ own-checks:
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
-.PHONY: signoff signoff-frozen own-checks four-state four-state-fault
+.PHONY: signoff handoff own-checks four-state four-state-fault
 
 # No control output unknown after reset, from a four-state and a random start
 four-state:
@@ -338,8 +324,3 @@ four-state-fault:
 # Both levels through placement
 all: place-ord_channel abstract-ord_channel place-liard_ord
 .PHONY: all
-
-# Layout of the late change, after the names above
--include eco/eco_layout.mk
--include eco/eco_top.mk
--include eco/eco_checks.mk

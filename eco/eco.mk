@@ -1,4 +1,6 @@
 # Late change: the frozen sources copied to build/eco/src and patched there
+# These files lay the late change out as an ECO on the layouts of 7ea9966 and run only
+# at that commit, whose Makefile includes them; the main sources now carry the change.
 
 # The Makefile sets its own names after including this file, so the names here are
 # the file's own.
