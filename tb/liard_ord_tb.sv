@@ -414,7 +414,7 @@ module liard_ord_tb;
           if (live > TRACKED_OPS) bench_error($sformatf("pc %0d: %0d operations allocated and not retired", p, live));
         end
       end
-      if (settled && op_ready[p]) bench_error($sformatf("pc %0d: op_ready high during reset", p));
+      if (in_reset && reset_age > 1 && op_ready[p]) bench_error($sformatf("pc %0d: op_ready high after edge 0 of a core reset", p));
       if (!op_ready[p] && !in_reset) op_ready_dropped[p] = 1;
 
       // Intake flow while the forward queue has room
@@ -3254,6 +3254,54 @@ module liard_ord_tb;
     wait_cycles(4);
   endtask
 
+  // A core reset while every pseudo-channel holds all its operation credits. op_ready must be low
+  // from the cycle after edge 0, so an operation offered in any cycle of the reset is never taken.
+  task automatic reset_with_op_credits();
+    int index[PCS];
+
+    claim_op_port(0);
+    wait_ready();
+    @(negedge clk);
+    if (op_ready != '1) bench_error($sformatf("op_ready %h before the reset, expected every credit held", op_ready));
+    rst_n = 0;
+
+    // One operation offered in every cycle of the reset, pseudo-channel 0 first
+    for (int step = 0; step < RESET_CYCLES; step++) begin
+      @(negedge clk);
+      if (op_ready != '0) bench_error($sformatf("op_ready %h after edge %0d of a core reset", op_ready, step));
+      op_valid = 1;
+      op_pc = 3'(step % PCS);
+      op_bank = BANK_W'(43);
+      op_row_first = '0;
+      op_row_last = '0;
+      op_col_first = '0;
+      op_col_last = COL_W'(1);
+      op_descriptor = make_descriptor(RESULT_BOTH, 0, 0, 1, 48'(step));
+      if (op_ready[op_pc]) bench_error($sformatf("pc %0d: operation offered after edge %0d of a core reset is taken at edge %0d", op_pc, step, step + 1));
+    end
+    rst_n = 1;
+    @(negedge clk);
+    release_op_port();
+
+    // Nothing of the offered operations may appear, and the credits come back in full
+    wait_ready();
+    for (int p = 0; p < PCS; p++) begin
+      if (scoreboard.allocations(p) != 0) bench_error($sformatf("pc %0d: %0d operations allocated after the reset", p, scoreboard.allocations(p)));
+      index[p] = send_op(p, 43, 0, 0, 0, 1, RESULT_BOTH, 0, 0, 1);
+      send_read(p, 43, 0, 0);
+    end
+    for (int p = 0; p < PCS; p++) wait_retired(p, index[p]);
+    wait_all_quiet();
+    for (int p = 0; p < PCS; p++) begin
+      scoreboard.quiet_check(p);
+      if (scoreboard.allocations(p) != 1) bench_error($sformatf("pc %0d: %0d operations allocated after the reset, expected 1", p, scoreboard.allocations(p)));
+    end
+
+    // The cases that follow expect every entry FREE
+    core_reset();
+    wait_ready();
+  endtask
+
   // Core reset alone
   task automatic test_reset_core();
     logic [31:0] value;
@@ -3314,6 +3362,8 @@ module liard_ord_tb;
     // Half a write taken before a core reset, the other half after it
     axi_half_cut(1);
     axi_half_cut(0);
+
+    reset_with_op_credits();
   endtask
 
   // The slave takes the write address (or data) alone, then a core reset comes. It takes the other
