@@ -142,10 +142,10 @@ module liard_ord
     .core_ready    (core_ready)
   );
 
-  // The host strip and op_allocated take the core reset straight from the pin, so that the
-  // host credits and the allocation reports stop in the first cycle of a core reset. The
-  // operation port follows one cycle later from a pin register, which keeps the raw reset's
-  // load small; an operation taken in that cycle is lost with the reset.
+  // The host strip, op_allocated and op_ready take the core reset straight from the pin, so
+  // that the host credits, the allocation reports and op_ready stop in the first cycle of a
+  // core reset. The rest of the operation port follows one cycle later from a pin register,
+  // which keeps the raw reset's load small.
 
   // Host spine
   ord_spine u_spine (

@@ -10,8 +10,8 @@ module ord_dispatch
   input  logic                                port_rst_n,
   input  logic                                rst_n,
   input  logic                                scan_en,
-  // The subsystem's rst_n port, read only by the assertions: from a random start the
-  // pipelined resets hold any value until the port's low level has reached them
+  // The subsystem's rst_n port. It clears op_ready, and the assertions read it because
+  // from a random start the pipelined resets hold any value until its low level reaches them.
   input  logic                                subsystem_rst_n,
 
   // Operation port
@@ -151,8 +151,11 @@ module ord_dispatch
       end
     end
 
+    // op_ready takes the reset straight from the pin, so that it is low in the cycle after
+    // edge 0 and no operation is taken while the count clears. It is released one edge
+    // before the count, when no credit or transfer can reach it.
     always_ff @(posedge clk) begin
-      if (!port_rst_n) begin
+      if (!subsystem_rst_n) begin
         op_ready[p] <= 1'b0;
       end else if (credit[p] || spent || taken_hot[p]) begin
         op_ready[p] <= taken_hot[p] ? (count_next > CREDIT_W'(1)) : (count_next != '0);
