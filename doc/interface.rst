@@ -1039,9 +1039,9 @@ Both resets are synchronous and active low. Let edge 0 be the first ``clk``
 edge that samples ``rst_n`` low and edge r the first that samples it high
 again.
 
-* The host strip and ``op_allocated`` take ``rst_n`` straight from the pin
-  and are cleared at edges 0 to r - 1.
-* The operation port (``op_`` pin registers, credit count and ``op_ready``)
+* The host strip, ``op_allocated`` and ``op_ready`` take ``rst_n`` straight
+  from the pin and are cleared at edges 0 to r - 1.
+* The rest of the operation port (``op_`` pin registers and credit count)
   takes ``rst_n`` through a register of its own and is cleared at edges 1 to
   r.
 * The top's reset pipeline has three registers, so the rest of the top's logic
@@ -1097,9 +1097,9 @@ No port takes a transfer while the logic behind it is in reset.
        cycle, so the loop is up to two cycles longer until a cycle in which no
        credit falls due.
    * - ``op_``
-     - ``op_ready`` is low after edge 1 until the operation credits arrive,
-       and rises after edge r + 7. An operation taken at edge 0 or 1, while
-       ``op_ready`` is still high, is lost with the reset.
+     - ``op_ready`` is low after edge 0 until the operation credits arrive,
+       and rises after edge r + 7. An operation taken at edge 0 is lost with
+       the reset, and none is taken at a later edge of the reset.
    * - ``dram_``, ``eng_``
      - A pseudo-channel can still load a command or LAUNCH at edge 4, which
        the DRAM core samples at edge 5 and, in reset, drops. A pseudo-channel

@@ -188,7 +188,7 @@ set route_time_limit 3600
 
 # Fill
 # Decaps of every flavour, so that gaps between LVT and SLVT cells take decaps, not
-# two-site fillers. The partition keeps its signed-off fill until its next layout round.
+# two-site fillers. The partition fills with decaps of its primary flavour only.
 set decap_flavours $vt_flavours
 
 # Picture
