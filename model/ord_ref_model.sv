@@ -213,6 +213,7 @@ package ord_ref_pkg;
     longint credit_cycle[$];
     memory_image base;
     int write_index[addr_t][$];
+    int access_index[addr_t][$];
     bit wdata_due;
     host_command wdata_command;
     operation wdata_launch;
@@ -239,6 +240,7 @@ package ord_ref_pkg;
       credits = 0;
       credit_cycle.delete();
       write_index.delete();
+      access_index.delete();
       wdata_due = 0;
       forwards = 0;
       poisoned_forwards = 0;
@@ -315,9 +317,11 @@ package ord_ref_pkg;
       if (h.opcode == OPCODE_READ) begin
         if (c.reads.exists(int'(h.tag))) fail(p, $sformatf("bench reused READ tag %0d", h.tag));
         c.reads[int'(h.tag)] = h;
+        c.access_index[h.address].push_back(h.index);
       end else if (h.opcode == OPCODE_WRITE) begin
         c.writes_out.push_back(h);
         c.write_index[h.address].push_back(h.index);
+        c.access_index[h.address].push_back(h.index);
       end else begin
         c.tracking_expected++;
       end
@@ -492,7 +496,19 @@ package ord_ref_pkg;
     // Order checks when a host command reaches the DRAM core
     function void command_left(int p, host_command h, longint cycle);
       logic [BANK_W-1:0] bank;
+      int same_address[$];
       bank = h.address[ROW_W + COL_W +: BANK_W];
+
+      // Commands to one address reach the DRAM core in match order
+      same_address = channel[p].access_index[h.address];
+      foreach (same_address[i]) begin
+        host_command y;
+        y = channel[p].commands[same_address[i]];
+        if (y.index > h.index && y.at_dram) begin
+          fail(p, $sformatf("command %h (index %0d) reached the DRAM core after the younger command %h (index %0d) to its address",
+                            h.command, h.index, y.command, y.index));
+        end
+      end
       foreach (channel[p].ops[i]) begin
         operation x;
         x = channel[p].ops[i];

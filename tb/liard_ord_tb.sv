@@ -2620,6 +2620,78 @@ module liard_ord_tb;
     end_case(p);
   endtask
 
+  // Operation X (bank 5, columns 0..3) has retired with no waiters and Y (columns 3..5) runs. With the
+  // DRAM credits held out, C1 to column 0 passes and waits in the pass-through queue, a READ of column 3
+  // parks on X and Y, and C2 to column 0 parks behind that READ only because X now has a waiter. C1 must
+  // still reach the DRAM core before C2. The credits come back after Y's retire, with one or two
+  // pass-through commands ahead. In the other rounds one credit comes back at each cycle around C2's
+  // park while Y still runs, so that the first pass-through command may leave in the park cycle.
+  task automatic pass_queue_order(int p);
+    begin_case(p, "pass_queue_order");
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int round = 0; round < 18; round++) begin
+        int x;
+        int y;
+        int row;
+        int first;
+        bit late;
+        bit two_ahead;
+        host_command older;
+        host_command middle;
+        host_command younger;
+        row = 100 + 20 * pair + round;
+        late = round < 2;
+        two_ahead = round != 0;
+        x = send_op(p, 5, row, row, 0, 3, RESULT_NONE, 0, 0, 1);
+        wait_retired(p, x);
+        y = send_op(p, 5, row, row, 3, 5, RESULT_NONE, 0, 1, 1);
+        wait_holding(p);
+        wait_outstanding(p);
+        wait_cycles(4);
+
+        dram_hold[p] = 1;
+        first = scoreboard.channel[p].commands.size() + DRAM_CREDITS + int'(two_ahead);
+        for (int i = 0; i < DRAM_CREDITS; i++) void'(send_write(p, 40, row, i));
+        if (two_ahead) send_read(p, 41, row, 0);
+        if (pair == 0) send_read(p, 5, row, 0);
+        else void'(send_write(p, 5, row, 0));
+        send_read(p, 5, row, 3);
+        if (pair == 1) send_read(p, 5, row, 0);
+        else void'(send_write(p, 5, row, 0));
+
+        if (!late) begin
+          wait_cycles(round + 2);
+          dram_hold[p] = 0;
+          @(negedge clk);
+          dram_hold[p] = 1;
+        end
+        wait_sent(p);
+        wait_cycles(20);
+        release_engine(p);
+        wait_retired(p, y);
+        wait_cycles(10);
+        dram_hold[p] = 0;
+        wait_outstanding(p);
+
+        older = scoreboard.channel[p].commands[first];
+        middle = scoreboard.channel[p].commands[first + 1];
+        younger = scoreboard.channel[p].commands[first + 2];
+        if (!older.at_dram || !younger.at_dram || older.dram_cycle >= younger.dram_cycle) begin
+          bench_error($sformatf("pc %0d: pass_queue_order pair %0d round %0d, C1 at DRAM cycle %0d, C2 at %0d",
+                                p, pair, round, older.dram_cycle, younger.dram_cycle));
+        end
+        // Once Y has retired, the waiter goes ahead of the pass-through queue
+        if (!middle.at_dram || middle.dram_cycle >= older.dram_cycle) begin
+          bench_error($sformatf("pc %0d: pass_queue_order pair %0d round %0d, parked READ at DRAM cycle %0d, after the pass-through C1 at %0d",
+                                p, pair, round, middle.dram_cycle, older.dram_cycle));
+        end
+        send_read(p, 5, row, 0);
+        wait_outstanding(p);
+      end
+    end
+    end_case(p);
+  endtask
+
   // Second-review cases
   task automatic test_review_cases();
     for (int p = 0; p < PCS; p++) begin
@@ -2675,6 +2747,14 @@ module liard_ord_tb;
       join_none
     end
     while (running > 0) @(negedge clk);
+
+    // Parked commands behind older pass-through commands to their address
+    wait_all_quiet();
+    fork
+      pass_queue_order(1);
+      pass_queue_order(4);
+      pass_queue_order(6);
+    join
   endtask
 
   task automatic review_channel(int p);
