@@ -20,6 +20,8 @@ module ord_dram_issue
   output logic              pass_full,
   output logic [2:0]        pass_count_next,
   output logic              pass_pop,
+  output logic [2:0]        pass_count,
+  output logic              pass_popped,
 
   // Waiters
   input  logic              waiter_present,
@@ -87,6 +89,7 @@ module ord_dram_issue
   assign head_write = (head_cmd[CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
   assign pass_full = ((count + 3'(held)) == 3'(PASS_DEPTH));
   assign pass_count_next = count + 3'(pass_push) - 3'(pass_pop);
+  assign pass_count = count;
 
   for (genvar slot = 0; slot < PASS_DEPTH; slot++) begin : g_slot
     logic              slot_write;
@@ -184,6 +187,16 @@ module ord_dram_issue
   always_ff @(posedge clk) begin
     if (pass_pop && head_write) begin
       held_ptr <= read_ptr;
+    end
+  end
+
+  // Pop seen by the wait queue a cycle late, so that no slot counter adds
+  // load to the pop in the retire cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_popped <= 1'b0;
+    end else if (pass_pop || pass_popped) begin
+      pass_popped <= pass_pop;
     end
   end
 

@@ -269,6 +269,7 @@ module ord_pseudo_channel
   logic                   pass_full;
   logic                   park;
   logic                   park_write;
+  logic                   park_blocked;
   logic                   park_forward_candidate;
   logic                   forward;
   logic                   pass;
@@ -301,6 +302,7 @@ module ord_pseudo_channel
     .stall                  (resolve_stall),
     .park                   (park),
     .park_write             (park_write),
+    .park_blocked           (park_blocked),
     .park_forward_candidate (park_forward_candidate),
     .forward                (forward),
     .pass                   (pass),
@@ -326,6 +328,8 @@ module ord_pseudo_channel
   logic [DATA_W-1:0]      grant_wdata;
   logic [TRACKED_OPS-1:0] bank_match;
   logic                   waiter_present;
+  logic [2:0]             pass_count;
+  logic                   pass_popped;
 
   ord_wait_queue u_wait_queue (
     .clk                    (clk),
@@ -336,6 +340,7 @@ module ord_pseudo_channel
     .match_hit              (match_hit),
     .park                   (park),
     .park_write             (park_write),
+    .park_blocked           (park_blocked),
     .park_cmd               (match_cmd),
     .park_wdata             (match_wdata),
     .park_entries           (park_entries),
@@ -359,6 +364,8 @@ module ord_pseudo_channel
     .forward_enable         (forward_enable),
     .waiters                (waiters),
     .waiters_early          (waiters_early),
+    .pass_count             (pass_count),
+    .pass_popped            (pass_popped),
     .dram_credit_ok         (dram_credit_ok),
     .read_tag_ok            (read_tag_ok),
     .forward_space          (forward_space),
@@ -449,6 +456,8 @@ module ord_pseudo_channel
     .pass_full        (pass_full),
     .pass_count_next  (pass_count_next),
     .pass_pop         (pass_pop),
+    .pass_count       (pass_count),
+    .pass_popped      (pass_popped),
     .waiter_present   (waiter_present),
     .grant_valid      (grant_valid),
     .grant_dram       (grant_dram),

@@ -36,6 +36,7 @@ module ord_resolve
   output logic                    stall,
   output logic                    park,
   output logic                    park_write,
+  output logic                    park_blocked,
   output logic                    park_forward_candidate,
   output logic                    forward,
   output logic                    pass,
@@ -110,6 +111,7 @@ module ord_resolve
   assign go = match_valid && !stall;
   assign park = go && need_park;
   assign park_write = park && is_write;
+  assign park_blocked = blocked;
   assign park_forward_candidate = is_read && single && result_address;
   assign forward = go && !need_park && can_forward;
   assign pass = go && !need_park && !can_forward;

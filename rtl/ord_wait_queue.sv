@@ -2,7 +2,9 @@
 // in the dependence matrix (the entries it hit) and a row in the slot order
 // matrix (the older slots that share one of those entries), both written at
 // park time. A slot is ready when none of its entries is PENDING or ACTIVE and
-// no older slot that shares an entry is still parked. The retiring entry
+// no older slot that shares an entry is still parked. A slot that parks on
+// DONE or CLOSED entries alone also counts the pass-through commands queued
+// ahead of it and waits until they have left. The retiring entry
 // counts as DONE in its retire cycle, so a fixed-priority pick puts a waiter
 // into the DRAM command register at the next edge. Parked WRITE data sits in a
 // single-port SRAM (row = slot) behind a two-beat write buffer and is read by
@@ -21,6 +23,7 @@ module ord_wait_queue
   input  logic [TRACKED_OPS-1:0]              match_hit,
   input  logic                                park,
   input  logic                                park_write,
+  input  logic                                park_blocked,
   input  logic [CMD_W-1:0]                    park_cmd,
   input  logic [DATA_W-1:0]                   park_wdata,
   input  logic [TRACKED_OPS-1:0]              park_entries,
@@ -46,6 +49,10 @@ module ord_wait_queue
   input  logic                                forward_enable,
   output logic [TRACKED_OPS-1:0]              waiters,
   output logic [TRACKED_OPS-1:0]              waiters_early,
+
+  // Pass-through queue
+  input  logic [2:0]                          pass_count,
+  input  logic                                pass_popped,
 
   // Resources
   input  logic                                dram_credit_ok,
@@ -83,11 +90,21 @@ module ord_wait_queue
   logic [TRACKED_OPS-1:0]                   is_write;
   logic [TRACKED_OPS-1:0]                   park_vec;
   logic [TRACKED_OPS-1:0]                   order_new;
+  logic [TRACKED_OPS-1:0]                   behind_pass;
+  logic [1:0]                               ahead_new;
   logic                                     park_load;
   logic                                     valid_clk;
 
   assign park_vec = park ? park_slot : '0;
   assign park_load = match_valid;
+
+  // An older command to the address of a park on DONE or CLOSED entries
+  // alone may still be in the pass-through queue, because those entries had
+  // no waiters when it passed. Such a slot takes the queue's count (at most
+  // two, since a full queue stalls resolve) as a thermometer code, so that
+  // the ready check reads one register bit. With a PENDING or ACTIVE entry
+  // every older command to the address has parked or left already.
+  assign ahead_new = park_blocked ? 2'b00 : {pass_count[1], (pass_count != 3'd0)};
 
   // The valid bits of all slots share a gate, since each slot's enable is
   // too narrow for an inferred gate. A park needs a command in resolve and
@@ -106,12 +123,14 @@ module ord_wait_queue
     logic                   candidate_q;
     logic [ENTRY_W-1:0]     index_q;
     logic                   beat_q;
+    logic [1:0]             ahead_q;
 
     assign slot_cmd[slot] = cmd_q;
     assign depends[slot] = depends_q;
     assign forward_candidate[slot] = candidate_q;
     assign forward_index[slot] = index_q;
     assign forward_beat[slot] = beat_q;
+    assign behind_pass[slot] = ahead_q[0];
     assign is_write[slot] = (slot_cmd[slot][CMD_OPCODE_LSB+:4] == OPCODE_WRITE);
     assign bank_match[slot] = valid_wait[slot] && (slot_cmd[slot][CMD_BANK_LSB+:BANK_W] == launch_bank);
     assign order_new[slot] = valid_order[slot] && (|(depends[slot] & park_entries));
@@ -147,6 +166,16 @@ module ord_wait_queue
         valid[slot] <= park_vec[slot];
         valid_order[slot] <= park_vec[slot];
         valid_wait[slot] <= park_vec[slot];
+      end
+    end
+
+    // Pass-through commands ahead. The pop arrives a cycle late, and the
+    // count taken at park already excludes the pop of the cycle before.
+    always_ff @(posedge valid_clk) begin
+      if (park_vec[slot]) begin
+        ahead_q <= ahead_new;
+      end else if (pass_popped) begin
+        ahead_q <= {1'b0, ahead_q[1]};
       end
     end
 
@@ -225,7 +254,7 @@ module ord_wait_queue
   assign read_room = dram_credit_ok && read_tag_ok && forward_space;
 
   for (genvar slot = 0; slot < TRACKED_OPS; slot++) begin : g_ready
-    assign ready[slot] = valid[slot] && !(|(depends[slot] & blocking)) && !(|(order[slot] & valid_order));
+    assign ready[slot] = valid[slot] && !(|(depends[slot] & blocking)) && !(|(order[slot] & valid_order)) && !behind_pass[slot];
     assign forward_now[slot] = forward_candidate[slot] && (|(depends[slot] & finished & (forward_beat[slot] ? forward_base_1 : forward_base_0)));
     assign eligible[slot] = ready[slot] && (is_write[slot] ? dram_credit_ok : read_room);
   end
@@ -422,6 +451,7 @@ module ord_wait_queue
   // Invariants
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) park_write |-> !buffer_valid[fill_ptr]);
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) park |-> slot_free);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) park |-> (pass_count < 3'd3));
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (grant & ~valid) == '0);
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (park_vec & valid) == '0);
 
