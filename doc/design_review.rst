@@ -8,8 +8,8 @@ clock and power budgets recomputed from the kit. Each row is a case that broke
 the first plan (R-1 to R-15) or the revised one (S-1 to S-6), with the fix now
 in the plan and the interface specification and the test or run that covers
 it. Figures in R-8 to R-15 are hand estimates from the kit's LEF and Liberty
-files. F-1 was found later by the model check of the protocol, and T-1 by the
-first placement.
+files. F-1 was found later by the model check of the protocol, T-1 by the
+first placement, and W-1 by a case worked through the released design.
 
 In the status column, "passes (RTL)" means that the named testbench runs pass
 on the RTL in the simulator at ``TRACKED_OPS`` 24. No netlist has been
@@ -249,6 +249,23 @@ figures are estimates. "open" means not yet measured or not yet fixed.
        functional-mode scan exceptions are deleted.
      - second placement record in runs/
      - fixed at placement (scan paths +100 ps and better at SS, estimate)
+   * - W-1
+     - Found after sign-off of the first release. Operation X is DONE with no
+       waiters and Y, which overlaps it, is ACTIVE, and the DRAM credits are
+       out. READ C1 hits X only and passes into the pass-through queue. A READ
+       hits X and Y and parks. WRITE C2 to C1's address hits X, which now has a
+       waiter, and parks behind it. When Y retires both slots are ready, the
+       waiters take the DRAM port first, and C2 reaches the DRAM core before
+       the older C1, which returns C2's data.
+     - high, wrong data or lost write
+     - A slot that parks on DONE or CLOSED entries alone counts the
+       pass-through commands ahead of it and is not ready until they have
+       left. Slots with a PENDING or ACTIVE entry are unchanged, so the
+       retire-to-issue cycle stays (interface specification, section Wait
+       queue).
+     - review_cases (``pass_queue_order`` on pseudo-channels 1, 4 and 6, three
+       pairs), and the reference model's order check at the DRAM port
+     - passes (RTL)
 
 Three lesser points are settled in the interface specification. The intake
 rate is stated without operations, because a LAUNCH takes a DRAM port cycle

@@ -579,7 +579,14 @@ one frees.
 
 A slot is ready when none of its entries is PENDING or ACTIVE and no older
 slot that shares an entry with it is still parked. So slots that share an
-entry leave in the order in which they parked. Of the ready slots, the lowest
+entry leave in the order in which they parked. A slot that parks on entries
+that are all DONE or CLOSED also records how many commands the pass-through
+queue holds ahead of it, and it is not ready until they have left the queue
+(the pop is seen a cycle late). An older command to the same address can be
+among them, because it passed while those entries had no waiters. A slot with
+a PENDING or ACTIVE entry is already behind every older command to its
+address, since that command either parked on the entry too or is counted by
+the entry's LAUNCH, so it is ready as soon as its operations retire. Of the ready slots, the lowest
 numbered one that can go leaves, at most one per cycle. A WRITE can go with a
 DRAM credit, and a READ needs a DRAM credit, room in the read-tag queue and
 room for two tokens in the forward queue, whichever way it leaves. A ready
@@ -1020,7 +1027,9 @@ Where requests meet
      - The operation goes first if it can be allocated, as soon as the match
        register is empty.
    * - a waiter, a LAUNCH and a passing command for the DRAM port
-     - In that order of priority.
+     - In that order of priority, except that a waiter that parked on DONE or
+       CLOSED entries alone is not ready until the passing commands queued
+       ahead of it have left (section Wait queue).
    * - two LAUNCHes
      - In allocation order, whatever their banks.
    * - a dispatch and the last retire of one bank in the same cycle

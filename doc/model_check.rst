@@ -259,7 +259,10 @@ RTL's rules.
    * - Pass-through command held at resolve while the DRAM port is taken.
      - A three-command pass-through queue between resolve and the DRAM port.
        A LAUNCH waits until the pass-through commands queued ahead of it at
-       its allocation have left.
+       its allocation have left, and so does a slot that parks on DONE or
+       CLOSED entries alone. The model has no queue, so it cannot show the
+       order between a waiter and an older passing command to its address.
+       The testbench checks it (``pass_queue_order`` in ``review_cases``).
    * - Free test after the same edge's park (the fault found).
      - A CLOSED entry is not freed while the command in the match register
        hits it, whether or not that command parks. The free and reclaim
