@@ -250,7 +250,7 @@ figures are estimates. "open" means not yet measured or not yet fixed.
      - second placement record in runs/
      - fixed at placement (scan paths +100 ps and better at SS, estimate)
    * - W-1
-     - Found after sign-off of the first release. Operation X is DONE with no
+     - Found in the released design. Operation X is DONE with no
        waiters and Y, which overlaps it, is ACTIVE, and the DRAM credits are
        out. READ C1 hits X only and passes into the pass-through queue. A READ
        hits X and Y and parks. WRITE C2 to C1's address hits X, which now has a
