@@ -3136,6 +3136,256 @@ module liard_ord_tb;
     wait_all_quiet();
   endtask
 
+  // Open AXI4-Lite transfers driven by hand, with the readies checked at every step
+  task automatic axi_readies_expect(string phase, bit address, bit data, bit read);
+    if ({axi_awready, axi_wready, axi_arready} != {address, data, read}) begin
+      bench_error($sformatf("AXI readies (aw, w, ar) %b%b%b %s, expected %b%b%b", axi_awready, axi_wready, axi_arready,
+                            phase, address, data, read));
+    end
+  endtask
+
+  // Waits with bready and rready low until the response is valid, and three steps more
+  task automatic axi_hold_response(bit write, string phase, bit address, bit data);
+    int waited;
+    waited = 0;
+    while (!(write ? axi_bvalid : axi_rvalid)) begin
+      axi_readies_expect(phase, address, data, 0);
+      axi_step();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        bench_error($sformatf("AXI response never came %s", phase));
+        return;
+      end
+    end
+    repeat (3) begin
+      axi_readies_expect(phase, address, data, 0);
+      if (!(write ? axi_bvalid : axi_rvalid)) bench_error($sformatf("AXI response valid fell without a handshake %s", phase));
+      axi_step();
+    end
+    axi_readies_expect(phase, address, data, 0);
+  endtask
+
+  task automatic axi_answer(bit write, logic [1:0] expected_response, logic [31:0] expected_data);
+    if (write) begin
+      if (axi_bresp != expected_response) bench_error($sformatf("AXI write answered %0d, expected %0d", axi_bresp, expected_response));
+      axi_bready = 1;
+      axi_step();
+      axi_bready = 0;
+    end else begin
+      if (axi_rresp != expected_response || axi_rdata != expected_data) begin
+        bench_error($sformatf("AXI read answered %0d with %h, expected %0d with %h", axi_rresp, axi_rdata, expected_response, expected_data));
+      end
+      axi_rready = 1;
+      axi_step();
+      axi_rready = 0;
+    end
+  endtask
+
+  // One transfer at a time: from the handshake to the last response handshake every ready is low,
+  // except the one for the missing half of a write
+  task automatic axi_open_readies();
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    axi_bready = 0;
+    axi_rready = 0;
+
+    // Read alone
+    axi_readies_expect("when idle", 1, 1, 1);
+    axi_araddr = 16'h0000;
+    axi_arvalid = 1;
+    axi_step();
+    axi_arvalid = 0;
+    axi_hold_response(0, "during a read", 0, 0);
+    axi_answer(0, RESP_OKAY, ID_VALUE);
+    axi_readies_expect("after a read's response", 1, 1, 1);
+
+    // Write alone
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'h1;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_step();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_hold_response(1, "during a write", 0, 0);
+    axi_answer(1, RESP_OKAY, 0);
+    axi_readies_expect("after a write's response", 1, 1, 1);
+
+    // Write address, then data
+    axi_awvalid = 1;
+    axi_step();
+    axi_awvalid = 0;
+    repeat (3) begin
+      axi_readies_expect("with the write address taken", 0, 1, 0);
+      axi_step();
+    end
+    axi_wvalid = 1;
+    axi_step();
+    axi_wvalid = 0;
+    axi_hold_response(1, "during a write taken in halves", 0, 0);
+    axi_answer(1, RESP_OKAY, 0);
+    axi_readies_expect("after a write's response", 1, 1, 1);
+
+    // Write data, then address
+    axi_wvalid = 1;
+    axi_step();
+    axi_wvalid = 0;
+    repeat (3) begin
+      axi_readies_expect("with the write data taken", 1, 0, 0);
+      axi_step();
+    end
+    axi_awvalid = 1;
+    axi_step();
+    axi_awvalid = 0;
+    axi_hold_response(1, "during a write taken in halves", 0, 0);
+    axi_answer(1, RESP_OKAY, 0);
+    axi_readies_expect("after a write's response", 1, 1, 1);
+
+    // A read with the write address goes first, and the data half stays open
+    axi_araddr = 16'h0008;
+    axi_arvalid = 1;
+    axi_awvalid = 1;
+    axi_step();
+    axi_arvalid = 0;
+    axi_awvalid = 0;
+    axi_hold_response(0, "during a read with the write address taken", 0, 1);
+    axi_answer(0, RESP_OKAY, CONFIG_VALUE);
+    repeat (2) begin
+      axi_readies_expect("with the write address taken", 0, 1, 0);
+      axi_step();
+    end
+    axi_wvalid = 1;
+    axi_step();
+    axi_wvalid = 0;
+    axi_hold_response(1, "during the rest of the write", 0, 0);
+    axi_answer(1, RESP_OKAY, 0);
+    axi_readies_expect("after a write's response", 1, 1, 1);
+
+    // A read with a whole write waits for the write's response, and returns what it wrote
+    scoreboard.control_written(0, cycle);
+    axi_wdata = 32'h0;
+    axi_araddr = 16'h0004;
+    axi_arvalid = 1;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_step();
+    axi_arvalid = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_hold_response(1, "during a write taken with a read", 0, 0);
+    if (axi_rvalid) bench_error("AXI read answered before the response of the write taken with it");
+    axi_answer(1, RESP_OKAY, 0);
+    axi_hold_response(0, "during a read taken with a write", 0, 0);
+    axi_answer(0, RESP_OKAY, 32'h0);
+    axi_readies_expect("after a read's response", 1, 1, 1);
+    axi_busy = 0;
+    reg_write(16'h0004, 32'h1, 4'h1);
+  endtask
+
+  // A write of 1 to CONTROL is left waiting for bready, a write of 0 is offered behind it, and an
+  // AXI4-Lite reset comes before either response. The second write must not be taken, and what the
+  // slave took must be performed.
+  task automatic axi_second_write_reset();
+    bit address_ready;
+    bit data_ready;
+    bit address_taken;
+    bit data_taken;
+    int waited;
+
+    reg_write(16'h0004, 32'h0, 4'h1);
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    scoreboard.control_written(1, cycle);
+    axi_bready = 0;
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'h1;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_step();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    waited = 0;
+    while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
+      axi_readies_expect("during a write", 0, 0, 0);
+      axi_step();
+      waited++;
+    end
+    if (!axi_bvalid) bench_error("AXI write to CONTROL got no response");
+
+    // Second write, offered for four edges
+    axi_wdata = 32'h0;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    address_taken = 0;
+    data_taken = 0;
+    repeat (4) begin
+      address_ready = axi_awready;
+      data_ready = axi_wready;
+      axi_step();
+      if (axi_awvalid && address_ready) begin
+        address_taken = 1;
+        axi_awvalid = 0;
+      end
+      if (axi_wvalid && data_ready) begin
+        data_taken = 1;
+        axi_wvalid = 0;
+      end
+    end
+    if (address_taken || data_taken) bench_error("AXI slave took a second write while the first response was open");
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_rst_n = 0;
+    repeat (AXI_RESET_CYCLES) axi_step();
+    axi_rst_n = 1;
+    axi_busy = 0;
+    if (address_taken && data_taken) scoreboard.control_written(0, cycle);
+    reg_expect(16'h0004, (address_taken && data_taken) ? 32'h0 : 32'h1, 32'h1);
+    reg_write(16'h0004, 32'h1, 4'h1);
+  endtask
+
+  // A write to CONTROL taken at an edge with bready low, and an AXI4-Lite reset first sampled
+  // delay edges later. The write must be performed.
+  task automatic axi_take_then_reset(bit value, int delay);
+    logic [31:0] control;
+    reg_write(16'h0004, 32'(!value), 4'h1);
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    scoreboard.control_written(value, cycle);
+    axi_bready = 0;
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'(value);
+    axi_wstrb = 4'h1;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_readies_expect("before a write", 1, 1, 1);
+    axi_step();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    repeat (delay - 1) axi_step();
+    axi_rst_n = 0;
+    repeat (AXI_RESET_CYCLES) axi_step();
+    axi_rst_n = 1;
+    axi_busy = 0;
+    reg_read(16'h0004, control);
+    if (control[0] != value) begin
+      bench_error($sformatf("CONTROL reads %0d after a write of %0d and an AXI reset %0d edges after its take", control[0], value, delay));
+    end
+  endtask
+
+  task automatic axi_reset_after_take();
+    axi_second_write_reset();
+    for (int delay = 1; delay <= 3; delay++) begin
+      axi_take_then_reset(1, delay);
+      axi_take_then_reset(0, delay);
+    end
+    reg_write(16'h0004, 32'h1, 4'h1);
+  endtask
+
   // Registers
   task automatic test_registers();
     logic [31:0] value;
@@ -3213,6 +3463,8 @@ module liard_ord_tb;
     release_engine(6);
     wait_retired(6, x);
     for (int p = 0; p < PCS; p++) random_mix(p, 30, 1);
+    wait_all_quiet();
+    axi_open_readies();
   endtask
 
   // An AXI transfer with a reset landing at a given offset; reports what came back
@@ -3410,6 +3662,7 @@ module liard_ord_tb;
     join
     while (running > 0) @(negedge clk);
     reg_expect(16'h0008, CONFIG_VALUE);
+    axi_reset_after_take();
   endtask
 
   // Both resets together from random states
