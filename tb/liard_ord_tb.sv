@@ -3144,8 +3144,10 @@ module liard_ord_tb;
     end
   endtask
 
-  // Waits with bready and rready low until the response is valid, and three steps more
-  task automatic axi_hold_response(bit write, string phase, bit address, bit data);
+  // Waits with bready and rready low until the response is valid, and three steps more. Called
+  // just before the edge after the take or after the handshake of the response ahead, where the
+  // response must be at least two edges away.
+  task automatic axi_hold_response(bit write, string phase, bit address, bit data, bit edge_after = 1);
     int waited;
     waited = 0;
     while (!(write ? axi_bvalid : axi_rvalid)) begin
@@ -3157,6 +3159,7 @@ module liard_ord_tb;
         return;
       end
     end
+    if (edge_after && waited < 2) bench_error($sformatf("AXI response less than two edges after its take %s", phase));
     repeat (3) begin
       axi_readies_expect(phase, address, data, 0);
       if (!(write ? axi_bvalid : axi_rvalid)) bench_error($sformatf("AXI response valid fell without a handshake %s", phase));
@@ -3262,6 +3265,31 @@ module liard_ord_tb;
     axi_hold_response(1, "during the rest of the write", 0, 0);
     axi_answer(1, RESP_OKAY, 0);
     axi_readies_expect("after a write's response", 1, 1, 1);
+
+    // The same with the data half taken at the next edge, and while the read's response waits
+    for (int late = 0; late < 2; late++) begin
+      axi_araddr = 16'h0000;
+      axi_arvalid = 1;
+      axi_awvalid = 1;
+      axi_step();
+      axi_arvalid = 0;
+      axi_awvalid = 0;
+      if (late) axi_hold_response(0, "during a read with the write address taken", 0, 1);
+      axi_readies_expect("with the write address taken", 0, 1, 0);
+      axi_wvalid = 1;
+      axi_step();
+      axi_wvalid = 0;
+      if (!late) axi_hold_response(0, "during a read with a write completed behind it", 0, 0, 0);
+      repeat (3) begin
+        axi_readies_expect("during a read with a write completed behind it", 0, 0, 0);
+        if (axi_bvalid) bench_error("AXI write answered before the response of the read taken ahead of it");
+        axi_step();
+      end
+      axi_answer(0, RESP_OKAY, ID_VALUE);
+      axi_hold_response(1, "during a write completed behind a read", 0, 0);
+      axi_answer(1, RESP_OKAY, 0);
+      axi_readies_expect("after a write's response", 1, 1, 1);
+    end
 
     // A read with a whole write waits for the write's response, and returns what it wrote
     scoreboard.control_written(0, cycle);
