@@ -3414,6 +3414,60 @@ module liard_ord_tb;
     reg_write(16'h0004, 32'h1, 4'h1);
   endtask
 
+  // A write and a read taken together, both cut off by a core reset with bready and rready low. The
+  // read is answered only after the write's handshake.
+  task automatic axi_cut_pair();
+    int waited;
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'h1;
+    axi_araddr = 16'h0000;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_arvalid = 1;
+    axi_step();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    fork
+      core_reset();
+    join_none
+    waited = 0;
+    while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
+      if (axi_rvalid) bench_error("AXI read cut by a core reset answered before the write taken with it");
+      axi_step();
+      waited++;
+    end
+    if (!axi_bvalid) bench_error("AXI write cut by a core reset got no response");
+    repeat (4) begin
+      if (axi_rvalid) bench_error("AXI read cut by a core reset answered before the write's handshake");
+      axi_step();
+    end
+    if (axi_bresp != RESP_OKAY && axi_bresp != RESP_SLVERR) bench_error($sformatf("AXI write cut by a core reset answered %0d", axi_bresp));
+    axi_bready = 1;
+    axi_step();
+    axi_bready = 0;
+    waited = 0;
+    while (!axi_rvalid && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    if (!axi_rvalid || axi_rresp != RESP_SLVERR || axi_rdata != 0) begin
+      bench_error($sformatf("AXI read cut by a core reset answered %0d with %h", axi_rresp, axi_rdata));
+    end
+    axi_rready = 1;
+    axi_step();
+    axi_rready = 0;
+    axi_busy = 0;
+    wait_ready();
+    reg_expect(16'h0004, 32'h1, 32'h1);
+  endtask
+
   // Registers
   task automatic test_registers();
     logic [31:0] value;
@@ -3594,6 +3648,7 @@ module liard_ord_tb;
     // Half a write taken before a core reset, the other half after it
     axi_half_cut(1);
     axi_half_cut(0);
+    axi_cut_pair();
   endtask
 
   // The slave takes the write address (or data) alone, then a core reset comes. It takes the other
