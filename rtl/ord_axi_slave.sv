@@ -1,8 +1,9 @@
-// AXI4-Lite slave on axi_clk. It takes the write address, write data and read address each
-// into a holding register, and hands one complete transfer at a time to the core-domain
-// register file as a request level that stays up until the acknowledge is seen. axi_clk is
-// clk divided by two with a fixed phase, so the handshake crosses without synchronizers and
-// every signal on it stays stable for at least a whole axi_clk period.
+// AXI4-Lite slave on axi_clk. It serves one transfer at a time: after a handshake every ready
+// stays low until the last response handshake, except the one for a write's missing half. A
+// complete transfer goes to the core-domain register file as a request level raised at the edge
+// that takes it, so an AXI4-Lite reset at the next edge cannot drop it, and the request stays up
+// until the acknowledge is seen. axi_clk is clk divided by two with a fixed phase, so the
+// handshake crosses without synchronizers.
 module ord_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -70,6 +71,7 @@ module ord_axi_slave (
   logic        read_take;
   logic        write_done;
   logic        read_done;
+  logic        idle;
   logic [1:0]  done_code;
   logic [31:0] done_data;
   logic [15:0] write_address;
@@ -102,22 +104,16 @@ module ord_axi_slave (
         done_code = RESPONSE_SLVERR;
         done_data = '0;
       end
-    end else if (state.write_cut & state.address_held & state.data_held & !state.write_response) begin
-      write_done = 1'b1;
-      state_next.write_cut = 1'b0;
-      done_code = RESPONSE_SLVERR;
-    end else if (state.read_cut & state.read_held & !state.read_response) begin
-      read_done = 1'b1;
-      state_next.read_cut = 1'b0;
-      done_code = RESPONSE_SLVERR;
-      done_data = '0;
-    end else if (core_ready & !register_acknowledge & !state.write_response & !state.read_response) begin
-      if (state.address_held & state.data_held & !state.write_cut) begin
-        state_next.request = 1'b1;
-        state_next.request_write = 1'b1;
-      end else if (state.read_held & !state.read_cut) begin
-        state_next.request = 1'b1;
-        state_next.request_write = 1'b0;
+    end else if (!state.write_response & !state.read_response) begin
+      if (state.write_cut & state.address_held & state.data_held) begin
+        write_done = 1'b1;
+        state_next.write_cut = 1'b0;
+        done_code = RESPONSE_SLVERR;
+      end else if (state.read_cut & state.read_held) begin
+        read_done = 1'b1;
+        state_next.read_cut = 1'b0;
+        done_code = RESPONSE_SLVERR;
+        done_data = '0;
       end
     end
 
@@ -131,15 +127,28 @@ module ord_axi_slave (
       state_next.read_response = 1'b1;
     end
 
+    // Request at the edge that completes a transfer, or at the last response handshake
+    if (core_ready & !state.request & !state_next.write_response & !state_next.read_response) begin
+      if (state_next.address_held & state_next.data_held & !state.write_cut) begin
+        state_next.request = 1'b1;
+        state_next.request_write = 1'b1;
+      end else if (state_next.read_held & !state.read_cut) begin
+        state_next.request = 1'b1;
+        state_next.request_write = 1'b0;
+      end
+    end
+
     // A held transfer that a core reset cuts off is answered with SLVERR once it is complete
     if (!core_ready) begin
       state_next.write_cut = state_next.address_held | state_next.data_held;
       state_next.read_cut = state_next.read_held;
     end
 
-    state_next.address_ready = core_ready & !state_next.address_held;
-    state_next.data_ready = core_ready & !state_next.data_held;
-    state_next.read_ready = core_ready & !state_next.read_held;
+    // Readies
+    idle = !(state_next.address_held | state_next.data_held | state_next.read_held | state_next.write_response | state_next.read_response);
+    state_next.address_ready = core_ready & (idle | (state_next.data_held & !state_next.address_held));
+    state_next.data_ready = core_ready & (idle | (state_next.address_held & !state_next.data_held));
+    state_next.read_ready = core_ready & idle;
   end
 
   // The control flags are clocked only when one of them changes

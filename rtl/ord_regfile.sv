@@ -1,7 +1,7 @@
 // Core-domain register file. The AXI4-Lite slave holds a request level with its address and
 // data until the acknowledge comes back, and the access itself takes place in the first clk
-// cycle that sees the request. The acknowledge follows the request level, so it falls again
-// once the slave has dropped the request, or when an AXI reset has cleared it.
+// cycle that sees the request. The acknowledge follows the request level two clk cycles later,
+// so it falls again once the slave has dropped the request, or when an AXI reset has cleared it.
 module ord_regfile
   import ord_pkg::*;
 (
@@ -42,6 +42,7 @@ module ord_regfile
 
   logic [KINDS*PSEUDO_CHANNELS-1:0] status;
   logic [31:0]                      counter [PSEUDO_CHANNELS][KINDS];
+  logic                             request_seen;
   logic                             access;
   logic                             is_id;
   logic                             is_control;
@@ -113,18 +114,20 @@ module ord_regfile
     end
   end
 
-  // Handshake
+  // Handshake. The slave raises the request at the edge that takes the transfer, and the
+  // acknowledge lags it by two clk cycles so that the response still comes two axi_clk edges
+  // after the take.
   ord_pulse_register #(
-    .WIDTH (1)
+    .WIDTH (2)
   ) u_acknowledge (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .d       (request),
-    .q       (acknowledge)
+    .d       ({request_seen, request}),
+    .q       ({acknowledge, request_seen})
   );
 
-  assign access = request & !acknowledge;
+  assign access = request & !request_seen;
 
   // Address map, on word addresses
   assign is_id = (request_address[15:2] == 14'h0000);
@@ -134,9 +137,9 @@ module ord_regfile
   assign is_bank_mode = (request_address[15:6] == 10'h008);
   assign mapped = is_id | is_control | is_config | is_counter | is_bank_mode;
 
-  // The decoded access is registered, and the reply is selected from it in
-  // the following clk cycle, which the AXI4-Lite slave samples at its next
-  // edge. A counter or bank mode read may so include events of that cycle.
+  // The decoded access is registered, and the reply is selected from it
+  // until the AXI4-Lite slave samples it with the acknowledge, two clk cycles
+  // later. A counter or bank mode read may so include events of those cycles.
   logic        read_write;
   logic        read_mapped;
   logic        read_id;
