@@ -932,15 +932,23 @@ readies rise again after the edge at which the last response handshake
 completes.
 
 The slave hands a complete transfer to the core-domain register file at the
-``axi_clk`` edge after it was taken, the register file performs the access at
-the next ``clk`` edge, and ``axi_bvalid`` or ``axi_rvalid`` rises at the
-following ``axi_clk`` edge, one ``clk`` cycle after the access, and stays high
-until its handshake. A read returns the value that the register holds after
-the access edge, so a counter or BANK_MODE read can include events counted at
-that edge. The response comes at least two ``axi_clk`` edges after the
-transfer is taken. The testbench should not depend on an exact count, which
-timing closure may change by one. When a complete write and a read are both
-waiting, the write is performed first.
+``axi_clk`` edge that takes it, and the register file performs the access at
+the next ``clk`` edge. ``axi_bvalid`` or ``axi_rvalid`` rises after the second
+``axi_clk`` edge after the hand-over and stays high until its handshake. A
+read returns the value that the register holds two ``clk`` cycles after the
+access edge, so a counter or BANK_MODE read can include events counted in
+those cycles. Of a read and a write that are both taken, the second access is
+performed and answered only after the first response's handshake, and is
+handed over at the edge of that handshake. A read taken with half a write is
+performed first.
+
+A transfer that a core reset cuts off is answered at the first ``axi_clk``
+edge after its take at which the slave sees the reset, which can be the edge
+after the take. A write half taken before the reset is answered once its
+other half is taken, and the second of two transfers still waits for the
+first response's handshake. Every other response comes at least two
+``axi_clk`` edges after the take. The testbench should not depend on an exact
+count, which timing closure may change by one.
 
 CONTROL is written one ``clk`` cycle after the access, and the write reaches
 the partitions within 4 ``clk`` cycles of the access.
@@ -1136,7 +1144,9 @@ are out of reset.
      - SLVERR, read data 0. A write performed just before the reset is
        cleared by it.
      - The access is performed (half a cycle after it was taken), and the
-       reply is dropped. No response is given.
+       reply is dropped. No response is given. The second of two transfers
+       is performed only if the first response's handshake came before the
+       reset.
    * - response waiting for ``axi_bready`` or ``axi_rready``
      - Delivered unchanged. The reset then clears the register written.
      - Dropped.
