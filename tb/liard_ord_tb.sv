@@ -14,6 +14,8 @@ module liard_ord_tb;
   localparam int RETIRE_ISSUE_CYCLES = 1;
   localparam int FORWARD_LATENCY_LIMIT = 12;
   localparam int AXI_TIMEOUT = 400;
+  localparam int READ_AFTER_RESPONSE = -1;
+  localparam int READ_WRITE_GAPS [3] = '{0, 1, READ_AFTER_RESPONSE};
 
   localparam logic [31:0] ID_VALUE = 32'h4C4F5244;
   localparam logic [31:0] CONFIG_VALUE = {8'h0, 8'(DRAM_CREDITS), 8'(INTAKE_DEPTH), 8'(TRACKED_OPS)};
@@ -3286,12 +3288,13 @@ module liard_ord_tb;
         axi_step();
       end
       axi_answer(0, RESP_OKAY, ID_VALUE);
-      axi_hold_response(1, "during a write completed behind a read", 0, 0);
+      axi_hold_response(1, "during a write completed behind a read", 0, 0, 0);
       axi_answer(1, RESP_OKAY, 0);
       axi_readies_expect("after a write's response", 1, 1, 1);
     end
 
-    // A read with a whole write waits for the write's response, and returns what it wrote
+    // A read with a whole write to the same register is answered first, with the value from
+    // before the write, and the write's response waits for the read's handshake
     scoreboard.control_written(0, cycle);
     axi_wdata = 32'h0;
     axi_araddr = 16'h0004;
@@ -3302,13 +3305,14 @@ module liard_ord_tb;
     axi_arvalid = 0;
     axi_awvalid = 0;
     axi_wvalid = 0;
-    axi_hold_response(1, "during a write taken with a read", 0, 0);
-    if (axi_rvalid) bench_error("AXI read answered before the response of the write taken with it");
-    axi_answer(1, RESP_OKAY, 0);
     axi_hold_response(0, "during a read taken with a write", 0, 0);
-    axi_answer(0, RESP_OKAY, 32'h0);
-    axi_readies_expect("after a read's response", 1, 1, 1);
+    if (axi_bvalid) bench_error("AXI write answered before the response of the read taken with it");
+    axi_answer(0, RESP_OKAY, 32'h1);
+    axi_hold_response(1, "during a write taken with a read", 0, 0, 0);
+    axi_answer(1, RESP_OKAY, 0);
+    axi_readies_expect("after a write's response", 1, 1, 1);
     axi_busy = 0;
+    reg_expect(16'h0004, 32'h0, 32'h1);
     reg_write(16'h0004, 32'h1, 4'h1);
   endtask
 
@@ -3405,17 +3409,96 @@ module liard_ord_tb;
     end
   endtask
 
+  // A read of CONTROL taken with the write address, and the write data taken gap edges later (0
+  // for the same edge), or once the read's response is valid. Without a reset, the read returns
+  // the value from before the write and is answered first. With an AXI4-Lite reset first sampled
+  // at the edge after the write data's take, neither is answered. The write must be performed.
+  task automatic axi_read_write_reset(bit value, int gap, bit reset);
+    logic [31:0] control;
+    int waited;
+    reg_write(16'h0004, 32'(!value), 4'h1);
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    scoreboard.control_written(value, cycle);
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awaddr = 16'h0004;
+    axi_araddr = 16'h0004;
+    axi_wdata = 32'(value);
+    axi_wstrb = 4'h1;
+    axi_readies_expect("before a read with a write", 1, 1, 1);
+    axi_arvalid = 1;
+    axi_awvalid = 1;
+    axi_wvalid = (gap == 0);
+    axi_step();
+    axi_arvalid = 0;
+    axi_awvalid = 0;
+    if (gap != 0) begin
+      axi_wvalid = 0;
+      if (gap == READ_AFTER_RESPONSE) begin
+        waited = 0;
+        while (!axi_rvalid && waited <= AXI_TIMEOUT) begin
+          axi_step();
+          waited++;
+        end
+      end else begin
+        repeat (gap - 1) axi_step();
+      end
+      axi_readies_expect("with a read and the write address taken", 0, 1, 0);
+      axi_wvalid = 1;
+      axi_step();
+    end
+    axi_wvalid = 0;
+    if (reset) begin
+      axi_rst_n = 0;
+      repeat (AXI_RESET_CYCLES) axi_step();
+      axi_rst_n = 1;
+    end else begin
+      waited = 0;
+      while (!axi_rvalid && !axi_bvalid && waited <= AXI_TIMEOUT) begin
+        axi_step();
+        waited++;
+      end
+      if (axi_bvalid) bench_error("AXI write answered before the read taken ahead of it");
+      repeat (3) begin
+        if (axi_bvalid) bench_error("AXI write answered before the read's handshake");
+        axi_step();
+      end
+      axi_answer(0, RESP_OKAY, 32'(!value));
+      waited = 0;
+      while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
+        axi_step();
+        waited++;
+      end
+      axi_answer(1, RESP_OKAY, 0);
+    end
+    axi_busy = 0;
+    reg_read(16'h0004, control);
+    if (control[0] != value) begin
+      bench_error($sformatf("CONTROL reads %0d after a write of %0d whose data came %s after a read%s", control[0], value,
+                            gap == READ_AFTER_RESPONSE ? "with its response open" : $sformatf("%0d edges", gap),
+                            reset ? " and an AXI reset before either response" : ""));
+    end
+  endtask
+
   task automatic axi_reset_after_take();
     axi_second_write_reset();
     for (int delay = 1; delay <= 3; delay++) begin
       axi_take_then_reset(1, delay);
       axi_take_then_reset(0, delay);
     end
+    foreach (READ_WRITE_GAPS[gap]) begin
+      for (int reset = 1; reset >= 0; reset--) begin
+        axi_read_write_reset(1, READ_WRITE_GAPS[gap], reset);
+        axi_read_write_reset(0, READ_WRITE_GAPS[gap], reset);
+      end
+    end
     reg_write(16'h0004, 32'h1, 4'h1);
   endtask
 
   // A write and a read taken together, both cut off by a core reset with bready and rready low. The
-  // read is answered only after the write's handshake.
+  // write is answered only after the read's handshake.
   task automatic axi_cut_pair();
     int waited;
     while (axi_busy) axi_step();
@@ -3438,33 +3521,94 @@ module liard_ord_tb;
       core_reset();
     join_none
     waited = 0;
-    while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
-      if (axi_rvalid) bench_error("AXI read cut by a core reset answered before the write taken with it");
-      axi_step();
-      waited++;
-    end
-    if (!axi_bvalid) bench_error("AXI write cut by a core reset got no response");
-    repeat (4) begin
-      if (axi_rvalid) bench_error("AXI read cut by a core reset answered before the write's handshake");
-      axi_step();
-    end
-    if (axi_bresp != RESP_OKAY && axi_bresp != RESP_SLVERR) bench_error($sformatf("AXI write cut by a core reset answered %0d", axi_bresp));
-    axi_bready = 1;
-    axi_step();
-    axi_bready = 0;
-    waited = 0;
     while (!axi_rvalid && waited <= AXI_TIMEOUT) begin
+      if (axi_bvalid) bench_error("AXI write cut by a core reset answered before the read taken with it");
       axi_step();
       waited++;
     end
-    if (!axi_rvalid || axi_rresp != RESP_SLVERR || axi_rdata != 0) begin
+    if (!axi_rvalid) bench_error("AXI read cut by a core reset got no response");
+    repeat (4) begin
+      if (axi_bvalid) bench_error("AXI write cut by a core reset answered before the read's handshake");
+      axi_step();
+    end
+    if (!(axi_rresp == RESP_SLVERR && axi_rdata == 0) && !(axi_rresp == RESP_OKAY && axi_rdata == ID_VALUE)) begin
       bench_error($sformatf("AXI read cut by a core reset answered %0d with %h", axi_rresp, axi_rdata));
     end
     axi_rready = 1;
     axi_step();
     axi_rready = 0;
+    waited = 0;
+    while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    if (!axi_bvalid) bench_error("AXI write cut by a core reset got no response");
+    else if (axi_bresp != RESP_OKAY && axi_bresp != RESP_SLVERR) bench_error($sformatf("AXI write cut by a core reset answered %0d", axi_bresp));
+    axi_bready = 1;
+    axi_step();
+    axi_bready = 0;
     axi_busy = 0;
     wait_ready();
+    reg_expect(16'h0004, 32'h1, 32'h1);
+  endtask
+
+  // A read is taken with a write address of CONTROL and its response is held open. A core reset
+  // then cuts the write, whose data half is taken after it. The write must not be performed, and
+  // its SLVERR must wait for the read's handshake.
+  task automatic axi_cut_behind_read();
+    int waited;
+    while (axi_busy) axi_step();
+    axi_busy = 1;
+    axi_step();
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awaddr = 16'h0004;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'h1;
+    axi_araddr = 16'h0000;
+    axi_arvalid = 1;
+    axi_awvalid = 1;
+    axi_step();
+    axi_arvalid = 0;
+    axi_awvalid = 0;
+    waited = 0;
+    while (!axi_rvalid && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    core_reset();
+    wait_ready();
+    axi_step();
+    axi_wvalid = 1;
+    waited = 0;
+    while (!axi_wready && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    axi_step();
+    axi_wvalid = 0;
+    if (waited > AXI_TIMEOUT) bench_error("AXI data half of a write cut behind a read never taken");
+    repeat (4) begin
+      if (axi_bvalid) bench_error("AXI write cut behind an open read answered before the read's handshake");
+      axi_readies_expect("during a read with a cut write behind it", 0, 0, 0);
+      axi_step();
+    end
+    if (!axi_rvalid || axi_rresp != RESP_OKAY || axi_rdata != ID_VALUE) begin
+      bench_error($sformatf("AXI read held across a core reset answered %0d with %h", axi_rresp, axi_rdata));
+    end
+    axi_rready = 1;
+    axi_step();
+    axi_rready = 0;
+    waited = 0;
+    while (!axi_bvalid && waited <= AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    if (!axi_bvalid || axi_bresp != RESP_SLVERR) bench_error($sformatf("AXI write cut behind an open read answered %0d", axi_bresp));
+    axi_bready = 1;
+    axi_step();
+    axi_bready = 0;
+    axi_busy = 0;
     reg_expect(16'h0004, 32'h1, 32'h1);
   endtask
 
@@ -3649,6 +3793,7 @@ module liard_ord_tb;
     axi_half_cut(1);
     axi_half_cut(0);
     axi_cut_pair();
+    axi_cut_behind_read();
   endtask
 
   // The slave takes the write address (or data) alone, then a core reset comes. It takes the other
