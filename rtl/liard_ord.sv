@@ -123,14 +123,17 @@ module liard_ord
   logic [PSEUDO_CHANNELS-1:0]         status_retire_error;
   logic                               forward_enable;
 
-  logic                               register_request;
-  logic                               register_write;
-  logic [15:0]                        register_address;
+  logic                               register_read_request;
+  logic [15:0]                        register_read_address;
+  logic                               register_read_acknowledge;
+  logic [31:0]                        register_read_data;
+  logic [1:0]                         register_read_response;
+  logic                               register_write_request;
+  logic [15:0]                        register_write_address;
   logic [31:0]                        register_write_data;
   logic [3:0]                         register_write_strobe;
-  logic                               register_acknowledge;
-  logic [31:0]                        register_read_data;
-  logic [1:0]                         register_response;
+  logic                               register_write_acknowledge;
+  logic [1:0]                         register_write_response;
 
   // Reset pipeline
   ord_reset_pipe u_reset_pipe (
@@ -235,14 +238,17 @@ module liard_ord
     .clk                   (clk),
     .rst_n                 (unit_rst_n),
     .scan_en               (scan_en),
-    .request               (register_request),
-    .request_write         (register_write),
-    .request_address       (register_address),
-    .request_write_data    (register_write_data),
-    .request_write_strobe  (register_write_strobe),
-    .acknowledge           (register_acknowledge),
-    .response_read_data    (register_read_data),
-    .response              (register_response),
+    .read_request          (register_read_request),
+    .read_address          (register_read_address),
+    .read_acknowledge      (register_read_acknowledge),
+    .read_data             (register_read_data),
+    .read_response         (register_read_response),
+    .write_request         (register_write_request),
+    .write_address         (register_write_address),
+    .write_data            (register_write_data),
+    .write_strobe          (register_write_strobe),
+    .write_acknowledge     (register_write_acknowledge),
+    .write_response        (register_write_response),
     .status_park           (status_park),
     .status_forward        (status_forward),
     .status_tracking_error (status_tracking_error),
@@ -252,37 +258,40 @@ module liard_ord
   );
 
   ord_axi_slave u_axi_slave (
-    .axi_clk               (axi_clk),
-    .axi_rst_n             (axi_rst_n),
-    .scan_en               (scan_en),
-    .axi_awvalid           (axi_awvalid),
-    .axi_awready           (axi_awready),
-    .axi_awaddr            (axi_awaddr),
-    .axi_awprot            (axi_awprot),
-    .axi_wvalid            (axi_wvalid),
-    .axi_wready            (axi_wready),
-    .axi_wdata             (axi_wdata),
-    .axi_wstrb             (axi_wstrb),
-    .axi_bvalid            (axi_bvalid),
-    .axi_bready            (axi_bready),
-    .axi_bresp             (axi_bresp),
-    .axi_arvalid           (axi_arvalid),
-    .axi_arready           (axi_arready),
-    .axi_araddr            (axi_araddr),
-    .axi_arprot            (axi_arprot),
-    .axi_rvalid            (axi_rvalid),
-    .axi_rready            (axi_rready),
-    .axi_rdata             (axi_rdata),
-    .axi_rresp             (axi_rresp),
-    .core_ready            (core_ready),
-    .register_request      (register_request),
-    .register_write        (register_write),
-    .register_address      (register_address),
-    .register_write_data   (register_write_data),
-    .register_write_strobe (register_write_strobe),
-    .register_acknowledge  (register_acknowledge),
-    .register_read_data    (register_read_data),
-    .register_response     (register_response)
+    .axi_clk                    (axi_clk),
+    .axi_rst_n                  (axi_rst_n),
+    .scan_en                    (scan_en),
+    .axi_awvalid                (axi_awvalid),
+    .axi_awready                (axi_awready),
+    .axi_awaddr                 (axi_awaddr),
+    .axi_awprot                 (axi_awprot),
+    .axi_wvalid                 (axi_wvalid),
+    .axi_wready                 (axi_wready),
+    .axi_wdata                  (axi_wdata),
+    .axi_wstrb                  (axi_wstrb),
+    .axi_bvalid                 (axi_bvalid),
+    .axi_bready                 (axi_bready),
+    .axi_bresp                  (axi_bresp),
+    .axi_arvalid                (axi_arvalid),
+    .axi_arready                (axi_arready),
+    .axi_araddr                 (axi_araddr),
+    .axi_arprot                 (axi_arprot),
+    .axi_rvalid                 (axi_rvalid),
+    .axi_rready                 (axi_rready),
+    .axi_rdata                  (axi_rdata),
+    .axi_rresp                  (axi_rresp),
+    .core_ready                 (core_ready),
+    .register_read_request      (register_read_request),
+    .register_read_address      (register_read_address),
+    .register_read_acknowledge  (register_read_acknowledge),
+    .register_read_data         (register_read_data),
+    .register_read_response     (register_read_response),
+    .register_write_request     (register_write_request),
+    .register_write_address     (register_write_address),
+    .register_write_data        (register_write_data),
+    .register_write_strobe      (register_write_strobe),
+    .register_write_acknowledge (register_write_acknowledge),
+    .register_write_response    (register_write_response)
   );
 
   // Top chains

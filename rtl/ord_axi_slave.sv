@@ -1,9 +1,10 @@
 // AXI4-Lite slave on axi_clk. It serves one transfer at a time: after a handshake every ready
 // stays low until the last response handshake, except the one for a write's missing half. A
-// complete transfer goes to the core-domain register file as a request level raised at the edge
-// that takes it, so an AXI4-Lite reset at the next edge cannot drop it, and the request stays up
-// until the acknowledge is seen. axi_clk is clk divided by two with a fixed phase, so the
-// handshake crosses without synchronizers.
+// read and a complete write each go to the core-domain register file on their own request
+// level, raised at the edge that takes them, so an AXI4-Lite reset at the next edge cannot drop
+// either. A read taken with a write is answered first, and the write only after its handshake.
+// axi_clk is clk divided by two with a fixed phase, so the handshake crosses without
+// synchronizers.
 module ord_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -37,14 +38,17 @@ module ord_axi_slave (
 
   // Core domain
   input  logic        core_ready,
-  output logic        register_request,
-  output logic        register_write,
-  output logic [15:0] register_address,
+  output logic        register_read_request,
+  output logic [15:0] register_read_address,
+  input  logic        register_read_acknowledge,
+  input  logic [31:0] register_read_data,
+  input  logic [1:0]  register_read_response,
+  output logic        register_write_request,
+  output logic [15:0] register_write_address,
   output logic [31:0] register_write_data,
   output logic [3:0]  register_write_strobe,
-  input  logic        register_acknowledge,
-  input  logic [31:0] register_read_data,
-  input  logic [1:0]  register_response
+  input  logic        register_write_acknowledge,
+  input  logic [1:0]  register_write_response
 );
 
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
@@ -55,8 +59,8 @@ module ord_axi_slave (
     logic read_held;
     logic write_cut;
     logic read_cut;
-    logic request;
-    logic request_write;
+    logic write_request;
+    logic read_request;
     logic write_response;
     logic read_response;
     logic address_ready;
@@ -69,13 +73,14 @@ module ord_axi_slave (
   logic        address_take;
   logic        data_take;
   logic        read_take;
+  logic        write_wait;
+  logic        read_wait;
   logic        write_done;
   logic        read_done;
   logic        idle;
-  logic [1:0]  done_code;
-  logic [31:0] done_data;
-  logic [15:0] write_address;
-  logic [15:0] read_address;
+  logic [1:0]  write_code;
+  logic [1:0]  read_code;
+  logic [31:0] read_value;
 
   assign address_take = axi_awvalid & state.address_ready;
   assign data_take = axi_wvalid & state.data_ready;
@@ -89,53 +94,26 @@ module ord_axi_slave (
     state_next.read_held = state.read_held | read_take;
     state_next.write_response = state.write_response & !axi_bready;
     state_next.read_response = state.read_response & !axi_rready;
-    write_done = 1'b0;
-    read_done = 1'b0;
-    done_code = register_response;
-    done_data = register_read_data;
 
-    if (state.request) begin
-      if (!core_ready | register_acknowledge) begin
-        state_next.request = 1'b0;
-        write_done = state.request_write;
-        read_done = !state.request_write;
-      end
-      if (!core_ready) begin
-        done_code = RESPONSE_SLVERR;
-        done_data = '0;
-      end
-    end else if (!state.write_response & !state.read_response) begin
-      if (state.write_cut & state.address_held & state.data_held) begin
-        write_done = 1'b1;
-        state_next.write_cut = 1'b0;
-        done_code = RESPONSE_SLVERR;
-      end else if (state.read_cut & state.read_held) begin
-        read_done = 1'b1;
-        state_next.read_cut = 1'b0;
-        done_code = RESPONSE_SLVERR;
-        done_data = '0;
-      end
+    // Requests, raised at the take and held until the acknowledge or a core reset
+    write_wait = state.write_request & core_ready & !register_write_acknowledge;
+    read_wait = state.read_request & core_ready & !register_read_acknowledge;
+    state_next.write_request = write_wait | (core_ready & !state.write_cut & (address_take | data_take) & state_next.address_held & state_next.data_held);
+    state_next.read_request = read_wait | (core_ready & read_take);
+
+    // Answers. A read always goes first, so a write waits until no read is open.
+    read_done = state.read_held & !read_wait;
+    write_done = state.address_held & state.data_held & !write_wait & !state.read_held & !state.read_response;
+    if (read_done) begin
+      state_next.read_held = 1'b0;
+      state_next.read_cut = 1'b0;
+      state_next.read_response = 1'b1;
     end
-
     if (write_done) begin
       state_next.address_held = 1'b0;
       state_next.data_held = 1'b0;
+      state_next.write_cut = 1'b0;
       state_next.write_response = 1'b1;
-    end
-    if (read_done) begin
-      state_next.read_held = 1'b0;
-      state_next.read_response = 1'b1;
-    end
-
-    // Request at the edge that completes a transfer, or at the last response handshake
-    if (core_ready & !state.request & !state_next.write_response & !state_next.read_response) begin
-      if (state_next.address_held & state_next.data_held & !state.write_cut) begin
-        state_next.request = 1'b1;
-        state_next.request_write = 1'b1;
-      end else if (state_next.read_held & !state.read_cut) begin
-        state_next.request = 1'b1;
-        state_next.request_write = 1'b0;
-      end
     end
 
     // A held transfer that a core reset cuts off is answered with SLVERR once it is complete
@@ -150,6 +128,10 @@ module ord_axi_slave (
     state_next.data_ready = core_ready & (idle | (state_next.address_held & !state_next.data_held));
     state_next.read_ready = core_ready & idle;
   end
+
+  assign write_code = (state.write_cut | !core_ready) ? RESPONSE_SLVERR : register_write_response;
+  assign read_code = (state.read_cut | !core_ready) ? RESPONSE_SLVERR : register_read_response;
+  assign read_value = (state.read_cut | !core_ready) ? '0 : register_read_data;
 
   // The control flags are clocked only when one of them changes
   ord_gated_reset_register #(
@@ -171,7 +153,7 @@ module ord_axi_slave (
     .scan_en (scan_en),
     .enable  (address_take),
     .d       (axi_awaddr),
-    .q       (write_address)
+    .q       (register_write_address)
   );
 
   ord_gated_register #(
@@ -191,7 +173,7 @@ module ord_axi_slave (
     .scan_en (scan_en),
     .enable  (read_take),
     .d       (axi_araddr),
-    .q       (read_address)
+    .q       (register_read_address)
   );
 
   // Responses
@@ -202,7 +184,7 @@ module ord_axi_slave (
     .rst_n   (axi_rst_n),
     .scan_en (scan_en),
     .enable  (write_done),
-    .d       (done_code),
+    .d       (write_code),
     .q       (axi_bresp)
   );
 
@@ -213,7 +195,7 @@ module ord_axi_slave (
     .rst_n   (axi_rst_n),
     .scan_en (scan_en),
     .enable  (read_done),
-    .d       (done_code),
+    .d       (read_code),
     .q       (axi_rresp)
   );
 
@@ -223,7 +205,7 @@ module ord_axi_slave (
     .clk     (axi_clk),
     .scan_en (scan_en),
     .enable  (read_done),
-    .d       (done_data),
+    .d       (read_value),
     .q       (axi_rdata)
   );
 
@@ -234,8 +216,7 @@ module ord_axi_slave (
   assign axi_bvalid = state.write_response;
   assign axi_rvalid = state.read_response;
 
-  assign register_request = state.request;
-  assign register_write = state.request_write;
-  assign register_address = state.request_write ? write_address : read_address;
+  assign register_read_request = state.read_request;
+  assign register_write_request = state.write_request;
 
 endmodule

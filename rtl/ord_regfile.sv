@@ -1,7 +1,9 @@
-// Core-domain register file. The AXI4-Lite slave holds a request level with its address and
-// data until the acknowledge comes back, and the access itself takes place in the first clk
-// cycle that sees the request. The acknowledge follows the request level two clk cycles later,
-// so it falls again once the slave has dropped the request, or when an AXI reset has cleared it.
+// Core-domain register file. The AXI4-Lite slave holds a read request and a write request,
+// each a level with its own address, until its acknowledge comes back, and each access takes
+// place in the first clk cycle that sees its request. A read and a write seen at the same edge
+// are both performed there, and the read returns the value from before the write. Each
+// acknowledge follows its request level two clk cycles later, so it falls
+// again once the slave has dropped the request, or when an AXI reset has cleared it.
 module ord_regfile
   import ord_pkg::*;
 (
@@ -9,18 +11,23 @@ module ord_regfile
   input  logic                               rst_n,
   input  logic                               scan_en,
 
-  // Request from the AXI4-Lite slave
-  input  logic                               request,
-  input  logic                               request_write,
+  // Requests from the AXI4-Lite slave
+  input  logic                               read_request,
   // Byte lanes and data bits that no register field uses are left unread
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]                        request_address,
-  input  logic [31:0]                        request_write_data,
-  input  logic [3:0]                         request_write_strobe,
+  input  logic [15:0]                        read_address,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                               acknowledge,
-  output logic [31:0]                        response_read_data,
-  output logic [1:0]                         response,
+  output logic                               read_acknowledge,
+  output logic [31:0]                        read_data,
+  output logic [1:0]                         read_response,
+  input  logic                               write_request,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                        write_address,
+  input  logic [31:0]                        write_data,
+  input  logic [3:0]                         write_strobe,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                               write_acknowledge,
+  output logic [1:0]                         write_response,
 
   // Partition status pulses
   input  logic [PSEUDO_CHANNELS-1:0]         status_park,
@@ -42,14 +49,18 @@ module ord_regfile
 
   logic [KINDS*PSEUDO_CHANNELS-1:0] status;
   logic [31:0]                      counter [PSEUDO_CHANNELS][KINDS];
-  logic                             request_seen;
-  logic                             access;
+  logic                             read_seen;
+  logic                             write_seen;
+  logic                             read_access;
+  logic                             write_access;
   logic                             is_id;
   logic                             is_control;
   logic                             is_config;
   logic                             is_counter;
   logic                             is_bank_mode;
   logic                             mapped;
+  logic                             write_control;
+  logic                             write_mapped;
   logic [31:0]                      read_value;
   logic [31:0]                      bank_word;
   logic [31:0]                      counter_word;
@@ -114,33 +125,36 @@ module ord_regfile
     end
   end
 
-  // Handshake. The slave raises the request at the edge that takes the transfer, and the
+  // Handshakes. The slave raises each request at the edge that takes the transfer, and its
   // acknowledge lags it by two clk cycles so that the response still comes two axi_clk edges
   // after the take.
   ord_pulse_register #(
-    .WIDTH (2)
+    .WIDTH (4)
   ) u_acknowledge (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .d       ({request_seen, request}),
-    .q       ({acknowledge, request_seen})
+    .d       ({read_seen, read_request, write_seen, write_request}),
+    .q       ({read_acknowledge, read_seen, write_acknowledge, write_seen})
   );
 
-  assign access = request & !request_seen;
+  assign read_access = read_request & !read_seen;
+  assign write_access = write_request & !write_seen;
 
   // Address map, on word addresses
-  assign is_id = (request_address[15:2] == 14'h0000);
-  assign is_control = (request_address[15:2] == 14'h0001);
-  assign is_config = (request_address[15:2] == 14'h0002);
-  assign is_counter = (request_address[15:7] == 9'h002);
-  assign is_bank_mode = (request_address[15:6] == 10'h008);
+  assign is_id = (read_address[15:2] == 14'h0000);
+  assign is_control = (read_address[15:2] == 14'h0001);
+  assign is_config = (read_address[15:2] == 14'h0002);
+  assign is_counter = (read_address[15:7] == 9'h002);
+  assign is_bank_mode = (read_address[15:6] == 10'h008);
   assign mapped = is_id | is_control | is_config | is_counter | is_bank_mode;
 
-  // The decoded access is registered, and the reply is selected from it
-  // until the AXI4-Lite slave samples it with the acknowledge, two clk cycles
-  // later. A counter or bank mode read may so include events of those cycles.
-  logic        read_write;
+  assign write_control = (write_address[15:2] == 14'h0001);
+  assign write_mapped = (write_address[15:2] <= 14'h0002) | (write_address[15:7] == 9'h002) | (write_address[15:6] == 10'h008);
+
+  // The decoded read is registered with CONTROL as it is at the access edge, and the reply is
+  // selected from it until the slave samples it with the acknowledge, two clk cycles later. A
+  // counter or bank mode read may so include events of those cycles.
   logic        read_mapped;
   logic        read_id;
   logic        read_control;
@@ -148,18 +162,31 @@ module ord_regfile
   logic        read_counter;
   logic        read_bank_mode;
   logic [4:0]  read_index;
+  logic        read_forward_enable;
+  logic        written_mapped;
+  logic        written_control;
   logic        control_data;
   logic        control_strobe;
   logic        performed;
 
   ord_gated_register #(
-    .WIDTH (14)
-  ) u_access (
+    .WIDTH (12)
+  ) u_read_access (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (access),
-    .d       ({request_write, mapped, is_id, is_control, is_config, is_counter, is_bank_mode, request_address[6:2], request_write_data[0], request_write_strobe[0]}),
-    .q       ({read_write, read_mapped, read_id, read_control, read_config, read_counter, read_bank_mode, read_index, control_data, control_strobe})
+    .enable  (read_access),
+    .d       ({mapped, is_id, is_control, is_config, is_counter, is_bank_mode, read_address[6:2], forward_enable}),
+    .q       ({read_mapped, read_id, read_control, read_config, read_counter, read_bank_mode, read_index, read_forward_enable})
+  );
+
+  ord_gated_register #(
+    .WIDTH (4)
+  ) u_write_access (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write_access),
+    .d       ({write_mapped, write_control, write_data[0], write_strobe[0]}),
+    .q       ({written_mapped, written_control, control_data, control_strobe})
   );
 
   assign counter_word = counter[read_index[4:2]][read_index[1:0]];
@@ -171,7 +198,7 @@ module ord_regfile
       read_value = ID_VALUE;
     end
     if (read_control) begin
-      read_value = {31'd0, forward_enable};
+      read_value = {31'd0, read_forward_enable};
     end
     if (read_config) begin
       read_value = CONFIG_VALUE;
@@ -184,16 +211,17 @@ module ord_regfile
     end
   end
 
-  assign response = read_mapped ? RESPONSE_OKAY : RESPONSE_DECERR;
-  assign response_read_data = read_write ? 32'd0 : read_value;
+  assign read_response = read_mapped ? RESPONSE_OKAY : RESPONSE_DECERR;
+  assign read_data = read_value;
+  assign write_response = written_mapped ? RESPONSE_OKAY : RESPONSE_DECERR;
 
   // CONTROL, where only byte 0 holds a field. It is written from the registered access, one
   // clk cycle after the access edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       performed <= 1'b0;
-    end else if (access || performed) begin
-      performed <= access;
+    end else if (write_access || performed) begin
+      performed <= write_access;
     end
   end
 
@@ -205,7 +233,7 @@ module ord_regfile
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (performed & read_write & read_control & control_strobe),
+    .enable  (performed & written_control & control_strobe),
     .d       (control_data),
     .q       (forward_enable)
   );
