@@ -931,24 +931,28 @@ be taken together with a write, or with half of one, but not after it. All
 readies rise again after the edge at which the last response handshake
 completes.
 
-The slave hands a complete transfer to the core-domain register file at the
-``axi_clk`` edge that takes it, and the register file performs the access at
-the next ``clk`` edge. ``axi_bvalid`` or ``axi_rvalid`` rises after the second
-``axi_clk`` edge after the hand-over and stays high until its handshake. A
-read returns the value that the register holds two ``clk`` cycles after the
-access edge, so a counter or BANK_MODE read can include events counted in
-those cycles. Of a read and a write that are both taken, the second access is
-performed and answered only after the first response's handshake, and is
-handed over at the edge of that handshake. A read taken with half a write is
-performed first.
+The slave hands a read, and a write once both halves are taken, to the
+core-domain register file at the ``axi_clk`` edge that takes it, whatever
+response is still open, and the register file performs the access at the next
+``clk`` edge. ``axi_bvalid`` or ``axi_rvalid`` rises after the second
+``axi_clk`` edge after the take and stays high until its handshake. A read of
+CONTROL returns the value at the access edge. Any other read returns the value
+that the register holds two ``clk`` cycles later, so a counter or BANK_MODE
+read can include events counted in those cycles.
+
+Of a read and a write that are both taken, the read is performed first. When
+both are taken at the same edge, they are performed at the same ``clk`` edge
+and the read returns the value from before the write. The read is answered
+first, and the write's response rises after the ``axi_clk`` edge after the
+read's handshake at the earliest.
 
 A transfer that a core reset cuts off is answered at the first ``axi_clk``
 edge after its take at which the slave sees the reset, which can be the edge
 after the take. A write half taken before the reset is answered once its
-other half is taken, and the second of two transfers still waits for the
-first response's handshake. Every other response comes at least two
-``axi_clk`` edges after the take. The testbench should not depend on an exact
-count, which timing closure may change by one.
+other half is taken, and a write still waits for the handshake of a read
+taken before it. Every other response comes at least two ``axi_clk`` edges
+after the take. The testbench should not depend on an exact count, which
+timing closure may change by one.
 
 CONTROL is written one ``clk`` cycle after the access, and the write reaches
 the partitions within 4 ``clk`` cycles of the access.
@@ -1031,8 +1035,9 @@ Where requests meet
    * - a dispatch and the last retire of one bank in the same cycle
      - The count does not reach 0, the bank stays in near-bank mode and the
        operation gets ``op_fence`` = 0.
-   * - an AXI4-Lite read and a complete write waiting together
-     - The write is performed first, and the read returns the new value.
+   * - an AXI4-Lite read and write taken at the same edge
+     - Both are performed at the same ``clk`` edge. The read returns the value
+       from before the write and is answered first.
    * - a reset and an AXI4-Lite transfer
      - Section Resets.
 
@@ -1060,7 +1065,7 @@ again.
   they drive no valid, credit, result or retire, and they drop every command,
   LAUNCH and operation that they hold or receive.
 * ``axi_rst_n`` resets the AXI4-Lite slave at every ``axi_clk`` edge that samples
-  it low. The core side sees it only as the slave's request to the register
+  it low. The core side sees it only as the slave's requests to the register
   file falling.
 
 What each reset does
@@ -1144,9 +1149,7 @@ are out of reset.
      - SLVERR, read data 0. A write performed just before the reset is
        cleared by it.
      - The access is performed (half a cycle after it was taken), and the
-       reply is dropped. No response is given. The second of two transfers
-       is performed only if the first response's handshake came before the
-       reset.
+       reply is dropped. No response is given.
    * - response waiting for ``axi_bready`` or ``axi_rready``
      - Delivered unchanged. The reset then clears the register written.
      - Dropped.

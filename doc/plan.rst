@@ -747,11 +747,12 @@ distribution stages if placement needs them (each adds one cycle to the bound)
 and is a whole number (4) of ``axi_clk`` cycles.
 
 ``axi_rst_n`` must be low for at least 2 ``axi_clk`` cycles. The AXI4-Lite
-domain holds only the slave, which is cleared at the first edge. Its request to
-the core-domain register file falls with it, the register file's acknowledge
-follows within a ``clk`` cycle, and the slave raises no new request while the
-acknowledge is still high. One cycle would therefore do, and the second is
-spare.
+domain holds only the slave, which is cleared at the first edge. Its read and
+write requests to the core-domain register file fall with it, and each
+acknowledge follows its request two ``clk`` cycles later, so the slave sees
+both low from the second ``axi_clk`` edge after that first one. Its readies
+rise one edge after the reset, so a new transfer is taken at that second edge
+at the earliest. One cycle would therefore do, and the second is spare.
 
 
 Power
