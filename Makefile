@@ -237,8 +237,8 @@ $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
 $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.stamp
 	$(call layout,$(TOP),abstract.tcl,$(BUILD)/$(TOP)/final.odb,abstract_$*,CORNER=$*)
 
-# Hand-off views of a level: GDS, LEF, Liberty for each corner, netlist, OpenRCX SPEF (as
-# sign-off extracts), and the constraints of both modes
+# Hand-off of a level: GDS, LEF, Liberty for each corner, netlist, OpenRCX SPEF (as
+# sign-off extracts), the constraints of both modes and the finished database
 HANDOFF_CORNERS := SS TT FF
 define handoff_rule
 handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.rcx.spef \
@@ -250,6 +250,7 @@ handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.rcx.spef \
 	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/handoff/$(1).v
 	cp $(BUILD)/$(1)/final.rcx.spef $(BUILD)/$(1)/handoff/$(1).spef
 	cp $(call sdc,$(1)) constraints/$(1)_shift.sdc $(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/handoff/$(1).odb
 	@ls -l $(BUILD)/$(1)/handoff
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_rule,$(level))))
