@@ -342,7 +342,9 @@ and the plan, section Resets, derives the lengths.
      - The whole core domain. Every entry becomes FREE, every queue empty,
        every bank returns to host mode, the registers take their reset
        values, and commands and operations in flight are lost. The host
-       strip and ``op_allocated`` take it straight from the port, the rest
+       strip, ``op_allocated`` and ``op_ready`` take it straight from the
+       port, so no operation is taken after the edge that samples it low,
+       the rest
        of the top after three registers, each copy registers it at its pin
        and each pseudo-channel adds a stage. The DRAM core and the engines
        share it at the port.
@@ -350,6 +352,9 @@ and the plan, section Resets, derives the lengths.
      - ``axi_clk``
      - 2 ``axi_clk`` cycles
      - The AXI4-Lite slave only. The core domain and its traffic carry on.
+       A read or write that the slave has taken is handed to the register
+       file at the edge of its take, so it is performed even when this reset
+       follows at the next edge.
 
 The partitions see ``rst_n`` only, as a ``clk`` input with the 570 ps budget
 above. If edge r is the first ``clk`` edge that samples ``rst_n`` high at the
