@@ -17,6 +17,25 @@ if {[info exists spare_cells] && $spare_cells} {
     source flow/spare_cells.tcl
 }
 
+# A port net that meets one buffer alone is kept as it is from here on. Setup
+# repair had removed the buffer of one partition input and left the port on three
+# gates, which sign-off refuses. Nets with more pins, such as the scan enable once
+# the chains hang on it, are left to the repair below.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} {
+        continue
+    }
+    set master [[[lindex $pins 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Repair and legalisation
 estimate_parasitics -placement
 repair_design
