@@ -5,10 +5,12 @@ Liard-ORD integration
 The top ``liard_ord`` is assembled from four copies of the hardened partition
 ``ord_channel`` around a spine of its own logic, with a host strip along the
 bottom edge of the die. Each copy orders one channel, which is two
-pseudo-channels. Settings, constraints and layout figures below are those of
-commit f132c6b, whose partition layout is that of 2b59cf3, rebuilt unchanged,
-except where a figure names f51b0ba.
-Measured figures name their run, numbered as in the Runs table.
+pseudo-channels. Settings and constraints below are those of the current
+sources, whose layouts were built at 0f3eae9 with the late change and the RTL
+repairs in the sources. Measured figures name their run, numbered as in the
+Runs table, or the layout they were read from. Figures of earlier layouts
+(f132c6b to e1a49f4) stand where the current layout was not measured the same
+way. Floorplan, grid, clock structure and budgets are the same in all of them.
 
 Channel c's slice p is the top's pseudo-channel 2c + p, so a field of W bits
 per pseudo-channel connects the partition's bits ``[W*p +: W]`` to the top's
@@ -211,7 +213,7 @@ own tree reaches its registers and memories. The partition's mean register
 latency behind the pin is written beside its views, in
 ``build/ord_channel/views/ord_channel_SS.latency`` and its TT and FF twins.
 
-.. list-table:: Partition mean register latency behind ``clk`` (views of f132c6b, the same as 2b59cf3's)
+.. list-table:: Partition mean register latency behind ``clk`` (views of 0f3eae9)
    :header-rows: 1
 
    * - corner
@@ -219,9 +221,9 @@ latency behind the pin is written beside its views, in
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - latency (ps)
-     - 249.62
-     - 186.68
-     - 151.68
+     - 264.69
+     - 199.98
+     - 163.65
 
 Both levels count their port budgets from the mean register arrival, so the
 copies' registers must see the top's own mean, within the 30 ps that the
@@ -582,10 +584,9 @@ the top's from its finished one. Both are written from a copy of the
 constraints without driving cells and derates, because the level that reads
 them applies both again.
 
-These are the views of the frozen design, without the late change.
-``make handoff`` builds both levels after the change into ``build/handoff/LEVEL``:
-the same files, the database (``LEVEL.odb``) besides, and the top laid out as
-signed off over the changed partition. The following are not handed over:
+``make handoff`` copies these files for both levels into ``build/LEVEL/handoff``,
+with the finished database (``LEVEL.odb``) besides. The following are not
+handed over:
 
 * the DEF, which stays in ``build/LEVEL``,
 * the partition's ``*.latency`` files, which the top's clock balance reads
