@@ -53,7 +53,9 @@ eco_inputs = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.rcx.spef flow/hold_
 final_inputs = $(BUILD)/$(1)/5_eco.odb flow/finish.tcl $(call layout_common,$(1)) $(call routed_views,$(1))
 rcx_final_inputs = $(BUILD)/$(1)/final.def flow/rcx_extract.tcl $(call level_settings,$(1)) $(call partition_lef,$(1))
 gds_inputs = $(BUILD)/$(1)/final.def flow/gds_merge.py $(if $(filter $(TOP),$(1)),$(VIEWS)/$(PARTITION).gds)
-abstract_source = $(if $(wildcard $(BUILD)/$(PARTITION)/5_route.odb),5_route,2_place)
+# The partition's views come from its routed database after the routed stage's changes
+# (the flavour of late port registers' clock buffers), or from its placement before that
+abstract_source = $(if $(wildcard $(BUILD)/$(PARTITION)/5_eco.odb),5_eco,$(if $(wildcard $(BUILD)/$(PARTITION)/5_route.odb),5_route,2_place))
 abstract_inputs = $(BUILD)/$(1)/$(abstract_source).odb flow/abstract.tcl $(call layout_common,$(1))
 picture_inputs = $(BUILD)/$(1)/2_place.def flow/picture.tcl $(call level_settings,$(1)) $(call partition_lef,$(1))
 

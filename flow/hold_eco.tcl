@@ -107,8 +107,104 @@ proc clock_and_arrival {pin scene} {
     }
     return [list $clock [expr {($early + $late) / 2}]]
 }
+# Each clock's mean register arrival by corner, read again after every kept change
+proc clock_means {} {
+    set means {}
+    foreach scene $::timing_corners {
+        foreach clock [get_clocks *] {
+            set name [get_full_name $clock]
+            dict set means $scene $name [mean_clock_arrival $name $scene]
+        }
+    }
+    return $means
+}
+
+# How far a register's clock arrives after its clock's mean, the worse corner's
+proc port_offset {name means} {
+    set worst -1e6
+    foreach scene $::timing_corners {
+        set found [clock_and_arrival [get_pins $name] $scene]
+        if {![llength $found]} {
+            continue
+        }
+        lassign $found clock arrival
+        set worst [expr {max($worst, $arrival - [dict get $means $scene $clock])}]
+    }
+    return $worst
+}
+
+# Buffers of a register's clock path, from the leaf up, at most levels of them
+proc clock_path_buffers {name levels} {
+    set instance [$::block findInst [get_full_name [get_property [get_pins $name] instance]]]
+    set net [[$instance findITerm CLK] getNet]
+    set found {}
+    while {[llength $found] < $levels && $net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend found [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $found
+}
+
+# Port registers clocked late
+# The tree builder can leave a port register on a deeper branch than the rest: the
+# partition's host_rdata_valid register of pseudo-channel 1 stood 57 ps after the core
+# clock's mean at SS at sign-off, behind a BUFx4 on a level of its own. The buffers on
+# the clock path of a port register later than rcx_port_skew_limit, from the leaf up to
+# rcx_port_skew_levels of them, take the fastest flavour one at a time, each kept only
+# if it brings the register nearer its clock's mean. A swap keeps footprint and pins,
+# so the routes stand. Registers that this makes early are padded below.
 if {[info exists rcx_port_skew_limit]} {
     set registers [port_registers]
+    set means [clock_means]
+    set late {}
+    foreach name $registers {
+        set offset [port_offset $name $means]
+        if {$offset > $rcx_port_skew_limit} {
+            dict set late $name $offset
+        }
+    }
+    puts $summary "port registers: [llength $registers], later than $rcx_port_skew_limit ps: [dict size $late]"
+    set swaps 0
+    dict for {name offset} $late {
+        set before [port_offset $name $means]
+        set kept {}
+        foreach buffer [clock_path_buffers $name $rcx_port_skew_levels] {
+            if {$before <= $rcx_port_skew_limit} {
+                break
+            }
+            set current [[[$block findInst $buffer] getMaster] getName]
+            regsub {_[A-Z]+$} $current _SL candidate
+            if {$candidate eq $current} {
+                continue
+            }
+            replace_cell [get_cells $buffer] $candidate
+            set trial_means [clock_means]
+            set after [port_offset $name $trial_means]
+            if {$after < $before - 0.5} {
+                lappend kept $buffer
+                set before $after
+                set means $trial_means
+                incr swaps
+            } else {
+                replace_cell [get_cells $buffer] $current
+            }
+        }
+        puts $summary [format "  %s: %.1f ps after its clock's mean, %.1f ps with %s on the fast flavour" \
+            $name $offset $before [expr {[llength $kept] ? [join $kept {, }] : "no further buffer"}]]
+    }
+    if {$swaps > 0} {
+        puts $summary [hold_figures "late port registers, OpenRCX"]
+    }
+
     set early {}
     foreach scene $timing_corners {
         set means {}
@@ -238,20 +334,25 @@ if {[info exists rcx_hold_margin]} {
     detailed_placement
     global_route -end_incremental
     puts $summary "hold buffers added $added"
-    if {$added + $padded > 0} {
-        detailed_route -droute_time_limit $route_time_limit -verbose 1
-    }
+} else {
+    set added 0
+    puts $summary "no rcx_hold_margin for $level: no hold buffers"
+}
+
+# New buffers routed
+if {$added + $padded > 0} {
+    detailed_route -droute_time_limit $route_time_limit -verbose 1
+}
+if {[info exists rcx_hold_margin] || $padded > 0} {
     detailed_route -check_only -output_drc $report.drc.rpt
     set violations [count_markers $report.drc.rpt]
     puts $summary "router violations $violations"
     if {$violations > 0} {
         close $summary
-        error "the hold repair's routes left $violations violations; see $report.drc.rpt"
+        error "the repair's routes left $violations violations; see $report.drc.rpt"
     }
     check_placement -verbose
     global_connect
-} else {
-    puts $summary "no rcx_hold_margin for $level: nothing repaired"
 }
 close $summary
 

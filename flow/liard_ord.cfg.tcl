@@ -160,8 +160,10 @@ set rcx_buffer_hold 12
 set rcx_setup_reserve 3
 
 # Port registers earlier than this before their clock's mean, at SS or FF on OpenRCX
-# parasitics, are clocked later (sign-off allows 45 ps).
+# parasitics, are clocked later, and those later than it after the mean get faster
+# buffers on the last three levels of their clock path (sign-off allows 45 ps).
 set rcx_port_skew_limit 36
+set rcx_port_skew_levels 3
 
 # With those parasitics, flat timing reads the operation inputs into the dispatch, and
 # the reset and scan enable into the host strip's pulse registers, up to 14.6 ps shorter

@@ -93,6 +93,12 @@ set routed_hold_margin 10
 set route_setup_margin 10
 set route_time_limit 3600
 
+# Port registers more than this before or after the clock's mean on OpenRCX parasitics,
+# at SS or FF, are clocked later or get faster buffers on the last three levels of their
+# clock path (sign-off allows 45 ps). The tree left one 57 ps late.
+set rcx_port_skew_limit 36
+set rcx_port_skew_levels 3
+
 # Picture
 set picture_width 1200
 
