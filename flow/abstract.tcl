@@ -6,7 +6,7 @@
 set timing_model_views 1
 source flow/open.tcl
 
-if {[regexp {(5_route|final)\.odb$} $::env(STAGE_INPUT)]} {
+if {[regexp {(5_route|5_eco|final)\.odb$} $::env(STAGE_INPUT)]} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } else {
