@@ -599,19 +599,17 @@ handed over:
 Open items
 ==========
 
-* Both frozen levels pass their whole sign-off runs (partition R20, top R27 on
-  the layouts of 98bb238). A clean ``make signoff-frozen`` has not been run.
-* The late change (poison on forwards from failed operations) is built as a
-  layout ECO on the signed-off partition (124 spare gates, 168 new gates, 56
-  new scan flops, no start cell moved or removed), and the top is re-timed on
-  its views without a change to its own layout. A clean ``make signoff`` at
-  e1a49f4 gave the changed partition SIGNOFF PASS (R30) and the top SIGNOFF
-  OPEN (R31), open only on its frozen check, which the sign-off command cannot
-  make for a top whose layout is unchanged by design. The release runs with
-  ``--release`` are not complete. The outline, pins and memory placement stay
-  as they are.
-* The partition alone idles at 16.2 to 16.4% of full load at TT, above the
-  15% target, which the whole die meets at 12.7% (the project's idle power
-  check on the changed layouts, ``make signoff`` at e1a49f4).
+* Neither level is signed off. The partition laid out at 0f3eae9 failed one item of
+  its whole run, the port skew of one register at SS (57.0 ps against 45 ps, R36), and
+  the top's run on it is R37 (``runs/release_relayout.rst``). From 6f2d602 the routed
+  stage swaps the clock buffers of such a register to the fastest flavour, which the
+  flow reads at 33.1 ps, and the partition's views carry the change. The top laid out
+  on those views reads setup +20.6 ps and hold +6.0 ps in the flow's OpenRCX reading.
+  Neither layout has had a sign-off run.
+* The chip must hold the ``axi_clk`` pin within 25 ps of the ``clk`` pin (section
+  Clocks).
+* The partition alone idles at 16.7 to 16.9% of full load at TT, above the 15%
+  target, which the whole die meets at 13.1% (the project's idle power check on the
+  layouts of 0f3eae9).
 * The memory views are assumed (section Memories), and the bump map is
   assumed (section Bumps).

@@ -74,3 +74,94 @@ bench run of ``designs/liard_ord.json`` passes on the merged RTL (a52475f, twelv
 two simulator threads each): workload 10,330 cycles (intake 100 per 100 cycles,
 forward latency 9 cycles, retire to issue 1 cycle), review_cases 11,636, reset_core
 5,510, registers 2,146, reset_axi 1,862.
+
+Layout rounds
+-------------
+
+Each round rebuilt both levels with ``make handoff`` (8 layout threads). Slack below is
+the flow's own reading on OpenRCX parasitics (``final.rcx.timing.rpt``), setup at SS and
+hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - sources
+     - partition
+     - top
+     - what it showed
+   * - 543af0a to fae2f55: the late change in the sources and the pin window, no repair
+     - not read
+     - not read (routed stage, before its repair: setup -14.5 ps on ``axi_clk``)
+     - the flow still closes the partition from synthesis with the change in the RTL
+   * - 4df6c1b and baf0500: order and ``op_ready`` repairs
+     - +46.9 / +4.4 ps
+     - -4.9 / +3.2 ps
+     - setup missed on ``u_reset_pipe.core_ready`` into the slave's read data, 14 stages
+       across the clocks against the window's 52 ps uncertainty (slave before its repair)
+   * - a52475f: all four repairs
+     - as above
+     - +33.6 / +6.3 ps
+     - the slave's new logic moves that path off the worst list
+   * - 0f3eae9: port nets that meet one buffer kept from the repair
+     - +42.7 / +7.8 ps
+     - +18.5 / +6.0 ps
+     - layouts of R36 and R37
+
+R34: the partition's whole run on the layout of a52475f was stopped after 45 minutes,
+when its electrical group had failed::
+
+   FAIL  electrical   12 of 13 items passed, 602 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: eng_retire_entry[2]
+
+Setup repair at placement had removed that input's port buffer and left the port on a
+NOR2, an inverter and a third gate. From 0f3eae9 the placement stage marks every port
+net whose only pin is a buffer as do-not-touch once the port buffers, chains and spare
+gates are in. A first try that marked every port net left the top's ``scan_en`` port on
+its 81 scan-enable pins with no tree (the chains hang them on the port net after the
+port buffers), which the tree stage refuses, so nets with more pins are left to the
+repair. Every other group that had ended by then passed (slack, mutants, drc, ir,
+routing among them).
+
+R35: the next run was started while the partition's GDS was still being written by the
+same build and was stopped when drc and lvs reported ``there is no file
+build/ord_channel/final.gds``.
+
+R36: the partition's whole run on the layout of 0f3eae9 (``signoff run
+signoff/ord_channel.toml -j 8 --record``, 15:03 to 16:40) gave::
+
+   PASS  electrical   13 of 13 items passed, 1053 s
+   PASS  slack        36 of 36 items passed, 1060 s
+   PASS  ir           2 of 2 items passed, 2778 s
+   PASS  mutants      2 of 2 items passed, 2797 s
+   PASS  exceptions   3 of 3 items passed, 5752 s
+   FAIL  clocks       9 of 10 items passed, 5755 s
+         fail port_skew/func/SS/clk: 0.057035 ns (at most 0.045),
+         u_pc_1.u_return_merge.host_rdata_valid$_DFFE_PP_/CLK at 0.331, mean 0.2739;
+         1 of 7313 port registers over
+   SIGNOFF FAIL ord_channel (not signed off): 27 passed; failed: clocks
+
+The same register reads 44.2 ps at TT and 35.3 ps at FF. Setup +41.3 ps (func SS), hold
++7.8 ps (FF), drop 0.68% (VDD) and 0.70% (VSS) at ``u_pc_1.u_descriptor_ram``, 77.7 mW,
+coverage 100% of lines and branches, mutants 30 of 30 and control 20 of 20, 70,048
+synthesized and 92,252 placed cells. The register's clock path leaves the others' at
+``clkbuf_5_9__f_clk`` and runs through ``clkbuf_6_5__f_clk``, a ``BUFx4`` with three loads
+(68 ps at SS), to the leaf ``clkbuf_leaf_250_clk`` (47 ps), one level deeper than its
+neighbours' leaves, which the tree builder's skew target of 30 ps did not catch. The
+layout tool's OpenRCX reading of the routed partition gives 57.0 ps for it too, and
+four more registers of the same leaf at 57.0 to 57.2 ps.
+
+Fix at the head: the routed stage (``flow/hold_eco.tcl``) gives a port register later
+than 36 ps after its clock's mean, at SS or FF, the fastest flavour on the last three
+buffers of its clock path, one at a time, each kept only if the register comes nearer
+the mean; registers that this leaves early are padded as at the top. Both levels now set
+``rcx_port_skew_limit`` to 36 ps. The partition's views are written from that stage's
+database. On the partition of 0f3eae9 the stage swaps the three buffers to SLVT and reads
+33.1 to 33.3 ps for the five registers, with setup and hold unchanged (+44.0 and +7.8 ps).
+The partition's views are now written from that stage's database. In the first build
+of it they came out with the partition's mean latency 7 ps short (257.95 against
+264.69 ps at SS), because the view script extracted parasitics only for the routed and
+finished databases and fell back to placement estimates, and the top laid out on them
+read hold -1.4 ps at FF on four scan outputs. With the stage's database extracted too
+(278bae0) the latency is 264.67 ps and the top reads setup +20.6 ps and hold +6.0 ps in
+the flow's OpenRCX reading. These layouts of 278bae0 have had no sign-off run.

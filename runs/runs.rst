@@ -389,3 +389,36 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - n/a
      - n/a
+   * - R34
+     - `release_relayout.rst`
+     - ord_channel (four repairs, late change in the sources)
+     - whole run on the layout of a52475f, stopped after 45 minutes: electrical failed
+       (port_buffers, eng_retire_entry[2] on logic); slack, mutants, drc, ir passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 violations
+     - n/a
+   * - R35
+     - `release_relayout.rst`
+     - ord_channel
+     - whole run started while the GDS was being written; stopped, drc and lvs could not
+       read it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R36
+     - `release_relayout.rst`
+     - ord_channel
+     - whole run on the layout of 0f3eae9, 1 h 36 min: SIGNOFF FAIL, 27 passed, failed
+       clocks (port skew 57.0 ps against 45 ps at SS on one register)
+     - +41.3 (sign-off, func SS)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 70,048 synthesized, 92,252 placed cells

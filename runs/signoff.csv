@@ -38,24 +38,24 @@ liard_ord_eco,synth_cells,50168
 liard_ord_eco,timed_endpoints,101191
 liard_ord_eco,wire_length_um,2.86353e+06
 ord_channel,bench_forward_latency_cycles,9
-ord_channel,bench_idle_end_ns,1164
-ord_channel,bench_idle_start_ns,714
+ord_channel,bench_idle_end_ns,1184
+ord_channel,bench_idle_start_ns,734
 ord_channel,bench_intake_rate_pct,100
 ord_channel,bench_load_end_ns,565
 ord_channel,bench_load_start_ns,115
 ord_channel,bench_retire_issue_cycles,1
-ord_channel,cell_area_um2,16019.4
+ord_channel,cell_area_um2,16077.3
 ord_channel,core_area_um2,35292.9
 ord_channel,die_area_um2,35869.1
 ord_channel,excepted_endpoints,0
 ord_channel,exceptions,1
-ord_channel,hold_slack_ns,0.008122
+ord_channel,hold_slack_ns,0.007766
 ord_channel,period_ns,0.9
-ord_channel,power_mw,75.6411
-ord_channel,setup_slack_ns,0.030457
-ord_channel,synth_cells,69395
-ord_channel,timed_endpoints,138658
-ord_channel,wire_length_um,946771
+ord_channel,power_mw,77.7184
+ord_channel,setup_slack_ns,0.041316
+ord_channel,synth_cells,70048
+ord_channel,timed_endpoints,139428
+ord_channel,wire_length_um,956475
 ord_channel_eco,bench_forward_latency_cycles,9
 ord_channel_eco,bench_idle_end_ns,1184
 ord_channel_eco,bench_idle_start_ns,734
