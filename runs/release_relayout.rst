@@ -165,3 +165,37 @@ finished databases and fell back to placement estimates, and the top laid out on
 read hold -1.4 ps at FF on four scan outputs. With the stage's database extracted too
 (278bae0) the latency is 264.67 ps and the top reads setup +20.6 ps and hold +6.0 ps in
 the flow's OpenRCX reading. These layouts of 278bae0 have had no sign-off run.
+
+Own checks
+----------
+
+``make own-checks`` passed on both sets of layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - layouts of 0f3eae9
+     - layouts of 278bae0
+   * - flat timing on OpenRCX parasitics, func
+     - setup +13.9 ps (SS), hold +6.0 ps (FF)
+     - setup +16.3 ps (SS), hold +0.8 ps (FF)
+   * - flat timing, shift
+     - hold +6.0 ps (FF)
+     - hold +0.8 ps (FF)
+   * - SLVT share
+     - 2.9% of the whole die, partition 2.3%
+     - 2.9%, partition 2.3%
+   * - idle power at TT
+     - 13.1% of full load for the whole die, partition alone 16.7 to 16.9%
+     - 13.1%
+   * - floorplan and scan check, scan shift
+     - pass at both levels, 8 and 40 chains
+     - pass, 8 and 40 chains
+   * - four-state check
+     - 56 control outputs known after reset, from a four-state and a random start
+     - the same
+
+The first own checks on 0f3eae9's layouts ran beside R36 for its first 15 minutes. The
+second set ran beside R37. Neither the head's layouts nor those of 0f3eae9 have been
+built by a clean ``make signoff``.
