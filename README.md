@@ -22,7 +22,7 @@ FAIL on one item of 28 (R36): one port register, `host_rdata_valid` of pseudo-ch
 is clocked 57.0 ps after the mean at SS against 45 ps allowed. Everything else passed
 (setup +41.3 ps, hold +7.8 ps, drop 0.68% and 0.70%, mutants 30 of 30 and 20 of 20). The
 top's whole run over it (R37) had passed 28 groups when this was written (setup +21.1 ps,
-hold +13.7 ps, static drop within its 2.0%, routing, DRC and LVS among them), with the
+hold +13.7 ps, static drop 1.15% and 0.98%, routing, DRC and LVS among them), with the
 exception audits still running; it cannot pass, since its levels check needs the
 partition's run to pass. The flow at the head (278bae0) gives
 late port registers faster buffers on their clock path after routing, which brings that
@@ -41,7 +41,7 @@ SRAM views, so layout figures are estimates.
 | setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +13.9 ps (func SS); sign-off: partition +41.3 ps, top +21.1 ps | `make own-checks`, R36, R37 |
 | hold, flat, SS and FF | no negative slack | flat on OpenRCX +6.0 ps (FF); sign-off: partition +7.8 ps, top +13.7 ps | `make own-checks`, R36, R37 |
 | SLVT share of cells | at most 32% | 2.9% of the whole die's cells (partition 2.3%) | `make own-checks` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top passed, figure in R37's report | R36, R37 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.15% (VDD), 0.98% (VSS), each copy at its run's 77.7 mW | R36, R37 |
 | idle standard-cell power | at most 15% of full load | 13.1% for the whole die at TT (partition alone 16.7 to 16.9%) | `make own-checks` |
 | forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R36, R37 |
 | intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R36, R37 |
