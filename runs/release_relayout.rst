@@ -199,3 +199,30 @@ Own checks
 The first own checks on 0f3eae9's layouts ran beside R36 for its first 15 minutes. The
 second set ran beside R37. Neither the head's layouts nor those of 0f3eae9 have been
 built by a clean ``make signoff``.
+
+R37: the top's whole run
+------------------------
+
+``signoff run signoff/liard_ord.toml -j 8 --record`` on the layouts of 0f3eae9, started at
+16:51 after R36 had ended. It reads R36's report for the partition, so its levels check
+cannot pass. The groups that had ended when this record was written::
+
+   PASS  bench        16 of 16 items passed, 210 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  electrical   13 of 13 items passed, 1302 s
+   PASS  slack        36 of 36 items passed, 1316 s
+   PASS  power        4 of 4 items passed, 1318 s
+   PASS  mutants      2 of 2 items passed, 2138 s
+   PASS  ir           2 of 2 items passed, 2816 s
+   PASS  lvs          7 of 7 items passed, 3242 s
+   PASS  routing      5 of 5 items passed, 5659 s
+   PASS  drc          3 of 3 items passed, 6635 s
+
+and lock, size, structure, design, crossings, placement, rtl, equiv, gatesim, grid,
+parasitics, macros and corners. The worst setup path, +21.1 ps at func SS, runs from a
+fence sequencer register on ``clk`` into the AXI4-Lite slave's read data on ``axi_clk``
+against the pin window's 52 ps, through six hold buffers that the window's 33 ps of hold
+uncertainty asked for. The worst hold, +13.7 ps at FF, is the ``axi_awaddr`` input into
+the slave's address register. The drop tool's logs of the run read 1.15% on VDD and
+0.98% on VSS against 2.0%, with each copy at R36's 77.72 mW. The exception audits, the
+clocks, sdc and constrained groups and the verdict were still to come.

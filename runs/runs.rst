@@ -422,3 +422,15 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations (deck on 76 of 378 windows)
      - 70,048 synthesized, 92,252 placed cells
+   * - R37
+     - `release_relayout.rst`
+     - liard_ord (four repairs, late change in the sources)
+     - whole run on the layouts of 0f3eae9 over R36's partition, started 16:51; 28 groups
+       passed (slack, ir, routing, drc, lvs, mutants among them), exception audits still
+       running at the record's commit; levels cannot pass while R36 fails
+     - +21.1 (sign-off, func SS, across the two clocks)
+     - 0.0
+     - +13.7 (sign-off, FF)
+     - n/a
+     - 0 violations
+     - n/a
