@@ -425,7 +425,7 @@ the clock tree, and DRC only after detailed routing.
    * - R37
      - `release_relayout.rst`
      - liard_ord (four repairs, late change in the sources)
-     - whole run on the layouts of 0f3eae9 over R36's partition, started 16:51; 28 groups
+     - whole run on the layouts of 0f3eae9 over R36's partition, started 16:51; 23 groups
        passed (slack, ir, routing, drc, lvs, mutants among them), exception audits still
        running at the record's commit; levels cannot pass while R36 fails
      - +21.1 (sign-off, func SS, across the two clocks)

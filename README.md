@@ -21,7 +21,7 @@ and run whole through sign-off (`runs/release_relayout.rst`). The partition gave
 FAIL on one item of 28 (R36): one port register, `host_rdata_valid` of pseudo-channel 1,
 is clocked 57.0 ps after the mean at SS against 45 ps allowed. Everything else passed
 (setup +41.3 ps, hold +7.8 ps, drop 0.68% and 0.70%, mutants 30 of 30 and 20 of 20). The
-top's whole run over it (R37) had passed 28 groups when this was written (setup +21.1 ps,
+top's whole run over it (R37) had passed 23 groups when this was written (setup +21.1 ps,
 hold +13.7 ps, static drop 1.15% and 0.98%, routing, DRC and LVS among them), with the
 exception audits still running; it cannot pass, since its levels check needs the
 partition's run to pass. The flow at the head (278bae0) gives
