@@ -434,3 +434,15 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations
      - n/a
+   * - R38
+     - `release_relayout.rst`
+     - ord_channel
+     - whole run on the layout of d565b1d (the routed stage's SLVT clock buffers on late
+       port registers), 1 h 03 min: SIGNOFF FAIL only because the pending row
+       ord_channel:clocks no longer fails (clocks: remove the row); 27 groups passed
+     - +42.1 (sign-off, func SS)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 70,048 synthesized, 92,252 placed cells

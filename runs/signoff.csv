@@ -51,8 +51,8 @@ ord_channel,excepted_endpoints,0
 ord_channel,exceptions,1
 ord_channel,hold_slack_ns,0.007766
 ord_channel,period_ns,0.9
-ord_channel,power_mw,77.7184
-ord_channel,setup_slack_ns,0.041316
+ord_channel,power_mw,77.7213
+ord_channel,setup_slack_ns,0.042096
 ord_channel,synth_cells,70048
 ord_channel,timed_endpoints,139428
 ord_channel,wire_length_um,956475
