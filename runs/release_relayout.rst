@@ -226,3 +226,41 @@ uncertainty asked for. The worst hold, +13.7 ps at FF, is the ``axi_awaddr`` inp
 the slave's address register. The drop tool's logs of the run read 1.15% on VDD and
 0.98% on VSS against 2.0%, with each copy at R36's 77.72 mW. The exception audits, the
 clocks, sdc and constrained groups and the verdict were still to come.
+
+R38 and R39: the partition on the head's layouts
+------------------------------------------------
+
+Both levels were rebuilt from synthesis at d565b1d (``make handoff``, 18 minutes on 8
+threads; the layout inputs are those of 278bae0). The flow's OpenRCX reading gave the
+figures of 278bae0 again: partition setup +42.7 ps and hold +7.8 ps, top +20.6 ps and
++6.0 ps.
+
+R38, ``signoff run signoff/ord_channel.toml -j 8 --record``, 19:58 to 21:02, passed 27
+groups and failed clocks only on the pending list::
+
+   FAIL  clocks       10 of 11 items passed, 3762 s
+         fail pending/*: nothing fails under the pending row ord_channel:clocks: remove the row
+
+The row was removed (71e82d0), which leaves ``signoff/pending`` empty, and the same
+command was run again on the same layouts. R39, 21:03 to 22:05 (1 h 02 min)::
+
+   PASS  slack        36 of 36 items passed, 509 s
+   PASS  routing      6 of 6 items passed, 1918 s
+   PASS  drc          3 of 3 items passed, 2067 s
+   PASS  mutants      2 of 2 items passed, 2219 s
+   PASS  ir           2 of 2 items passed, 2467 s
+   PASS  exceptions   3 of 3 items passed, 3680 s
+   PASS  clocks       10 of 10 items passed, 3682 s
+   SIGNOFF PASS ord_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port register that R36 failed on now reads, from the run's ``clocks`` items::
+
+   port_skew/func/SS/clk  0.033144 ns (at most 0.045), u_pc_1.u_return_merge.host_rdata_valid$_DFFE_PP_/CLK at 0.307, mean 0.2739
+   port_skew/func/TT/clk  0.029685 ns (at most 0.045), same register at 0.2358, mean 0.2061
+   port_skew/func/FF/clk  0.026779 ns (at most 0.045), same register at 0.1951, mean 0.1683
+
+the 33.1 ps that the flow's OpenRCX reading gives. Setup +42.1 ps (func SS), hold +7.8 ps
+(FF), drop 0.68% (VDD) and 0.70% (VSS) at ``u_pc_1.u_descriptor_ram``, 77.72 mW, clock
+skew 46.4 ps, coverage 100% of lines and branches, 70,048 synthesized and 92,252 placed
+cells (``runs/signoff.csv``). The drc deck ran on 76 of the die's 378 windows, as in every
+partition run.

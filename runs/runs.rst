@@ -446,3 +446,14 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations (deck on 76 of 378 windows)
      - 70,048 synthesized, 92,252 placed cells
+   * - R39
+     - `release_relayout.rst`
+     - ord_channel
+     - whole run on the layout of d565b1d with the pending list empty, 1 h 02 min:
+       SIGNOFF PASS, 28 passed; port skew 33.1 ps at SS on the register R36 failed on
+     - +42.1 (sign-off, func SS)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 70,048 synthesized, 92,252 placed cells
