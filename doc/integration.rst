@@ -6,10 +6,10 @@ The top ``liard_ord`` is assembled from four copies of the hardened partition
 ``ord_channel`` around a spine of its own logic, with a host strip along the
 bottom edge of the die. Each copy orders one channel, which is two
 pseudo-channels. Settings and constraints below are those of the current
-sources, whose layouts were built at 0f3eae9 with the late change and the RTL
-repairs in the sources. Measured figures name their run, numbered as in the
-Runs table, or the layout they were read from. Figures of earlier layouts
-(f132c6b to e1a49f4) stand where the current layout was not measured the same
+sources, whose layouts were built at d565b1d with the late change and the RTL
+repairs in the sources, and signed off at both levels (R39, R40). Measured
+figures name their run, numbered as in the Runs table, or the layout they were
+read from. Figures of earlier layouts (f132c6b to e1a49f4) stand where the current layout was not measured the same
 way. Floorplan, grid, clock structure and budgets are the same in all of them.
 
 Channel c's slice p is the top's pseudo-channel 2c + p, so a field of W bits
@@ -213,7 +213,7 @@ own tree reaches its registers and memories. The partition's mean register
 latency behind the pin is written beside its views, in
 ``build/ord_channel/views/ord_channel_SS.latency`` and its TT and FF twins.
 
-.. list-table:: Partition mean register latency behind ``clk`` (views of 0f3eae9)
+.. list-table:: Partition mean register latency behind ``clk`` (views of d565b1d)
    :header-rows: 1
 
    * - corner
@@ -221,9 +221,9 @@ latency behind the pin is written beside its views, in
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - latency (ps)
-     - 264.69
-     - 199.98
-     - 163.65
+     - 264.67
+     - 199.97
+     - 163.64
 
 Both levels count their port budgets from the mean register arrival, so the
 copies' registers must see the top's own mean, within the 30 ps that the
@@ -599,17 +599,16 @@ handed over:
 Open items
 ==========
 
-* Neither level is signed off. The partition laid out at 0f3eae9 failed one item of
-  its whole run, the port skew of one register at SS (57.0 ps against 45 ps, R36), and
-  the top's run on it is R37 (``runs/release_relayout.rst``). From 6f2d602 the routed
-  stage swaps the clock buffers of such a register to the fastest flavour, which the
-  flow reads at 33.1 ps, and the partition's views carry the change. The top laid out
-  on those views reads setup +20.6 ps and hold +6.0 ps in the flow's OpenRCX reading.
-  Neither layout has had a sign-off run.
+* Both levels are signed off on the layouts of d565b1d (R39 and R40,
+  ``runs/release_relayout.rst``). A clean ``make signoff`` of these sources has not
+  been run. Thin margins: the top's hold at sign-off is +5.9 ps at FF, and flat
+  timing on OpenRCX parasitics reads hold +0.8 ps at FF on a DRAM read data input
+  into a copy's pin register, so a chip that drives those inputs earlier than their
+  hold budget allows has no room.
 * The chip must hold the ``axi_clk`` pin within 25 ps of the ``clk`` pin (section
   Clocks).
 * The partition alone idles at 16.7 to 16.9% of full load at TT, above the 15%
   target, which the whole die meets at 13.1% (the project's idle power check on the
-  layouts of 0f3eae9).
+  layouts of d565b1d).
 * The memory views are assumed (section Memories), and the bump map is
   assumed (section Bumps).

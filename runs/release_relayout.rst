@@ -164,7 +164,8 @@ of it they came out with the partition's mean latency 7 ps short (257.95 against
 finished databases and fell back to placement estimates, and the top laid out on them
 read hold -1.4 ps at FF on four scan outputs. With the stage's database extracted too
 (278bae0) the latency is 264.67 ps and the top reads setup +20.6 ps and hold +6.0 ps in
-the flow's OpenRCX reading. These layouts of 278bae0 have had no sign-off run.
+the flow's OpenRCX reading. These layouts of 278bae0 had no sign-off run; the same
+sources, rebuilt at d565b1d, are signed off in R39 and R40 below.
 
 Own checks
 ----------
@@ -264,3 +265,70 @@ the 33.1 ps that the flow's OpenRCX reading gives. Setup +42.1 ps (func SS), hol
 skew 46.4 ps, coverage 100% of lines and branches, 70,048 synthesized and 92,252 placed
 cells (``runs/signoff.csv``). The drc deck ran on 76 of the die's 378 windows, as in every
 partition run.
+
+R40: the top on the head's layouts
+----------------------------------
+
+``signoff run signoff/liard_ord.toml -j 8 --record`` on the top of d565b1d over R39's
+partition, 22:05 to 00:05 (1 h 55 min), nothing else running beside it until its last
+50 minutes, in which only the shift mode's exception audit ran (single-threaded) and
+``make own-checks`` ran beside it (4 min 42 s)::
+
+   PASS  bench        16 of 16 items passed, 143 s
+   PASS  slack        36 of 36 items passed, 663 s
+   PASS  lvs          7 of 7 items passed, 1146 s
+   PASS  mutants      2 of 2 items passed, 1856 s
+   PASS  ir           2 of 2 items passed, 2528 s
+   PASS  routing      5 of 5 items passed, 4282 s
+   PASS  drc          3 of 3 items passed, 5130 s
+   PASS  exceptions   3 of 3 items passed, 6861 s
+   PASS  clocks       16 of 16 items passed, 6863 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS liard_ord: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From the run's items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, func SS
+     - +17.8 ps, ``scan_in[0]`` to ``scan_head_flop_0/D`` (the head flop's D is the
+       scan input in both modes; the input was repaired for hold against 30 ps more
+       input delay than its budget)
+   * - setup across the clocks, func SS
+     - +84.0 ps on the worst path into the slave's read data (``sta.tsv``; the worst
+       path of R37, +21.1 ps, no longer leads)
+   * - hold, func FF
+     - +5.9 ps, ``u_fence_sequencer.g_pc[6].g_bank[60].u_state.q[1]`` to
+       ``g_pc[3].g_bank[4].u_state.q[2]/SI``
+   * - hold, func TT
+     - +14.8 ps, ``axi_awvalid`` to the write address's clock gate enable
+   * - port skew, ``clk``, SS / TT / FF
+     - 16.5 / 14.7 / 16.4 ps against 45 ps, 4,908 port registers
+   * - port skew, ``axi_clk``, SS
+     - 4.2 ps against 90 ps, 80 port registers
+   * - static drop, VDD / VSS
+     - 1.15% / 1.26% against 2.0%, at top-level clock leaf buffers
+   * - power
+     - 377.3 mW (the top with four copies), 104,256 placed cells in the top itself
+   * - levels
+     - ``ord_channel``: R39's report says PASS
+
+The flow's own OpenRCX reading of the same top gave setup +20.6 ps and hold +6.0 ps.
+
+Own checks on the build of d565b1d
+----------------------------------
+
+``make own-checks`` ran once more on the layouts that R39 and R40 signed off, beside
+R40's last exception audit, and passed with the figures of the 278bae0 column above:
+flat setup +16.3 ps (func SS) and hold +0.8 ps (func and shift FF, ``dram_rdata[1215]``
+into ``u_channel_2/u_pc_0.u_return_merge.pin_data[191]``, whose register stands behind
+the pin data clock gate, 57.7 ps after the path's launch reference at FF), SLVT 2.9% of
+the whole die (partition 2.3%), idle 13.1% of full load (copies 16.7 to 16.9%), scan shift
+through 8 and 40 chains, and 56 control outputs known after reset.
+
+The layout pictures ``liard_ord_routed.png`` and ``ord_channel_routed.png`` are drawn
+from these layouts (``make build/LEVEL/final.png``, scaled to 600 pixels high with
+``convert -resize x600 -colors 256``).

@@ -457,3 +457,14 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations (deck on 76 of 378 windows)
      - 70,048 synthesized, 92,252 placed cells
+   * - R40
+     - `release_relayout.rst`
+     - liard_ord (four repairs, late change in the sources)
+     - whole run on the layouts of d565b1d over R39's partition, 1 h 55 min: SIGNOFF
+       PASS, 29 passed (levels reads R39's PASS); drop 1.15% / 1.26%, 377.3 mW
+     - +17.8 (sign-off, func SS, scan_in[0] into the chain's head flop)
+     - 0.0
+     - +5.9 (sign-off, FF)
+     - n/a
+     - 0 violations
+     - 51,704 synthesized, 104,256 placed cells in the top

@@ -1,23 +1,23 @@
 name,figure,value
 liard_ord,bench_forward_latency_cycles,9
-liard_ord,bench_idle_end_ns,1164
-liard_ord,bench_idle_start_ns,714
+liard_ord,bench_idle_end_ns,1184
+liard_ord,bench_idle_start_ns,734
 liard_ord,bench_intake_rate_pct,100
 liard_ord,bench_load_end_ns,565
 liard_ord,bench_load_start_ns,115
 liard_ord,bench_retire_issue_cycles,1
-liard_ord,cell_area_um2,13546
+liard_ord,cell_area_um2,13425.8
 liard_ord,core_area_um2,303343
 liard_ord,die_area_um2,308165
 liard_ord,excepted_endpoints,0
 liard_ord,exceptions,1
-liard_ord,hold_slack_ns,0.006067
+liard_ord,hold_slack_ns,0.005938
 liard_ord,period_ns,0.9
-liard_ord,power_mw,371.335
-liard_ord,setup_slack_ns,0.021991
-liard_ord,synth_cells,50168
-liard_ord,timed_endpoints,101191
-liard_ord,wire_length_um,2.86353e+06
+liard_ord,power_mw,377.295
+liard_ord,setup_slack_ns,0.017763
+liard_ord,synth_cells,51704
+liard_ord,timed_endpoints,101219
+liard_ord,wire_length_um,2.88484e+06
 liard_ord_eco,bench_forward_latency_cycles,9
 liard_ord_eco,bench_idle_end_ns,1184
 liard_ord_eco,bench_idle_start_ns,734
