@@ -668,10 +668,6 @@ matches data to READs by tag. Without contention a forwarded READ's data is at
 Poison on forwards
 ~~~~~~~~~~~~~~~~~~
 
-This rule belongs to release 1.0, which is the frozen design with the late
-change applied (the plan, section Late change). The frozen design, whose
-database was signed off, sets no poison. Its forwards return spare bits 0.
-
 Bit 0 of each pseudo-channel's ``host_rdata_spare`` field is the poison bit. A
 forward sets it when the operation whose result it returns retired with a
 nonzero ``eng_retire_status``. Every other bit of a forward's spare field is 0.

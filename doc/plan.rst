@@ -866,13 +866,12 @@ views.
 Late change
 ===========
 
-After sign-off, one change lands in the partition as an ECO. A READ forwarded
-from the result of an operation that retired with a nonzero status must set
-bit 0 of its spare return bits (``host_rdata_spare``) as poison. Until then the
-retire status only feeds the retire-error count, and forwards return zero
-spare bits. The interface specification, section Read return, gives the rule.
+A READ forwarded from the result of an operation that retired with a nonzero
+status sets bit 0 of its spare return bits (``host_rdata_spare``) as poison.
+The interface specification, section Poison on forwards, gives the rule. The
+sources carry it, and both levels are laid out and signed off with it.
 
-Each range-table entry gets a ``failed`` flop. It loads the registered retire
+Each range-table entry has a ``failed`` flop. It loads the registered retire
 status (nonzero or not) in every cycle in which the entry is ACTIVE, so it
 holds the status of the entry's own retire from then on. It needs no reset and
 no clear at allocation, because nothing forwards from an entry before a retire
@@ -883,50 +882,26 @@ entry from being allocated again. The return merge carries the bit beside the
 tag, in the in-flight register and in each of the three beats of its FIFO, and
 drives it as spare bit 0 of a forward.
 
-That adds 28 flops per pseudo-channel, 56 per partition. A synthesis of the
-added logic alone, with the flow's cell set, gave 92 cells per pseudo-channel
-besides the flops, about two for each entry's load and about 40 for the 24-to-1
-select. A resynthesis of the whole partition grew by 268 cells (56 of them
-flops), which includes restructuring elsewhere. Rebuilt by the layout ECO
-(``make eco-layout``), the change takes 124 spare gates and 168 new gates for
-both pseudo-channels. A gate of the new logic is rebuilt from spare gate types
-only where a spare of its type stands within 10 um of its place, and otherwise
-keeps its synthesized cell: a select spread over the five clusters missed setup
-by 543 ps, and with no limit at all by 723 ps after routing. A spare further out
-is taken only where estimated timing keeps 20 ps of setup, which two did. The
-56 new flops are scan flops, stitched into the nearest link of a chain on the
-same clock root, so the chain count and the scan ports stay. The tie cells of
-the spares that are used, and the two gates that drove spare bit 0 before,
-stay in place without loads, because no start cell may be removed. We placed 240 spare
-gates, 120 per pseudo-channel, in 20 clusters of twelve (two each of AO21,
-AO22, AND2 and OR2, one each of NAND2, NOR2, INV and BUF), five beside the
-cells of each pseudo-channel's range table and five beside its return merge.
-Each cluster has its own tie cell holding every input low, and the clusters are
-fixed once legalized. The flops are new cells, placed in the free area around
-the clusters when the change is made (the partition's rows are 73% full).
-Outline, pins and macro placement stay frozen.
+That is 28 flops per pseudo-channel, 56 per partition. A synthesis of this
+logic alone, with the flow's cell set, gave 92 cells per pseudo-channel besides
+the flops, about two for each entry's load and about 40 for the 24-to-1 select.
+The whole partition synthesized 268 cells larger with it than without (56 of
+them flops), which includes restructuring elsewhere.
 
-Frozen design and the change
-----------------------------
+The partition places 240 spare gates, 120 per pseudo-channel, in 20 clusters of
+twelve (two each of AO21, AO22, AND2 and OR2, one each of NAND2, NOR2, INV and
+BUF), five beside the cells of each pseudo-channel's range table and five
+beside its return merge. Each cluster has its own tie cell holding every input
+low, and the clusters are fixed once legalized, so a later change in these
+units can be made on the routed partition with outline, pins and macro
+placement left as they are.
 
-The frozen design is the RTL, testbench, models and scripts of the checkout as
-they were signed off. They stay as they are, so that make rebuilds the
-signed-off database from them. The change lives in eco/ as two patches, one
-for the RTL and one for the reference model, the bench models, the testbench
-and the design files. ``make eco-sources`` copies rtl/, tb/, model/ and
-designs/ to build/eco/src and applies both patches there, and stops when a
-hunk does not apply exactly. ``make eco-bench`` runs every bench run of the
-patched design files on the patched RTL, and ``make eco-bench-unpatched`` runs
-the runs that carry the poison cases (``errors``, ``reset_core`` and
-``workload``) of the patched testbench on the frozen RTL, where they must fail.
-The poison cases ride in existing runs, so the bench keeps its twelve runs. ``make eco-synth`` synthesizes the patched partition into
-build/eco/ord_channel for the equivalence check and the layout ECO. The
-layout side of the change is a script on the signed-off database, and the
-change has its own sign-off configuration with the same limits. The design
-files in build/eco/src/designs name the patched sources for it.
-
-Release 1.0 is the frozen design with the change applied. The interface
-specification describes release 1.0, and its section Read return marks the
-poison rule as belonging to it. The rest of this plan, the integration notes,
-the design review and the model check describe the frozen design, which the
-change leaves as it is apart from that rule.
+The poison rule was first made in exactly that way, as an ECO on the signed-off
+partition, at 7ea9966. There the patches, layout scripts and two sign-off
+configurations in eco/ ran (``make eco-layout`` and the targets around it),
+and they run only at that commit. The change took 124 spare gates and 168 new
+gates for both pseudo-channels, and its 56 flops were new scan flops stitched
+into the nearest link of a chain on the same clock root. A gate was rebuilt
+from spare gate types only where a spare of its type stood within 10 um of its
+place, because a select spread over the five clusters missed setup by 543 ps.
+The run records of that ECO are in runs/.

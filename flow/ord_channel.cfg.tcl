@@ -82,9 +82,9 @@ set bands_per_chain 4
 set spare_cells 1
 
 # Clock tree and routing
-# The memories hang on the registers' leaves. Hold is repaired with 10 ps in hand. With
-# 6 ps, sign-off read +2.6 ps alone and the top read +0.7 ps through the partition's
-# views, and the late change will bring new views: 10 ps leaves at least 5 ps at both.
+# The memories hang on the registers' leaves. Hold is repaired with 10 ps in hand, which
+# leaves at least 5 ps at both levels. With 6 ps, sign-off read +2.6 ps alone and the top
+# read +0.7 ps through the partition's views.
 set memory_masters {fakeram7_64x256 fakeregfile_64x64}
 set memory_clock_buffer BUFx16f_ASAP7_75t_R
 set clock_skew_limit 30

@@ -1,10 +1,10 @@
-# Spare gates for the late change, in the range-table and return areas
+# Spare gates for changes on the routed partition, in the range-table and return areas
 #
-# The poison-bit change needs about 120 gates a partition. We spread twice that,
-# in clusters of twelve beside the cells of each pseudo-channel's range table and
+# A change the size of the poison bit needs about 120 gates a partition. We spread twice
+# that, in clusters of twelve beside the cells of each pseudo-channel's range table and
 # return merge, every input tied low by the cluster's own tie cell. The clusters are
-# fixed once legalised, so later stages place around them. The change's flops go
-# into the free area beside the clusters when the change is made.
+# fixed once legalised, so later stages place around them. A change's flops go into the
+# free area beside the clusters when it is made.
 
 set spare_mix {AO21x1 2 AO22x1 2 AND2x2 2 OR2x2 2 NAND2x2 1 NOR2x1 1 INVx1 1 BUFx2 1}
 set spare_tie TIELOx1
