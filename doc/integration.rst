@@ -6,8 +6,9 @@ The top ``liard_ord`` is assembled from four copies of the hardened partition
 ``ord_channel`` around a spine of its own logic, with a host strip along the
 bottom edge of the die. Each copy orders one channel, which is two
 pseudo-channels. Settings and constraints below are those of the current
-sources, whose layouts were built at d565b1d with the late change and the RTL
-repairs in the sources, and signed off at both levels (R39, R40). Measured
+sources, with the late change and the RTL repairs. Their layouts were built at
+d565b1d and again, byte for byte the same, by a clean ``make signoff`` at bbe1f01,
+which signed off both levels (R41, R42). Measured
 figures name their run, numbered as in the Runs table, or the layout they were
 read from. Figures of earlier layouts (f132c6b to e1a49f4) stand where the current layout was not measured the same
 way. Floorplan, grid, clock structure and budgets are the same in all of them.
@@ -599,16 +600,16 @@ handed over:
 Open items
 ==========
 
-* Both levels are signed off on the layouts of d565b1d (R39 and R40,
-  ``runs/release_relayout.rst``). A clean ``make signoff`` of these sources has not
-  been run. Thin margins: the top's hold at sign-off is +5.9 ps at FF, and flat
+* Both levels are signed off by a clean ``make signoff`` at bbe1f01 (R41 and R42,
+  ``runs/clean_signoff_bbe1f01.rst``), on layouts equal to those of d565b1d. Thin
+  margins: the top's hold at sign-off is +5.9 ps at FF, and flat
   timing on OpenRCX parasitics reads hold +0.8 ps at FF on a DRAM read data input
   into a copy's pin register, so a chip that drives those inputs earlier than their
   hold budget allows has no room.
 * The chip must hold the ``axi_clk`` pin within 25 ps of the ``clk`` pin (section
   Clocks).
 * The partition alone idles at 16.7 to 16.9% of full load at TT, above the 15%
-  target, which the whole die meets at 13.1% (the project's idle power check on the
-  layouts of d565b1d).
+  target, which the whole die meets at 13.1% (the project's idle power check in the
+  clean ``make signoff`` at bbe1f01).
 * The memory views are assumed (section Memories), and the bump map is
   assumed (section Bumps).

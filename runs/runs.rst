@@ -468,3 +468,25 @@ the clock tree, and DRC only after detailed routing.
      - n/a
      - 0 violations
      - 51,704 synthesized, 104,256 placed cells in the top
+   * - R41
+     - `clean_signoff_bbe1f01.rst`
+     - ord_channel
+     - clean ``make signoff`` at bbe1f01 (empty build folder, layouts equal to
+       d565b1d's), 1 h 06 min: SIGNOFF PASS, 28 passed
+     - +42.1 (sign-off, func SS)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - n/a
+     - 0 violations (deck on 76 of 378 windows)
+     - 70,048 synthesized, 92,252 placed cells
+   * - R42
+     - `clean_signoff_bbe1f01.rst`
+     - liard_ord
+     - the same ``make signoff``, top over R41's partition, 2 h 32 min: SIGNOFF PASS,
+       29 passed (levels reads R41's PASS); own checks then pass
+     - +17.8 (sign-off, func SS, scan_in[0] into the chain's head flop)
+     - 0.0
+     - +5.9 (sign-off, FF)
+     - n/a
+     - 0 violations
+     - 51,704 synthesized, 104,256 placed cells in the top

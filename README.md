@@ -12,38 +12,40 @@ operations per pseudo-channel and 32 SRAM macros.
 
 ![Top level, routed](runs/liard_ord_routed.png)
 
-**Both levels are signed off.** The machine's `signoff` command gave SIGNOFF PASS for
-the partition (R39, 28 groups) and for the top over it (R40, 29 groups) on the
-layouts built from synthesis at d565b1d (later commits touch records and documents
-only), and `signoff/pending` is empty. The sources
+**Both levels are signed off.** A clean `make signoff` at bbe1f01, from an empty build
+folder, gave SIGNOFF PASS from the machine's `signoff` command for the partition (R41,
+28 groups) and for the top over it (R42, 29 groups), and the project's own checks
+passed (`runs/clean_signoff_bbe1f01.rst`). `signoff/pending` is empty. Its layouts
+equal those of d565b1d (DEF, netlist and parasitics, byte for byte), which R39 and R40
+had signed off. The sources
 carry the late change (poison on forwards from failed operations) and four RTL repairs:
 command order at the DRAM port behind the pass-through queue, the AXI4-Lite slave's
 readies, its hand-over of a transfer at the take, and `op_ready` at a core reset. The
 top's constraints add a 25 ps window between the `axi_clk` and `clk` pins. The first
 layouts of these sources (0f3eae9) failed the partition's port skew on one register
 (57.0 ps against 45 ps, R36); the routed stage now gives such a register faster clock
-buffers, and it reads 33.1 ps in R39 (`runs/release_relayout.rst`). The ECO that laid
+buffers, and it reads 33.1 ps in R39 and R41 (`runs/release_relayout.rst`). The ECO that laid
 the late change on the frozen partition (R30 to R33, `runs/clean_signoff_e1a49f4.rst`)
 runs at 7ea9966 and is no longer part of the build.
 
 ## Targets
 
-Figures come from the layouts built at d565b1d: sign-off's whole runs R39 (partition)
-and R40 (top), and `make own-checks` on the same build. Every figure rests on the
-typical-only SRAM views, so layout figures are estimates.
+Figures come from the clean `make signoff` at bbe1f01: sign-off's whole runs R41
+(partition) and R42 (top), and the own checks of the same run. Every figure rests on
+the typical-only SRAM views, so layout figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +16.3 ps (func SS); sign-off: partition +42.1 ps, top +17.8 ps | `make own-checks`, R39, R40 |
-| hold, flat, SS and FF | no negative slack | flat on OpenRCX +0.8 ps (FF); sign-off: partition +7.8 ps, top +5.9 ps | `make own-checks`, R39, R40 |
-| SLVT share of cells | at most 32% | 2.9% of the whole die's cells (partition 2.3%) | `make own-checks` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.15% (VDD), 1.26% (VSS), each copy at its run's 77.7 mW | R39, R40 |
-| idle standard-cell power | at most 15% of full load | 13.1% for the whole die at TT (partition alone 16.7 to 16.9%) | `make own-checks` |
-| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R39, R40 |
-| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R39, R40 |
-| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R39, R40 |
-| coverage of lines and branches | 90% | 100% and 100% at both levels | R39, R40 |
-| partition cells | about 68,000 | 70,048 synthesized, 92,252 placed | R39 |
+| setup, flat across both levels, extracted | no negative slack | flat on OpenRCX +16.3 ps (func SS); sign-off: partition +42.1 ps, top +17.8 ps | own checks, R41, R42 |
+| hold, flat, SS and FF | no negative slack | flat on OpenRCX +0.8 ps (FF); sign-off: partition +7.8 ps, top +5.9 ps | own checks, R41, R42 |
+| SLVT share of cells | at most 32% | 2.9% of the whole die's cells (partition 2.3%) | own checks |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.68% (VDD), 0.70% (VSS); top 1.15% (VDD), 1.26% (VSS), each copy at its run's 77.7 mW | R41, R42 |
+| idle standard-cell power | at most 15% of full load | 13.1% for the whole die at TT (partition alone 16.7 to 16.9%) | own checks |
+| forwarded read latency | at most 12 cycles | 9 cycles | bench `workload`, R41, R42 |
+| intake rate, independent commands | 100 per 100 cycles | 100 | bench `workload`, R41, R42 |
+| retire to waiter issue | next cycle | 1 cycle | bench `workload`, R41, R42 |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | R41, R42 |
+| partition cells | about 68,000 | 70,048 synthesized, 92,252 placed | R41 |
 
 ## Closed and open
 
@@ -53,19 +55,13 @@ testbench (twelve runs, 100% line and branch coverage, every mutant of sign-off'
 caught at both levels), constraints by mode at both levels, the layout flow from
 synthesis to GDS at both levels (scan stitched, clock trees balanced across the levels
 and trimmed after routing on OpenRCX parasitics, routed with no router violation), views
-and hand-off targets, and sign-off of both levels on the layouts of d565b1d (R39 and R40,
-SIGNOFF PASS, `signoff/pending` empty). On the same layouts every own check passes: flat
-timing, SLVT share, idle power of the whole die, scan shift through all 48 chains, the
-floorplan and scan check at both levels, and the four-state check.
+and hand-off targets, and sign-off of both levels by a clean `make signoff` at bbe1f01
+(R41 and R42, SIGNOFF PASS, `signoff/pending` empty). In the same run every own check
+passed: flat timing, SLVT share, idle power of the whole die, scan shift through all 48
+chains, the floorplan and scan check at both levels, and the four-state check.
 
 Open:
 
-- A clean `make signoff` of the head has not been run. R39 and R40 signed off layouts
-  that `make handoff` rebuilt from synthesis at d565b1d into a build folder that held
-  the earlier stages; each stage was redone because its inputs' content had changed,
-  and the flow's figures equal those of the first build of the same sources (278bae0).
-  A clean run takes about 3 h 15 min (both levels to GDS in about 20 minutes, the
-  partition's run about 1 h, the top's about 2 h).
 - The partition alone idles at 16.7 to 16.9% (the whole die, 13.1%, passes).
 - Thin margins, listed as weaknesses: hold in flat timing at FF is +0.8 ps (a DRAM read
   data input into the pin register of `u_channel_2`'s pseudo-channel 0, clocked behind
@@ -115,12 +111,13 @@ the change since, so it is outside the build and CI.
 
 CI runs the bench, coverage, mutants and the four-state check beside the flow to
 the finished database at both levels, then slack against the pending list, early
-sign-off, equivalence, the floorplan and scan check and the scan shift. It took 1,743 s
-(29 minutes) on CI for commit d565b1d.
+sign-off, equivalence, the floorplan and scan check and the scan shift. It took 1,709 s
+(28 minutes) on CI for commit d099bf3.
 
-The whole runs of the layouts of d565b1d took 1 h 02 min for the partition (R39) and
-1 h 55 min for the top (R40), most of the top's in the exception audits of the two modes
-at SS, which run side by side. The machine held up to 37 GB during a top run, so run
-nothing heavy beside it.
+`make signoff` took 4 h 05 min at bbe1f01 on 8 threads: 19 minutes to both levels'
+hand-off, 1 h 06 min for the partition's run (R41), 2 h 32 min for the top's (R42) and
+7 minutes of own checks. Most of the top's run is the exception audits of the two modes
+at SS, which run side by side. The same top layouts took 1 h 55 min in R40. The machine
+held up to 37 GB during a top run, so run nothing heavy beside it.
 
 `build/` holds every generated file and is never committed.
